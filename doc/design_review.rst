@@ -1,0 +1,84 @@
+Bonito-BPU design review
+========================
+
+The plan was reviewed against the requirements before design work began. Each finding below was shown with a concrete failing case, and its fix is part of the implementation plan and of the interface specification. No target was relaxed.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A flush in cycle *c* applied in *c* + 1 leaves a valid prediction of a younger, squashed block at the outputs in *c* + 1. Applied one cycle later, it would also squash the first correct-path request of *c* + 1.
+     - serious
+     - The flush is registered with its range check at the end of *c* (X0). In *c* + 1 (X1) it squashes the queue and F1 to F5, the X0 flag forces the ``pred_*`` outputs to zero, and queue IDs are allocated from the tail that X1 leaves. The prediction presented in *c* belongs to the squashed path.
+     - bench run ``test=flush_phases``
+   * - R2
+     - The loop checkpoint had no room for the exit direction and age. A hit that does not override, retired taken, cannot be told from the loop exit, so trip counts are never learned, and a miss cannot choose a victim by age.
+     - serious
+     - ``u_queue_loop`` holds the trip count, confidence, hit and exit direction of each slot, and the override flags move to ``u_queue_index``. The 4-bit age of each slot is saved in the queue entry flops.
+     - bench run ``test=loop_learn``
+   * - R3
+     - Delaying a table write that meets a read of the same row cannot sustain one training per cycle, because a one-block loop reads and writes the same history, pattern and loop rows each cycle.
+     - serious
+     - Writes are not delayed. The wrapper registers the write row, mask and data and merges them into the next cycle's read data of that row.
+     - bench runs ``test=one_block_loop`` and ``test=workload``
+   * - R4
+     - Block B replaces loop row 5 while copies of block A with saved hits on the old entry are in flight. Their retirement trains row 5 under B's tag with A's trip count, and B is then overridden with it.
+     - serious
+     - Each loop entry has a generation bit in flops that toggles on replacement, and each queue entry saves the bit it read. Training treats a saved hit with a stale generation as a miss.
+     - bench run ``test=loop_replace``
+   * - R5
+     - With the head moving only in T3, back-to-back retirements were rejected. A flush of a block that had just retired was still accepted, and squashed good blocks.
+     - serious
+     - A retire pointer advances in T1 and checks retirements. A flush is legal from the retire pointer, as it stood before a retirement in the same cycle, to the tail. Entries are freed in T3.
+     - bench runs ``test=retire_flush`` and ``test=workload``
+   * - R6
+     - ``fetch_ready`` was still high in the first cycle with ``rst_n`` low, so a request presented then was dropped without a prediction.
+     - serious
+     - A transfer needs ``rst_n`` high, and the fetch unit shares the reset. ``fetch_ready`` is low from the first edge that samples ``rst_n`` low.
+     - bench run ``test=core_reset``
+   * - R7
+     - A reset of ``reg_rst_n`` alone left a stale acknowledge behind, and a request could reach the ``clk`` side while the ``reg_clk`` side was in reset.
+     - serious
+     - ``reg_req`` is registered in a ``reg_clk`` flop reset by ``reg_rst_n``. After that reset no new request is forwarded until the synchronized acknowledge reads low, and ``reg_ack`` is the registered request and the synchronized acknowledge.
+     - bench run ``test=reg_reset``
+   * - R8
+     - With the register ports sampled in ``clk``, the 1.0 ns crossing bound would have to include the 2.0 ns input delay, and the budget on ``reg_clk`` could not be met.
+     - serious
+     - Every ``reg_*`` port is registered in or driven from a ``reg_clk`` flop at the west edge, and each crossing is flop to flop under ``set_max_delay`` of 1.0 ns.
+     - ``signoff run --early`` (sdc, constrained) and placed timing in both modes
+   * - R9
+     - If A0 closes only to 100 ps transition and 5 ps hold uncertainty, B0 does not fit in 4% of instances. Small RVT gates on common nets pass 100 ps and fail 75 ps, repaired hold endpoints sit within one buffer of zero, and the early clock of the macros shrinks to about 29 ps at FF.
+     - serious
+     - A0 closes with repair margins on transition and hold. The nets over 75 ps and the hold endpoints short of 10 ps are counted on the routed A0 before freeze and must stay well under 4% of instances. The macro clock pins are clocked at least 35 ps early at FF.
+     - B0 headroom count on the routed A0, and the B0 ECO trial with its change counts
+   * - R10
+     - A clock gate whose enable is low during reset stops a synchronous reset, so the valid bits behind it stay random after power-up or scan.
+     - minor
+     - Every gate enable is forced on while its reset is asserted.
+     - four-state reset simulation
+   * - R11
+     - With ``scan_en`` held at 1 by case analysis, the timer passes no edge through the clock gates, so the flow leaves the shift hold paths of about 7,500 flops unrepaired while sign-off times them.
+     - minor
+     - The flow's SDC leaves ``scan_en`` free. Only the sign-off shift mode holds it at 1.
+     - sign-off shift-mode hold on the first full pass
+   * - R12
+     - The 60 ps clock transition limit with the specified port driver puts the root buffer within about 38 µm of the ``clk`` pin, and a pattern macro at the middle of the north edge would push it farther.
+     - minor
+     - The middle of the north edge is kept free of macros for the clock entry and root buffer.
+     - sign-off electrical check on the clock port net
+
+R1 to R7 are covered by testbench runs, and R8 by the early sign-off check and placed timing. R9, R10, R11 and R12 are covered by runs of the full flow, which are listed in ``runs/`` when made.
+
+Checked without a finding
+-------------------------
+
+The review also recomputed the following and found no fault: the row and field widths of the macros, one read and one write per macro per cycle with forwarding, the bypass for copies two and three cycles apart, the area and outline estimate, the pin counts per edge, the five-cycle latency, and the first estimates of the three single-cycle paths at SS.

@@ -1,0 +1,364 @@
+Bonito-BPU implementation plan
+==============================
+
+Bonito-BPU is the local-history and loop direction predictor of one performance core. It takes one 32-byte fetch block per cycle, predicts up to four conditional branches in the block, and presents their directions five cycles after the request. Retirement trains its tables in order, and the branch unit repairs it after a misprediction. The block is implemented flat as ``bonito_bpu`` in ASAP7 at 937.5 MHz, with twelve register-file macros and about 50,000 standard cells. Its ports, registers and cycle behaviour are defined in the interface specification, which this plan does not repeat.
+
+Function
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - function
+     - implementation
+   * - lookup
+     - A 32-bit tag hashed from ``fetch_addr`` selects a row of the local history table and a loop entry for each slot. The history table holds 256 rows in two 128x64 macros, each row a tag and four 10-bit histories.
+   * - prediction queue
+     - Each block in flight holds an entry in flops with its tag and speculative state, and each lookup searches all entries for the youngest older copy of its block. The pattern indices and counters read at lookup are saved in one 64x64 macro and the loop checkpoint in another.
+   * - pattern tables
+     - Each slot has 4,096 two-bit counters in one 128x64 macro, indexed from its history and the tag.
+   * - loop predictor
+     - Each slot has 32 loop entries in one 32x46 macro. A hit with confidence 15 overrides the pattern direction. The retired iteration count and generation bit of all 128 entries are held in flops.
+   * - training
+     - Retirements arrive in order, one per cycle, and write the history, pattern and loop tables from the state saved at lookup.
+   * - flush repair
+     - A flush by queue ID squashes the younger blocks, corrects the flushed entry and zeroes the prediction outputs of the next cycle.
+   * - register port
+     - A four-phase handshake on ``reg_clk`` reaches the control, status, error and event registers in the ``clk`` domain.
+
+The block takes one lookup, one training and one flush per cycle at any queue depth.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a request, retirement or flush is presented at the port. The lookup stages F1 to F5 follow in cycles 1 to 5, training runs in T1 to T3, and a flush takes X0 and X1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - stage
+     - cycle
+     - work
+   * - F1
+     - 1
+     - Request registered. Queue ID allocated from the tail as the flush of cycle 0 has left it. History and loop table read addresses driven. Request tag compared with all queue entries.
+   * - F2
+     - 2
+     - History and loop table data and tag checks. Youngest in-flight copy selected, and each history and iteration count taken from the pipeline, the queue, the tables or zero.
+   * - F3
+     - 3
+     - Pattern row address driven from history bits 9:1 and the tag. Loop prediction formed.
+   * - F4
+     - 4
+     - Pattern row read and counter selected by a column from history bit 0 and the tag. Direction and loop override formed and registered beside the pattern macros and at the north outputs.
+   * - F5
+     - 5
+     - ``pred_*`` presented. Speculative state written into the queue entry and both queue macros.
+   * - T1
+     - 1
+     - Both queue macros read at the retiring ID. Retire pointer advanced.
+   * - T2
+     - 2
+     - Table updates computed.
+   * - T3
+     - 3
+     - History, pattern and loop tables written, *R* and *G* updated and the queue entry freed.
+   * - X0
+     - 0
+     - Flush registered with its range check.
+   * - X1
+     - 1
+     - Younger queue entries and F1 to F5 squashed, tail moved, flushed entry corrected. The X0 flag forces the ``pred_*`` outputs to zero.
+
+A copy of a block accepted one cycle after the previous copy needs the direction that the previous copy forms in F4. The pattern row uses only history bits 9:1, which are already known, and the new direction enters as history bit 0 to select the column in the next F4. The one single-cycle loop is therefore the path from the pattern macro through counter select and direction to the registers that steer the next prediction of that slot, and the four pattern macros are placed beside that logic. Copies two and three cycles apart are resolved from the same registers in F3 and F4, and older copies from the queue.
+
+The table visibility rule of the interface specification follows from the stages. A request accepted in cycle *a* reads the history and loop tables in cycle *a* + 1 and the pattern tables in cycle *a* + 3. Training of a retirement in cycle *r* writes in cycle *r* + 3 and is forwarded to a read of that cycle. The request therefore sees the history and loop trainings of retirements up to *a* - 2 and the pattern trainings up to *a*.
+
+Memories
+--------
+
+Each macro stands behind the wrapper ``bpu_ram`` with both clock pins on ``clk``, and the macro inside is ``u_macro``. Read data is used in the cycle after the read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 28 10 10 16
+
+   * - macro
+     - instances
+     - contents
+     - read
+     - write
+     - bits per row
+   * - ``fakeregfile_128x64``
+     - ``u_lht0``, ``u_lht1``
+     - history table, 256 rows banked on tag bit 0
+     - F1
+     - T3, clear
+     - 24 + 4 × 10 = 64
+   * - ``fakeregfile_128x64``
+     - ``u_pht0`` to ``u_pht3``
+     - pattern table of slot *k*, 128 rows of 32 counters
+     - F3
+     - T3 (2-bit mask), clear
+     - 32 × 2 = 64
+   * - ``fakeregfile_64x64``
+     - ``u_queue_index``
+     - per slot the 12-bit pattern index and the 2-bit counter read, then the four directions and four override flags
+     - T1
+     - F5
+     - 4 × (12 + 2) + 4 + 4 = 64
+   * - ``fakeregfile_64x64``
+     - ``u_queue_loop``
+     - loop checkpoint, per slot the trip count, confidence, hit and exit direction read at lookup
+     - T1
+     - F5
+     - 4 × (10 + 4 + 1 + 1) = 64
+   * - ``fakeregfile_32x46``
+     - ``u_loop0`` to ``u_loop3``
+     - loop entries of slot *k* (valid, tag, trip count, confidence, age, exit direction)
+     - F1
+     - T3 (masked), clear
+     - 1 + 26 + 10 + 4 + 4 + 1 = 46
+
+A one-block loop reads and trains the same rows each cycle, so writes are not delayed. The wrapper instead registers whether a write hits the row read in the same cycle, together with the write mask and data, and in the next cycle merges the written bits into the read data. A read and a write of one row in one cycle thus return the new data for the written bits, whatever the macro returns.
+
+After ``rst_n`` rises the block writes all rows of the history, pattern and loop macros in 128 cycles before ``fetch_ready`` is raised. The two queue macros are not cleared, because an entry is always written in F5 before training reads it.
+
+Prediction queue
+----------------
+
+The queue holds most of the flops of the block. Each entry holds the state that a younger copy of its block or a flush must see without a macro read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - field
+     - per slot
+     - flops
+   * - valid
+     -
+     - 1
+   * - block tag
+     -
+     - 32
+   * - history before prediction
+     - 10
+     - 40
+   * - iteration count before prediction
+     - 10
+     - 40
+   * - predicted direction
+     - 1
+     - 4
+   * - active slot
+     - 1
+     - 4
+   * - loop exit direction read
+     - 1
+     - 4
+   * - loop age read
+     - 4
+     - 16
+   * - loop generation read
+     - 1
+     - 4
+   * - total per entry
+     -
+     - 145
+
+At the planned ``QUEUE_DEPTH`` of 48 the queue holds 48 × 145 = 6,960 flops. The retired iteration counts and generation bits add 128 × (10 + 1) = 1,408. The depth is set from the cell count after the first synthesis, anywhere from 32 to 64, and the run records in ``runs/`` give the depth chosen. The queue macros have 64 rows and the queue ID has 6 bits, so neither changes with the depth.
+
+Speculative loop counts travel with the queue entries. A flush then restores them by squashing younger entries, where restoring the 128 counters in place would need a search of the queue for each counter.
+
+``fetch_ready`` must leave room for the requests already in the pipeline. The occupancy *O*\ (*c*) counts requests accepted up to cycle *c* - 2, and requests accepted in cycles *c* - 1, *c* and *c* + 1 are not yet counted. The queue can take all three when *O*\ (*c*) + 3 ≤ ``QUEUE_DEPTH``.
+
+Clocks and timing
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - entry
+     - functional mode
+     - shift mode
+   * - ``clk``
+     - north, mid edge
+     - 937.5 MHz (1,066.67 ps)
+     - 100 MHz (10 ns)
+   * - ``reg_clk``
+     - west
+     - 200 MHz (5 ns), asynchronous to ``clk``
+     - 100 MHz (10 ns)
+
+Setup is timed at SS (0.63 V, 100 °C) with a 5% derate on cells and nets. The macros carry 10% because their Liberty is typical only. Hold is timed at SS and FF. Setup uncertainty is 32 ps and hold uncertainty 5 ps. Maximum transition is 100 ps on signal nets and 60 ps on clock nets.
+
+Cycle budget
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - quantity
+     - value
+   * - ``clk`` period
+     - 1,066.67 ps
+   * - period less setup uncertainty
+     - 1,066.67 - 32 = 1,034.67 ps
+   * - nominal path delay at 5% late derate
+     - 1,034.67 / 1.05 ≈ 985 ps
+   * - macro clock-to-output, 227 ps typical plus 10%
+     - 227 × 1.10 ≈ 250 ps
+
+Port delays are set from the mean clock arrival at the registers, so the insertion delay cancels and each budget leaves the period less uncertainty and the external delay for the path inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - path
+     - external delay
+     - left in the block
+     - inside the block
+   * - fetch request in
+     - 430 ps
+     - about 605 ps
+     - pin to the F1 request register
+   * - retirement and flush in
+     - 580 ps
+     - about 455 ps
+     - south pin to its register, with the X0 range check
+   * - ``fetch_ready`` and ``pred_*`` out
+     - 480 ps
+     - about 555 ps
+     - F4 register at the north edge to pin
+   * - ``rst_n`` in
+     - 500 ps
+     - about 535 ps
+     - pin to the reset of the ``clk`` flops
+   * - register port in and out
+     - 2.0 ns of 5 ns
+     - about 2.97 ns
+     - pin to or from a ``reg_clk`` flop at the west edge
+   * - scan in shift mode
+     - 3.0 ns of 10 ns
+     - about 6.97 ns
+     - pin to or from the chain ends at the east edge
+
+Three paths inside the block must close in one cycle. Their first estimates at SS, made before synthesis, are given below against 1,035 ps. The measured figures are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - path
+     - first estimate
+     - margin
+   * - pattern loop: macro read, counter select, direction, steering register
+     - about 630 ps
+     - about 405 ps
+   * - queue compare: F1 tag against all entry tags
+     - about 670 ps
+     - about 365 ps
+   * - flush: X0 register to all queue entries and the tail
+     - about 780 ps
+     - about 255 ps
+
+Clock tree
+~~~~~~~~~~
+
+Insertion delay of ``clk`` is held to 350 ps at all flop and macro clock pins at SS, to match the fetch and decode blocks. The macro clock pins are taken off the macro tree and hung on the register tree, so that they are clocked at least 35 ps at FF (about 60 ps at SS) ahead of the flops that drive their inputs. The early clock covers most of the macros' 50 ps input hold without buffers, and the read data leaves earlier. Setup into the macro inputs loses the same 35 to 60 ps.
+
+Clock domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``reg_*`` input is registered in a ``reg_clk`` flop at the west edge, and ``reg_ack`` and ``reg_rdata`` come from ``reg_clk`` flops. Request and acknowledge cross through two-flop synchronizers (``bpu_sync``). Address, write data and read data are held stable while the other side samples them, and each crossing is flop to flop.
+
+Paths between the two clocks are bounded by ``set_max_delay`` of 1.0 ns without clock latency, and their hold checks are false paths. The held fields are sampled at least one ``clk`` period (1,067 ps) after the request reaches the first synchronizer stage, and more than one ``reg_clk`` period after the acknowledge does, so a bound of 1.0 ns keeps them settled before use. Hold has no meaning between asynchronous clocks.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area
+   * - standard cells, first estimate (9,000 scan flops and 41,000 other cells)
+     - 6,700 µm²
+   * - 6 × ``fakeregfile_128x64``, 8.36 × 33.6 µm
+     - 6 × 280.9 = 1,685.4 µm²
+   * - 2 × ``fakeregfile_64x64``, 8.36 × 28.0 µm
+     - 2 × 234.1 = 468.2 µm²
+   * - 4 × ``fakeregfile_32x46``, 6.08 × 16.8 µm
+     - 4 × 102.1 = 408.6 µm²
+   * - macros
+     - 2,562 µm²
+   * - core at 53% utilization
+     - (6,700 + 2,562) / 0.53 ≈ 17,500 µm²
+   * - outline at 1.6:1
+     - √(17,500 / 1.6) ≈ 105 µm, so 168 × 105 µm
+
+Utilization is standard-cell and macro area over core area. The cell figure is recomputed from the synthesized netlist and the outline follows from it.
+
+The macros have all signal pins on one long edge on M4, and each is oriented so that this edge faces its logic. The arrangement follows the data flow:
+
+- The history macros form a mirrored pair at the north-west, beside the request register.
+- The pattern macros stand on the north edge in two mirrored pairs. Each pair faces the counter select and direction logic of its two slots, next to the output registers. The middle of the north edge is left free of macros for the clock entry and root buffer.
+- The queue flops fill the centre, where the request tag from the north and the flush from the south both reach them.
+- The queue macros sit at the south edge, beside the training logic that reads them and the retirement and flush registers.
+- The loop macros stand along the east edge with their pin edges facing the loop logic.
+- The register port and its handshake are placed at the west edge.
+
+A channel of at least 10 µm is left in front of each macro pin edge. Placement density keeps headroom for the cells that B0 adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 15
+
+   * - edge
+     - interfaces
+     - pins
+   * - north
+     - ``clk`` at mid edge, ``rst_n``, fetch request, ``fetch_ready``, predictions
+     - 74
+   * - south
+     - retirement, flush
+     - 25
+   * - west
+     - register port with ``reg_clk`` and ``reg_rst_n``
+     - 79
+   * - east
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 17
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, straps on M5 and M6, and M7 straps that are the supply pins of the block. M7 is also the top signal layer. The macros' M4 supply pins are reached from the M5 straps that cross them. Static IR drop is held to 3% of the supply on each rail with the block fed at its M7 pins. The macros are counted at 1.2 mW for each 128x64 and 0.8 mW for each other macro, 6 × 1.2 + 6 × 0.8 = 12.0 mW in all. The cells' power comes from the activity of the sustained workload.
+
+Clocking and test
+-----------------
+
+The ``clk`` tree is built from a planned trunk that runs from the middle of the north edge on M6 and M7 with non-default rules. The port net meets the 60 ps clock transition only if the root buffer stands within about 38 µm of the pin, and the plan places it within 35 µm. ``reg_clk`` drives only the few flops of the handshake at the west edge.
+
+Clock gates are instantiated through ``bpu_clock_gate``, which wraps the ASAP7 ICG with its test enable on ``scan_en``. They gate the queue entries, the loop counters and the pipeline stages. A gate whose enable is low would stop a synchronous reset, so each gate enable is forced on while its reset is asserted.
+
+All flops are plain rising-edge flops with a synchronous reset or none, and each maps to a scan flop. Eight chains (``scan_in[i]`` to ``scan_out[i]``) are stitched by location after the first global placement, about 9,000 / 8 ≈ 1,125 flops each. The ``reg_clk`` flops start chain 7, followed by a lockup latch, and no chain ends on the first stage of a synchronizer. In shift mode ``scan_en`` is 1 by case analysis and both clocks run at 100 MHz. The flow's SDC leaves ``scan_en`` free, because case analysis would stop the timer at the clock gates and leave the shift hold paths behind them unrepaired.
+
+Cells
+-----
+
+Flops and clock buffers use LVT. Logic uses RVT where slack allows and SLVT on critical paths, with SLVT held to at most 25% of cells. Hold buffers must stay under 8% of cell area, about 540 µm² at the first estimate.
+
+B0 revision
+-----------
+
+A0 tapes out at the base limits. B0 tightens hold uncertainty to 10 ps and signal transition to 75 ps. It is built by an ECO script on the routed A0 database with the clock tree, macros and placement frozen. The script may add or resize up to 4% of instances and move up to 2%, about 2,000 and 1,000 at 50,000 cells. Setup must still close. The B0 netlist is proved equivalent to the unchanged RTL and signed off again under the same locked limits, tightened to the B0 figures.
+
+A0 is closed with repair margins so that B0 fits. Before A0 is frozen, the nets over 75 ps and the hold endpoints short of a 10 ps uncertainty are counted on the routed database, and that count must stay well under 4% of the instances. The early macro clock of at least 35 ps at FF is part of that margin.
