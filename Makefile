@@ -1,0 +1,66 @@
+TOOLS_MK ?= tools/tools.mk
+-include $(TOOLS_MK)
+
+THREADS ?= 4
+FLOW_OUT ?= build/flow
+NETLIST ?= build/synth/bonito_bpu.v
+SDC ?= constraints/bonito_bpu.sdc
+FLOW_HOME ?= /opt/orfs/flow
+
+export FLOW_HOME
+export FLOW_OUT := $(abspath $(FLOW_OUT))
+export FLOW_NETLIST := $(abspath $(NETLIST))
+export FLOW_SDC := $(abspath $(SDC))
+export FLOW_THREADS := $(THREADS)
+
+STAGES := setup floorplan power place
+
+.PHONY: all place floorplan check check-floorplan check-floorplan-case picture clean-flow FORCE
+.PRECIOUS: $(FLOW_OUT)/%.sum $(FLOW_OUT)/%.odb
+all: place
+
+place: $(FLOW_OUT)/place.odb
+floorplan: $(FLOW_OUT)/floorplan.odb
+
+# A stage runs again only when the checksum of its inputs changes, so
+# touching a file without editing it costs nothing.
+INPUTS_setup := $(NETLIST) $(SDC) flow/common.tcl flow/setup.tcl flow/settings/setup.tcl
+INPUTS_floorplan := $(FLOW_OUT)/setup.odb flow/floorplan.tcl flow/scan_swap.tcl flow/settings/floorplan.tcl
+INPUTS_power := $(FLOW_OUT)/floorplan.odb flow/power.tcl flow/settings/power.tcl
+INPUTS_place := $(FLOW_OUT)/power.odb $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/settings/place.tcl
+
+$(FLOW_OUT)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_OUT)/floorplan.sum: $(FLOW_OUT)/setup.odb
+$(FLOW_OUT)/power.sum: $(FLOW_OUT)/floorplan.odb
+$(FLOW_OUT)/place.sum: $(FLOW_OUT)/power.odb
+
+$(FLOW_OUT)/%.odb: $(FLOW_OUT)/%.sum
+	@test -n "$(PNR)" || { echo "PNR is not set: $(TOOLS_MK) is missing"; exit 1; }
+	$(PNR) -exit flow/$*.tcl > $(FLOW_OUT)/$*.log 2>&1 || { tail -20 $(FLOW_OUT)/$*.log; exit 1; }
+	@grep -E '^(floorplan|scan|power|place):' $(FLOW_OUT)/$*.log || true
+
+check: check-floorplan check-floorplan-case
+
+check-floorplan: $(FLOW_OUT)/place.odb
+	CHECK_DEF=$(FLOW_OUT)/place.def $(PNR) -exit scripts/check_floorplan.tcl
+
+# The turned macro must fail the check, and nothing else may.
+check-floorplan-case: $(FLOW_OUT)/place.odb
+	CHECK_DEF=$(FLOW_OUT)/place.def CHECK_SETTINGS=tests/cases/wrong_orientation.tcl \
+	  $(PNR) -exit scripts/check_floorplan.tcl > $(FLOW_OUT)/check_case.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL  macro:u_loop2 ' $(FLOW_OUT)/check_case.log
+	grep -q '^1 checks failed' $(FLOW_OUT)/check_case.log
+
+# OpenROAD's GUI wrote no image in an offscreen session (GUI-0078), so the
+# picture is drawn by KLayout from the placed DEF.
+picture: doc/images/placed.png
+doc/images/placed.png: $(FLOW_OUT)/place.odb flow/picture.py
+	@mkdir -p $(@D)
+	DEF=$(FLOW_OUT)/place.def PICTURE=$@ klayout -zz -r flow/picture.py
+
+clean-flow:
+	rm -f $(foreach stage,$(STAGES),$(FLOW_OUT)/$(stage).*)

@@ -1,0 +1,126 @@
+source [file join [file dirname [info script]] common.tcl]
+load_stage setup
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# cell area with scan twins
+set scan_twin {}
+foreach {plain scan} $scan_flop_map {
+  dict set scan_twin $plain $scan
+}
+set measured_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regexp {^(DFFHQNx[0-9])_ASAP7_75t_(.*)$} [$master getName] -> plain vt]} {
+    set twin [$db findMaster [dict get $scan_twin $plain]_ASAP7_75t_$vt]
+    set area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+  }
+  set measured_area [expr {$measured_area + $area}]
+}
+if {$cell_area eq ""} {
+  set cell_area $measured_area
+}
+puts [format "floorplan: cells %.1f um2 (netlist %.1f with scan flops), macros %.1f um2" $cell_area $measured_area $macro_area]
+
+# outline
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_height [expr {$y_grid * round(sqrt($core_area / $aspect_ratio) / $y_grid)}]
+set core_width [expr {$x_grid * round($core_area / $core_height / $x_grid)}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# macros
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+set core_middle_x [expr {$core_margin + $core_width / 2}]
+set core_middle_y [expr {$core_margin + $core_height / 2}]
+set pin_side_of {R0 west MX west MY east R180 east}
+
+foreach {name anchor dx dy orient side} $macro_places {
+  set inst [find_macro $name]
+  set width [microns [[$inst getMaster] getWidth]]
+  set height [microns [[$inst getMaster] getHeight]]
+  switch $anchor {
+    nw {set x [expr {$core_left + $dx}]; set y [expr {$core_top - $dy - $height}]}
+    ne {set x [expr {$core_right - $dx - $width}]; set y [expr {$core_top - $dy - $height}]}
+    sw {set x [expr {$core_left + $dx}]; set y [expr {$core_bottom + $dy}]}
+    se {set x [expr {$core_right - $dx - $width}]; set y [expr {$core_bottom + $dy}]}
+    n {set x [expr {$core_middle_x + $dx}]; set y [expr {$core_top - $dy - $height}]}
+    s {set x [expr {$core_middle_x + $dx}]; set y [expr {$core_bottom + $dy}]}
+    e {set x [expr {$core_right - $dx - $width}]; set y [expr {$core_middle_y + $dy}]}
+    w {set x [expr {$core_left + $dx}]; set y [expr {$core_middle_y + $dy}]}
+  }
+  if {[dict get $pin_side_of $orient] ne $side} {
+    error "macro $name: orientation $orient puts its pins on the [dict get $pin_side_of $orient] side, not $side"
+  }
+
+  # Round towards the anchor edge so that flush macros stay inside the core.
+  # The x grid is a multiple of the site width and the M5 pitch, and the y
+  # grid keeps the M4 pins on their tracks.
+  set x [expr {$x_grid * (($anchor in {ne e se}) ? floor(($x + 1e-6) / $x_grid) : ceil(($x - 1e-6) / $x_grid))}]
+  set y [expr {$y_grid_macro * (($anchor in {nw n ne}) ? floor(($y + 1e-6) / $y_grid_macro) : ceil(($y - 1e-6) / $y_grid_macro))}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %-14s %-5s at %8.3f %8.3f, pins %s" $name $orient $x $y $side]
+}
+
+# pin channels
+# The blockages stop short of the row ends, because the detailed placer
+# rejects fixed end caps and taps that lie under one.
+set row_end_gap 1.0
+foreach {name anchor dx dy orient side} $macro_places {
+  set box [[find_macro $name] getBBox]
+  set x1 [microns [$box xMin]]
+  set x2 [microns [$box xMax]]
+  if {$side eq "east"} {
+    set left [expr {$x2 + $macro_halo + $row_end_gap}]
+    set right [expr {$x2 + $pin_channel}]
+  } else {
+    set left [expr {$x1 - $pin_channel}]
+    set right [expr {$x1 - $macro_halo - $row_end_gap}]
+  }
+  set blockage [odb::dbBlockage_create $block [dbu $left] [$box yMin] [dbu $right] [$box yMax]]
+  $blockage setMaxDensity $channel_density
+}
+
+# pins
+set_io_pin_constraint -region top:[expr {$core_middle_x - $clock_pin_window}]-[expr {$core_middle_x + $clock_pin_window}] -pin_names clk
+foreach {edge names from to} $pin_groups {
+  set ports {}
+  foreach pattern $names {
+    foreach port [get_ports $pattern] {
+      lappend ports [get_full_name $port]
+    }
+  }
+  set length [expr {$edge in {north south} ? $die_width : $die_height}]
+  set side [dict get {north top south bottom east right west left} $edge]
+  set_io_pin_constraint -region $side:[expr {$from * $length}]-[expr {$to * $length}] -pin_names $ports
+  set_io_pin_constraint -group -order -pin_names $ports
+}
+place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
+
+# rows and taps
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_length
+
+# scan flops
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+global_connect
+save_stage floorplan

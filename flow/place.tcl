@@ -1,0 +1,63 @@
+source [file join [file dirname [info script]] common.tcl]
+load_stage power
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# global placement
+global_placement -timing_driven -routability_driven -density $place_density
+
+# scan chains
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_connect
+write_verilog $out/scan.v
+
+# repair at the slow corner
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+global_connect
+
+if {[catch {check_placement -verbose} message]} {
+  error "place: illegal placement: $message"
+}
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $out/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $out/place_hold.rpt
+set setup_wns [expr {1e12 * [sta::worst_slack_cmd max]}]
+set setup_tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]
+set hold_wns [expr {1e12 * [sta::worst_slack_cmd min]}]
+
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+
+tee -variable route_log -quiet [list global_route -allow_congestion -verbose -congestion_report_file $out/place_congestion.rpt]
+if {![regexp -line {^Total\s+(\d+)\s+(\d+)\s+([0-9.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> resource demand usage horizontal vertical overflow]} {
+  error "place: no congestion report from the global route"
+}
+puts [format "place: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (SS, ideal clocks)" $setup_wns $setup_tns $hold_wns]
+puts [format "place: %d cells, cell area %.1f um2, macros %.1f um2, core %.1f um2, utilization %.1f%%" \
+  $cells $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts [format "place: global route estimate %s%% of tracks used, overflow %d (%d horizontal, %d vertical)" $usage $overflow $horizontal $vertical]
+
+write_verilog $out/place.v
+save_stage place

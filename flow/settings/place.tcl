@@ -1,0 +1,5 @@
+set min_routing_layer M2
+set max_routing_layer M7
+set place_density 0.62
+set scan_chains 8
+set lockup_latch DLLx1_ASAP7_75t_L
