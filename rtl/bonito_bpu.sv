@@ -347,8 +347,9 @@ module bonito_bpu #(
 
   // history table, banked on tag bit 0
   bpu_ram #(
-    .ROWS  (128),
-    .WIDTH (64)
+    .ROWS   (128),
+    .WIDTH  (64),
+    .MASKED (1'b0)
   ) u_lht0 (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -362,8 +363,9 @@ module bonito_bpu #(
   );
 
   bpu_ram #(
-    .ROWS  (128),
-    .WIDTH (64)
+    .ROWS   (128),
+    .WIDTH  (64),
+    .MASKED (1'b0)
   ) u_lht1 (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -439,8 +441,9 @@ module bonito_bpu #(
 
   // prediction checkpoints by queue ID
   bpu_ram #(
-    .ROWS  (64),
-    .WIDTH (64)
+    .ROWS   (64),
+    .WIDTH  (64),
+    .MASKED (1'b0)
   ) u_queue_index (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -454,8 +457,9 @@ module bonito_bpu #(
   );
 
   bpu_ram #(
-    .ROWS  (64),
-    .WIDTH (64)
+    .ROWS   (64),
+    .WIDTH  (64),
+    .MASKED (1'b0)
   ) u_queue_loop (
     .clk          (clk),
     .rst_n        (rst_n),

@@ -1,6 +1,7 @@
 module bpu_ram #(
   parameter int ROWS = 128,
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter bit MASKED = 1'b1
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -60,6 +61,7 @@ module bpu_ram #(
   logic             write_hit;
   logic [WIDTH-1:0] held_mask;
   logic [WIDTH-1:0] held_data;
+  logic [WIDTH-1:0] forward;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,14 +72,22 @@ module bpu_ram #(
   end
 
   always_ff @(posedge clk) begin
-    held_mask <= write_mask;
     held_data <= write_data;
   end
 
+  // A table written only in whole rows keeps no mask register.
+  generate
+    if (MASKED) begin : g_masked
+      always_ff @(posedge clk) begin
+        held_mask <= write_mask;
+      end
+    end else begin : g_whole_rows
+      assign held_mask = {WIDTH{1'b1}};
+    end
+  endgenerate
+
   // The forward select comes from flops and settles while the macro is still
   // driving its output, so only one mux level follows the macro read data.
-  logic [WIDTH-1:0] forward;
-
   assign forward = {WIDTH{write_hit}} & held_mask;
   assign read_data = (macro_data & ~forward) | (held_data & forward);
 
