@@ -34,6 +34,7 @@ $(FLOW_OUT)/%.sum: FORCE
 	@md5sum $(INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(FLOW_OUT)/setup.sum: $(NETLIST)
 $(FLOW_OUT)/floorplan.sum: $(FLOW_OUT)/setup.odb
 $(FLOW_OUT)/power.sum: $(FLOW_OUT)/floorplan.odb
 $(FLOW_OUT)/place.sum: $(FLOW_OUT)/power.odb

@@ -79,8 +79,8 @@ foreach {name anchor dx dy orient side} $macro_places {
 }
 
 # pin channels
-# The blockages stop short of the row ends, because the detailed placer
-# rejects fixed end caps and taps that lie under one.
+# The blockages are soft and stop short of the row ends, because the
+# detailed placer rejects fixed end caps and taps that lie under a hard one.
 set row_end_gap 1.0
 foreach {name anchor dx dy orient side} $macro_places {
   set box [[find_macro $name] getBBox]
@@ -95,6 +95,7 @@ foreach {name anchor dx dy orient side} $macro_places {
   }
   set blockage [odb::dbBlockage_create $block [dbu $left] [$box yMin] [dbu $right] [$box yMax]]
   $blockage setMaxDensity $channel_density
+  $blockage setSoft
 }
 
 # pins
