@@ -1,0 +1,1657 @@
+`timescale 1ns/1ps
+
+module bonito_bpu_tb;
+  import bonito_bpu_model_pkg::*;
+  import bonito_bpu_program_pkg::*;
+
+  parameter int QUEUE_DEPTH = 38;
+
+  localparam bit [31:0] BLOCK_ID = 32'h4250_5501;
+
+  logic        clk = 0;
+  logic        rst_n = 0;
+  logic        fetch_valid = 0;
+  logic [42:0] fetch_addr = 0;
+  logic [7:0]  fetch_mask = 0;
+  wire         fetch_ready;
+  wire         pred_valid;
+  wire  [5:0]  pred_qid;
+  wire  [3:0]  pred_taken;
+  wire  [3:0]  pred_slots;
+  wire  [3:0]  pred_loop;
+  logic        retire_valid = 0;
+  logic [5:0]  retire_qid = 0;
+  logic [3:0]  retire_slots = 0;
+  logic [3:0]  retire_taken = 0;
+  logic        flush_valid = 0;
+  logic [5:0]  flush_qid = 0;
+  logic [1:0]  flush_slot = 0;
+  logic        flush_taken = 0;
+  logic        reg_clk = 0;
+  logic        reg_rst_n = 0;
+  logic        reg_req = 0;
+  logic        reg_write = 0;
+  logic [9:0]  reg_addr = 0;
+  logic [31:0] reg_wdata = 0;
+  wire         reg_ack;
+  wire  [31:0] reg_rdata;
+  logic        scan_en = 0;
+  logic [7:0]  scan_in = 0;
+  wire  [7:0]  scan_out;
+
+  bonito_bpu dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .fetch_valid  (fetch_valid),
+    .fetch_addr   (fetch_addr),
+    .fetch_mask   (fetch_mask),
+    .fetch_ready  (fetch_ready),
+    .pred_valid   (pred_valid),
+    .pred_qid     (pred_qid),
+    .pred_taken   (pred_taken),
+    .pred_slots   (pred_slots),
+    .pred_loop    (pred_loop),
+    .retire_valid (retire_valid),
+    .retire_qid   (retire_qid),
+    .retire_slots (retire_slots),
+    .retire_taken (retire_taken),
+    .flush_valid  (flush_valid),
+    .flush_qid    (flush_qid),
+    .flush_slot   (flush_slot),
+    .flush_taken  (flush_taken),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // run options
+  string test_name = "workload";
+  int    seed = 1;
+  bit    debug = 0;
+  real   period_ns = 1.0667;
+
+  bonito_bpu_model  model;
+  bonito_bpu_random random;
+
+  // clocks
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    debug = $test$plusargs("debug");
+    #(period_ns);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #1.3;
+    forever #2.5 reg_clk = ~reg_clk;
+  end
+
+  // result bookkeeping
+  int errors = 0;
+  int goal_misses = 0;
+  int loop_exit_predictions = 0;
+  bit checking = 0;
+  bit bench_running = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("MISMATCH cycle %0d: %s", model.cycle, message);
+    if (errors == 20)
+      $display("further mismatches are counted, not printed");
+  endfunction
+
+  function automatic void goal(bit reached, string message);
+    if (!reached) begin
+      goal_misses++;
+      $display("GOAL MISSED: %s", message);
+    end
+  endfunction
+
+  task automatic finish_bench();
+    $display("%s: %0d lookups, %0d trainings, %0d flushes, %0d overrides, %0d replacements, %0d aged, %0d exits, %0d stale, %0d loop exits predicted",
+             test_name, model.lookups, model.trainings, model.flushes, model.overrides, model.replacements, model.age_writes,
+             model.loop_exits, model.stale_hits, loop_exit_predictions);
+    if (errors == 0 && goal_misses == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d mismatches, %0d goals missed", errors, goal_misses);
+    end
+    $finish;
+  endtask
+
+  // stimulus controls, set by the tests at a rising edge of clk
+  bit        rst_n_next = 0;
+  int        fetch_mode = 0;
+  int        fetch_percent = 100;
+  bit        fetch_pause = 0;
+  bit        directed_fetch = 0;
+  bit [42:0] directed_address = 0;
+  bit [7:0]  directed_mask = 0;
+  int        repeat_percent = 30;
+  int        near_percent = 30;
+  int        recent_percent = 25;
+  bit        ordered = 0;
+  int        order_position = 0;
+
+  bit        bu_enabled = 0;
+  int        bu_retire_percent = 100;
+  int        bu_retire_lag = 1;
+  int        bu_flush_wait = 0;
+  int        bu_same_cycle_percent = 50;
+  int        bu_retire_gap = 1;
+  bit        bu_flush_enabled = 1;
+  int        bu_illegal_percent = 0;
+
+  bit        directed_retire = 0;
+  bit [5:0]  directed_retire_qid = 0;
+  bit [3:0]  directed_retire_slots = 0;
+  bit [3:0]  directed_retire_taken = 0;
+  bit        directed_flush = 0;
+  bit [5:0]  directed_flush_qid = 0;
+  bit [1:0]  directed_flush_slot = 0;
+  bit        directed_flush_taken = 0;
+
+  // simulated program and fetch unit
+  bonito_bpu_program_block working_set [$];
+  bonito_bpu_program_block program_by_address [bit [42:0]];
+  bonito_bpu_program_block recent [$];
+  bonito_bpu_program_block held;
+
+  function automatic bit [42:0] address_for(bit [31:0] tag, bit [10:0] high = 0);
+    return {high, tag ^ {21'b0, high}};
+  endfunction
+
+  function automatic bonito_bpu_program_block add_block(bit [31:0] tag, bit [7:0] mask, bit [10:0] high = 0);
+    bonito_bpu_program_block block;
+    bit [42:0] address;
+    // a function call handed straight to new() arrives as zero in Verilator 5.046
+    address = address_for(tag, high);
+    block = new(address, mask);
+    working_set.push_back(block);
+    program_by_address[block.address] = block;
+    return block;
+  endfunction
+
+  function automatic bonito_bpu_program_block program_of(bit [42:0] address, bit [7:0] mask);
+    bonito_bpu_program_block block;
+    if (!program_by_address.exists(address)) begin
+      block = new(address, mask);
+      for (int k = 0; k < 4; k++)
+        block.set(k, RANDOM, 50);
+      program_by_address[address] = block;
+    end
+    return program_by_address[address];
+  endfunction
+
+  function automatic bonito_bpu_program_block next_block();
+    bonito_bpu_program_block block;
+    int draw;
+    draw = random.below(100);
+    if (ordered) begin
+      block = working_set[order_position % working_set.size()];
+      order_position++;
+    end else if (recent.size() > 0 && draw < repeat_percent)
+      block = recent[recent.size() - 1];
+    else if (recent.size() > 2 && draw < repeat_percent + near_percent)
+      block = recent[recent.size() - 2 - random.below(2)];
+    else if (recent.size() > 0 && draw < repeat_percent + near_percent + recent_percent)
+      block = recent[random.below(recent.size())];
+    else
+      block = working_set[random.below(working_set.size())];
+    recent.push_back(block);
+    if (recent.size() > 12)
+      void'(recent.pop_front());
+    return block;
+  endfunction
+
+  function automatic void choose_fetch();
+    bit present;
+    if (directed_fetch) begin
+      fetch_valid = 1;
+      fetch_addr = directed_address;
+      fetch_mask = directed_mask;
+      directed_fetch = 0;
+      return;
+    end
+    present = (fetch_mode == 1) || (fetch_mode == 2 && random.chance(fetch_percent));
+    if (fetch_pause || !present || working_set.size() == 0) begin
+      fetch_pause = 0;
+      fetch_valid = 0;
+      fetch_addr = 0;
+      fetch_mask = 0;
+      return;
+    end
+    if (held == null)
+      held = next_block();
+    fetch_valid = 1;
+    fetch_addr = held.address;
+    fetch_mask = held.mask;
+  endfunction
+
+  // branch unit
+  class branch_record;
+    bonito_bpu_block block;
+    bit              resolved;
+    bit [3:0]        executed;
+    bit [3:0]        taken;
+    int              wrong_slot;
+    bit              flushed;
+    longint          flushed_at;
+    int              flush_wait;
+  endclass
+
+  branch_record branch_records [$];
+
+  function automatic void drop_records();
+    for (int i = branch_records.size() - 1; i >= 0; i--)
+      if (branch_records[i].block.squashed >= 0 || branch_records[i].block.retired >= 0)
+        branch_records.delete(i);
+  endfunction
+
+  function automatic void resolve(branch_record record);
+    bonito_bpu_program_block source;
+    bonito_bpu_block block;
+    block = record.block;
+    source = program_of(block.address, block.mask);
+    record.resolved = 1;
+    record.executed = 0;
+    record.taken = 0;
+    record.wrong_slot = -1;
+    for (int k = 0; k < 4; k++) begin
+      bit outcome;
+      if (!block.slots[k])
+        break;
+      outcome = source.outcome(k, random, block.presented[k]);
+      record.executed[k] = 1;
+      record.taken[k] = outcome;
+      if (record.wrong_slot < 0 && outcome != block.presented[k])
+        record.wrong_slot = k;
+      if (outcome)
+        break;
+    end
+  endfunction
+
+  function automatic void branch_unit();
+    longint cycle;
+    branch_record flushing;
+    branch_record oldest;
+    bit wrong;
+
+    cycle = model.cycle;
+    drop_records();
+
+    // resolve in order up to a flush
+    foreach (branch_records[i]) begin
+      branch_record record;
+      record = branch_records[i];
+      if (record.block.accepted + 5 > cycle - 1)
+        break;
+      if (!record.resolved)
+        resolve(record);
+      if (record.wrong_slot >= 0 && !record.flushed)
+        break;
+    end
+
+    flushing = null;
+    if (bu_flush_enabled) begin
+      foreach (branch_records[i]) begin
+        branch_record record;
+        record = branch_records[i];
+        if (!record.resolved)
+          break;
+        if (record.wrong_slot >= 0 && !record.flushed) begin
+          if (record.block.accepted + 7 + record.flush_wait <= cycle)
+            flushing = record;
+          break;
+        end
+      end
+    end
+    if (flushing != null) begin
+      flush_valid = 1;
+      flush_qid = flushing.block.id;
+      flush_slot = flushing.wrong_slot;
+      flush_taken = flushing.taken[flushing.wrong_slot];
+      flushing.flushed = 1;
+      flushing.flushed_at = cycle;
+      if (debug)
+        $display("debug %0d flush qid %0d slot %0d taken %0d presented %04b loop %04b executed %04b outcomes %04b history %03h iteration %0d hit %0d trip %0d confidence %0d",
+                 cycle, flushing.block.id, flushing.wrong_slot, flush_taken, flushing.block.presented, flushing.block.loop_decided,
+                 flushing.executed, flushing.taken, flushing.block.history[flushing.wrong_slot], flushing.block.iteration[flushing.wrong_slot],
+                 flushing.block.hit[flushing.wrong_slot], flushing.block.trip[flushing.wrong_slot], flushing.block.confidence[flushing.wrong_slot]);
+    end
+
+    if (branch_records.size() == 0)
+      return;
+    oldest = branch_records[0];
+    if (!oldest.resolved || oldest.block.accepted + 5 + bu_retire_lag > cycle)
+      return;
+    wrong = oldest.wrong_slot >= 0 && bu_flush_enabled;
+    if (wrong && !oldest.flushed)
+      return;
+    if (wrong && oldest == flushing && !random.chance(bu_same_cycle_percent))
+      return;
+    if (wrong && oldest != flushing && oldest.flushed_at + bu_retire_gap > cycle)
+      return;
+    if (!random.chance(bu_retire_percent))
+      return;
+    retire_valid = 1;
+    retire_qid = oldest.block.id;
+    retire_slots = oldest.executed;
+    retire_taken = oldest.taken;
+    if (oldest.block.loop_decided[0] && !oldest.block.presented[0] && oldest.wrong_slot != 0)
+      loop_exit_predictions++;
+  endfunction
+
+  // illegal requests
+  function automatic void illegal_request();
+    bonito_bpu_block oldest;
+    if (!random.chance(bu_illegal_percent))
+      return;
+    oldest = model.oldest_in_range();
+    if (random.chance(50)) begin
+      retire_valid = 1;
+      retire_qid = (oldest == null) ? random.below(QUEUE_DEPTH) : (oldest.id + 1 + random.below(QUEUE_DEPTH - 1)) % QUEUE_DEPTH;
+      retire_slots = random.next();
+      retire_taken = random.next();
+    end else if (!flush_valid) begin
+      bit [5:0] qid;
+      bit in_range;
+      qid = random.below(64);
+      in_range = 0;
+      foreach (model.blocks[i])
+        if (model.blocks[i].id == qid && model.blocks[i].squashed < 0 && model.blocks[i].retired < 0)
+          in_range = 1;
+      if (!in_range) begin
+        flush_valid = 1;
+        flush_qid = qid;
+        flush_slot = random.below(4);
+        flush_taken = random.chance(50);
+      end
+    end
+  endfunction
+
+  // register values over an access
+  // The window starts eight cycles early because a counter may trail its event by a few cycles.
+  bit [31:0] ring [8][8];
+  int        ring_position = 0;
+  bit        window_open = 0;
+  bit [31:0] window_or [8];
+  bit [31:0] window_and [8];
+  bit [31:0] window_min [8];
+  bit [31:0] window_max [8];
+
+  function automatic void fold(bit [31:0] values [8]);
+    for (int a = 0; a < 8; a++) begin
+      bit [31:0] value;
+      value = values[a];
+      if (a == 2)
+        value = {17'b0, value[14:8], 8'b0};
+      window_or[a] |= values[a];
+      window_and[a] &= values[a];
+      if (value < window_min[a])
+        window_min[a] = value;
+      if (value > window_max[a])
+        window_max[a] = value;
+    end
+  endfunction
+
+  function automatic void current_values(output bit [31:0] values [8]);
+    for (int a = 0; a < 8; a++)
+      values[a] = model.read_register(a);
+  endfunction
+
+  function automatic void snapshot();
+    bit [31:0] values [8];
+    current_values(values);
+    ring[ring_position] = values;
+    ring_position = (ring_position + 1) % 8;
+    if (window_open)
+      fold(values);
+  endfunction
+
+  function automatic void open_window();
+    bit [31:0] values [8];
+    for (int a = 0; a < 8; a++) begin
+      window_or[a] = 0;
+      window_and[a] = '1;
+      window_min[a] = '1;
+      window_max[a] = 0;
+    end
+    current_values(values);
+    fold(values);
+    for (int i = 0; i < 8; i++)
+      fold(ring[i]);
+    window_open = 1;
+  endfunction
+
+  function automatic void check_read(bit write, bit [9:0] address, bit [31:0] value);
+    bit bad;
+    bad = 0;
+    if (write)
+      bad = value != 0;
+    else if (address == 0)
+      bad = value != BLOCK_ID;
+    else if (address == 1 || address == 3)
+      bad = (value & ~window_or[address]) != 0 || (window_and[address] & ~value) != 0;
+    else if (address == 2)
+      bad = (value & ~32'h0000_7F01) != 0 ||
+            (value[0] & ~window_or[2][0]) || (window_and[2][0] & ~value[0]) ||
+            {17'b0, value[14:8], 8'b0} < window_min[2] || {17'b0, value[14:8], 8'b0} > window_max[2];
+    else if (address >= 4 && address <= 7)
+      bad = value < window_min[address] || value > window_max[address];
+    else
+      bad = value != 0;
+    if (bad) begin
+      if (address <= 7 && !write)
+        fail($sformatf("reg_rdata of a read of 0x%03h: seen 0x%08h, expected within 0x%08h to 0x%08h (bits %08h to %08h)",
+                       address, value, window_min[address], window_max[address], window_and[address], window_or[address]));
+      else
+        fail($sformatf("reg_rdata of a %s of 0x%03h: seen 0x%08h, expected 0", write ? "write" : "read", address, value));
+    end
+  endfunction
+
+  // stimulus reached
+  int     ready_low_cycles = 0;
+  int     zero_masks = 0;
+  int     wide_masks = 0;
+  int     high_addresses = 0;
+  int     flushes_while_full = 0;
+
+  // figures
+  bit     measuring = 0;
+  longint fetch_cycles = 0;
+  longint accepted_requests = 0;
+  longint measured_trainings = 0;
+  longint measured_cycles = 0;
+  int     worst_latency = 0;
+  longint accepted_at [64];
+  bit     wrap_seen = 0;
+  int     last_qid = -1;
+  longint last_flush_cycle = -100;
+  longint last_presented_cycle = -1;
+  longint release_cycle = -1;
+  bit     check_first_prediction = 0;
+  bit     first_prediction_seen = 0;
+  bit [31:0] before_flushes = 0;
+
+  initial
+    foreach (accepted_at[i])
+      accepted_at[i] = 0;
+
+  function automatic void check_outputs();
+    if (fetch_ready !== model.fetch_ready)
+      fail($sformatf("fetch_ready expected %0b seen %b", model.fetch_ready, fetch_ready));
+    if (pred_valid !== model.pred_valid)
+      fail($sformatf("pred_valid expected %0b seen %b (qid %0d expected)", model.pred_valid, pred_valid, model.pred_qid));
+    if (pred_qid !== model.pred_qid)
+      fail($sformatf("pred_qid expected %0d seen %0d", model.pred_qid, pred_qid));
+    if (pred_slots !== model.pred_slots)
+      fail($sformatf("pred_slots of qid %0d expected %04b seen %04b", model.pred_qid, model.pred_slots, pred_slots));
+    if (pred_taken !== model.pred_taken)
+      fail($sformatf("pred_taken of qid %0d expected %04b seen %04b", model.pred_qid, model.pred_taken, pred_taken));
+    if (pred_loop !== model.pred_loop)
+      fail($sformatf("pred_loop of qid %0d expected %04b seen %04b", model.pred_qid, model.pred_loop, pred_loop));
+    if (pred_valid === 1'b0 && {pred_qid, pred_taken, pred_slots, pred_loop} !== '0)
+      fail("pred_* not zero while pred_valid is low");
+
+    // queue depth seen at the port
+    if (pred_valid === 1'b1 && !$isunknown(pred_qid)) begin
+      if (pred_qid >= QUEUE_DEPTH)
+        fail($sformatf("pred_qid %0d beyond the queue depth %0d", pred_qid, QUEUE_DEPTH));
+      if (last_qid == QUEUE_DEPTH - 1 && last_flush_cycle < last_presented_cycle) begin
+        if (pred_qid !== 0)
+          fail($sformatf("pred_qid %0d follows %0d, the queue depth is %0d", pred_qid, last_qid, QUEUE_DEPTH));
+        else
+          wrap_seen = 1;
+      end
+      last_qid = pred_qid;
+      last_presented_cycle = model.cycle;
+      if (model.cycle - accepted_at[pred_qid] > worst_latency)
+        worst_latency = model.cycle - accepted_at[pred_qid];
+      if (check_first_prediction && !first_prediction_seen) begin
+        first_prediction_seen = 1;
+        if (model.cycle != release_cycle + 134 || pred_qid !== 0)
+          fail($sformatf("first prediction after reset in cycle %0d with qid %0d, expected cycle %0d and qid 0",
+                         model.cycle, pred_qid, release_cycle + 134));
+      end
+    end
+  endfunction
+
+  function automatic void cycle_step();
+    if (checking)
+      check_outputs();
+
+    if (rst_n_next && !rst_n) begin
+      release_cycle = model.cycle;
+      first_prediction_seen = 0;
+    end
+    rst_n = rst_n_next;
+    if (!rst_n) begin
+      last_qid = -1;
+      branch_records.delete();
+    end
+    choose_fetch();
+    retire_valid = 0;
+    retire_qid = 0;
+    retire_slots = 0;
+    retire_taken = 0;
+    flush_valid = 0;
+    flush_qid = 0;
+    flush_slot = 0;
+    flush_taken = 0;
+    if (bu_enabled) begin
+      branch_unit();
+      illegal_request();
+    end
+    if (directed_retire) begin
+      retire_valid = 1;
+      retire_qid = directed_retire_qid;
+      retire_slots = directed_retire_slots;
+      retire_taken = directed_retire_taken;
+      directed_retire = 0;
+    end
+    if (directed_flush) begin
+      flush_valid = 1;
+      flush_qid = directed_flush_qid;
+      flush_slot = directed_flush_slot;
+      flush_taken = directed_flush_taken;
+      directed_flush = 0;
+    end
+
+    if (measuring && rst_n && fetch_valid) begin
+      fetch_cycles++;
+      if (fetch_ready === 1'b1)
+        accepted_requests++;
+    end
+    if (measuring) begin
+      measured_cycles++;
+      if (retire_valid)
+        measured_trainings++;
+    end
+
+    model.step(rst_n, fetch_valid, fetch_addr, fetch_mask,
+               retire_valid, retire_qid, retire_slots, retire_taken,
+               flush_valid, flush_qid, flush_slot, flush_taken);
+
+    if (!rst_n)
+      checking = 1;
+    if (rst_n && model.clear_done && !fetch_ready)
+      ready_low_cycles++;
+    if (model.flush_legal && model.occupancy > QUEUE_DEPTH - 4)
+      flushes_while_full++;
+    if (model.accepted_block != null) begin
+      if (fetch_mask == 0)
+        zero_masks++;
+      if ($countones(fetch_mask) > 4)
+        wide_masks++;
+      if (fetch_addr[42:32] != 0)
+        high_addresses++;
+      accepted_at[model.accepted_block.id] = model.accepted_block.accepted;
+      if (held != null && fetch_addr == held.address)
+        held = null;
+    end
+    if (model.flush_legal)
+      last_flush_cycle = model.cycle - 1;
+    if (model.presented_block != null) begin
+      branch_record record;
+      record = new();
+      record.block = model.presented_block;
+      record.resolved = 0;
+      record.flushed = 0;
+      record.flushed_at = 0;
+      record.wrong_slot = -1;
+      record.flush_wait = (bu_flush_wait > 0) ? random.below(bu_flush_wait + 1) : 0;
+      branch_records.push_back(record);
+    end
+    drop_records();
+    snapshot();
+  endfunction
+
+  always @(negedge clk)
+    if (bench_running)
+      cycle_step();
+
+  // register port monitor
+  bit        reg_checking = 0;
+  bit        req_sampled = 0;
+  bit        reg_reset_sampled = 0;
+  bit        reg_reset_before = 0;
+  bit        ack_before = 0;
+  bit        acked_request = 0;
+  bit [31:0] rdata_before = 0;
+  int        core_reset_cycles = 0;
+
+  always @(posedge reg_clk) begin
+    req_sampled <= reg_req;
+    reg_reset_before <= reg_reset_sampled;
+    reg_reset_sampled <= !reg_rst_n;
+    if (!reg_rst_n)
+      reg_checking <= 1;
+  end
+
+  always @(negedge reg_clk) begin
+    core_reset_cycles = rst_n ? 0 : core_reset_cycles + 1;
+    if (reg_checking) begin
+      if ($isunknown({reg_ack, reg_rdata}))
+        fail($sformatf("reg_ack %b or reg_rdata %h unknown", reg_ack, reg_rdata));
+      else begin
+        if (!reg_ack && reg_rdata != 0)
+          fail($sformatf("reg_rdata 0x%08h while reg_ack is low", reg_rdata));
+        if (reg_ack && reg_reset_sampled && reg_reset_before)
+          fail("reg_ack high while reg_rst_n is low");
+        if (reg_ack && !ack_before && (!req_sampled || acked_request))
+          fail("reg_ack rose without a new request");
+        if (reg_ack && !ack_before && core_reset_cycles >= 4)
+          fail("reg_ack rose while rst_n is low");
+        if (reg_ack && ack_before && reg_rdata != rdata_before)
+          fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h while reg_ack is high", rdata_before, reg_rdata));
+        if (reg_ack && !ack_before)
+          acked_request = 1;
+      end
+    end
+    if (!req_sampled)
+      acked_request = 0;
+    ack_before = reg_ack === 1'b1;
+    rdata_before = reg_rdata;
+  end
+
+  // four-phase requester
+  // One process serves every access, so its code is not repeated at each call. An access is dropped when reg_rst_n falls.
+  bit        register_dropped = 0;
+  bit        command_pending = 0;
+  bit        command_write = 0;
+  bit [9:0]  command_address = 0;
+  bit [31:0] command_data = 0;
+  bit        command_release = 0;
+  bit        command_unchecked = 0;
+  bit [31:0] command_value = 0;
+
+  initial forever begin
+    int waited;
+    wait (command_pending);
+    register_dropped = 0;
+    command_value = 0;
+    @(negedge reg_clk);
+    if (command_release)
+      reg_rst_n = 1;
+    if (!reg_rst_n) begin
+      register_dropped = 1;
+      command_pending = 0;
+      continue;
+    end
+    reg_write = command_write;
+    reg_addr = command_address;
+    reg_wdata = command_data;
+    reg_req = 1;
+    open_window();
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      if (rst_n)
+        waited++;
+    end while (reg_ack !== 1'b1 && waited < 64 && reg_rst_n);
+    if (!reg_rst_n) begin
+      register_dropped = 1;
+    end else if (reg_ack !== 1'b1) begin
+      fail($sformatf("no reg_ack for a %s of 0x%03h", command_write ? "write" : "read", command_address));
+    end else begin
+      command_value = reg_rdata;
+      window_open = 0;
+      if (!command_unchecked)
+        check_read(command_write, command_address, command_value);
+      if (command_write)
+        model.write_register(command_address, command_data);
+    end
+    window_open = 0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    if (!register_dropped) begin
+      waited = 0;
+      do begin
+        @(negedge reg_clk);
+        waited++;
+      end while (reg_ack !== 1'b0 && waited < 64 && reg_rst_n);
+      if (reg_ack !== 1'b0 && reg_rst_n)
+        fail("reg_ack did not fall after reg_req fell");
+    end
+    command_pending = 0;
+  end
+
+  task automatic register_access(bit write, bit [9:0] address, bit [31:0] data, output bit [31:0] value,
+                                 input bit release_reset = 0, input bit unchecked = 0);
+    command_unchecked = unchecked;
+    command_write = write;
+    command_address = address;
+    command_data = data;
+    command_release = release_reset;
+    command_pending = 1;
+    wait (!command_pending);
+    value = command_value;
+  endtask
+
+  task automatic register_read(bit [9:0] address, output bit [31:0] value, input bit release_reset = 0);
+    register_access(0, address, 0, value, release_reset);
+  endtask
+
+  task automatic register_write(bit [9:0] address, bit [31:0] data);
+    bit [31:0] value;
+    register_access(1, address, data, value);
+  endtask
+
+  task automatic expect_register(bit [9:0] address, bit [31:0] expected);
+    bit [31:0] value;
+    register_read(address, value);
+    if (value !== expected)
+      fail($sformatf("register 0x%03h read 0x%08h, expected 0x%08h", address, value, expected));
+  endtask
+
+  // test helpers
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic start_bench();
+    rst_n_next = 0;
+    reg_rst_n = 0;
+    bench_running = 1;
+    wait_cycles(6);
+    @(negedge reg_clk);
+    reg_rst_n = 1;
+    @(posedge clk);
+    rst_n_next = 1;
+    wait_clear();
+  endtask
+
+  task automatic wait_clear();
+    int waited;
+    waited = 0;
+    do begin
+      wait_cycles(1);
+      waited++;
+    end while (!model.fetch_ready && waited < 400);
+  endtask
+
+  task automatic wait_idle();
+    int waited;
+    waited = 0;
+    while ((!model.idle() || branch_records.size() != 0) && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(6);
+    if (waited >= 2000)
+      fail("the queue did not drain");
+  endtask
+
+  task automatic wait_presented(int count);
+    int waited;
+    waited = 0;
+    while (waited < 200) begin
+      int presented;
+      presented = 0;
+      foreach (model.blocks[i])
+        if (model.blocks[i].squashed < 0 && model.blocks[i].retired < 0 && model.blocks[i].accepted + 5 <= model.cycle - 1)
+          presented++;
+      if (presented >= count)
+        break;
+      wait_cycles(1);
+      waited++;
+    end
+  endtask
+
+  // unretired, unsquashed blocks in order
+  function automatic void live_blocks(output bonito_bpu_block live [$]);
+    live.delete();
+    foreach (model.blocks[i])
+      if (model.blocks[i].squashed < 0 && model.blocks[i].retired < 0)
+        live.push_back(model.blocks[i]);
+  endfunction
+
+  task automatic fetch_one(bit [42:0] address, bit [7:0] mask);
+    directed_fetch = 1;
+    directed_address = address;
+    directed_mask = mask;
+    wait_cycles(1);
+  endtask
+
+  task automatic retire_now(bit [5:0] qid, bit [3:0] slots = 0, bit [3:0] taken = 0);
+    directed_retire = 1;
+    directed_retire_qid = qid;
+    directed_retire_slots = slots;
+    directed_retire_taken = taken;
+  endtask
+
+  task automatic flush_now(bit [5:0] qid, bit [1:0] slot = 0, bit taken = 0);
+    directed_flush = 1;
+    directed_flush_qid = qid;
+    directed_flush_slot = slot;
+    directed_flush_taken = taken;
+  endtask
+
+  task automatic expect_error(bit [1:0] expected, string context_text);
+    bit [31:0] value;
+    register_read(3, value);
+    if (value !== {30'b0, expected})
+      fail($sformatf("ERROR read 0x%08h after %s, expected %0d", value, context_text, expected));
+    if (value[1:0] != 0)
+      register_write(3, value);
+  endtask
+
+  task automatic retire_all();
+    bu_enabled = 1;
+    bu_retire_lag = 1;
+    fetch_mode = 0;
+    wait_idle();
+  endtask
+
+  task automatic print_figures();
+    real rate;
+    rate = (fetch_cycles == 0) ? 0.0 : real'(accepted_requests) / real'(fetch_cycles);
+    $display("FIGURE lookups_per_cycle %0.4f", rate);
+    $display("FIGURE direction_latency %0d", worst_latency);
+  endtask
+
+  // workload
+  task automatic test_workload();
+    bonito_bpu_program_block block;
+    start_bench();
+
+    block = add_block(32'h1234_5601, 8'h01);
+    block.set(0, ALWAYS);
+    block = add_block(32'h0badc0de, 8'h11);
+    block.set(0, LOOP, 6);
+    block = add_block(32'h7700_0a42, 8'h0F);
+    block.set(1, RANDOM, 30);
+    block.set(3, ALWAYS);
+    block = add_block(32'h3141_5926, 8'hFF);
+    block.set(0, PERIODIC, 4, 16'b1011);
+    block.set(1, LOOP, 3);
+    block.set(2, ALWAYS);
+    block = add_block(32'h2718_2818, 8'h00);
+    block = add_block(32'h5a5a_1203, 8'h24);
+    block.set(0, LOOP, 20);
+    block.set(1, RANDOM, 50);
+    block = add_block(32'h1111_2204, 8'h81);
+    block.set(0, PERIODIC, 2, 16'b10);
+    block.set(1, ALWAYS);
+    block = add_block(32'h6000_0005, 8'h07);
+    block.set(2, LOOP, 12);
+    // shared rows
+    block = add_block(32'h8000_0001, 8'h03);
+    block.set(0, RANDOM, 20);
+    block.set(1, ALWAYS);
+    block = add_block(32'h9234_5601, 8'h01);
+    block.set(0, RANDOM, 70);
+    block = add_block(32'h4abc_de03, 8'h30);
+    block.set(0, ALWAYS);
+    block = add_block(32'h0000_7e42, 8'hC0, 11'h5a3);
+    block.set(0, LOOP, 9);
+    block.set(1, RANDOM, 40);
+    block = add_block(32'hfedc_ba98, 8'h3C);
+    block.set(0, NEVER);
+    block.set(1, PERIODIC, 3, 16'b100);
+    block.set(2, RANDOM, 10);
+    block.set(3, ALWAYS);
+
+    fetch_mode = 1;
+    bu_enabled = 1;
+    bu_same_cycle_percent = 50;
+    measuring = 1;
+    wait_cycles(20000);
+    measuring = 0;
+    retire_all();
+    expect_register(10'h000, BLOCK_ID);
+    expect_register(10'h003, 0);
+    expect_register(10'h004, model.lookups);
+    expect_register(10'h005, model.flushes);
+    expect_register(10'h006, model.overrides);
+    expect_register(10'h007, model.trainings);
+    print_figures();
+    $display("workload: %0d lookups, %0d trainings, %0d flushes, %0d overrides",
+             model.lookups, model.trainings, model.flushes, model.overrides);
+    goal(wrap_seen, "queue IDs wrapped at the queue depth");
+    goal(model.overrides > 100, "loop overrides in the workload");
+    goal(model.flushes > 100, "flushes in the workload");
+    goal(worst_latency == 5, "direction latency of five cycles");
+  endtask
+
+  // flushes at every phase of the lookup pipeline
+  task automatic test_flush_phases();
+    bonito_bpu_program_block block;
+    start_bench();
+    block = add_block(32'h0000_1101, 8'h03);
+    block.set(0, RANDOM, 50);
+    block.set(1, ALWAYS);
+    block = add_block(32'h0000_2202, 8'h01);
+    block.set(0, ALWAYS);
+    block = add_block(32'h0000_3303, 8'h0F);
+    block.set(2, LOOP, 4);
+
+    fetch_mode = 1;
+    bu_enabled = 1;
+    bu_flush_enabled = 0;
+    bu_retire_lag = 12;
+    wait_cycles(40);
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int distance = 1; distance <= 9; distance++) begin
+        bonito_bpu_block target;
+        longint flush_cycle;
+        int found;
+        found = 0;
+        while (!found) begin
+          target = null;
+          foreach (model.blocks[i])
+            if (model.blocks[i].squashed < 0 && model.blocks[i].retired < 0 &&
+                model.blocks[i].accepted + 5 == model.cycle - distance)
+              target = model.blocks[i];
+          if (target != null && model.cycle - last_flush_cycle > 12)
+            found = 1;
+          else
+            wait_cycles(1);
+        end
+        if (pass == 1)
+          fetch_pause = 1;
+        flush_now(target.id, random.below(4), random.chance(50));
+        flush_cycle = model.cycle;
+        wait_cycles(1);
+        if (!model.flush_legal && model.cycle - 1 == flush_cycle)
+          fail($sformatf("flush of qid %0d presented %0d cycles earlier not taken by the model", target.id, distance));
+        if (pass != 1) begin
+          // request after the flush
+          wait_cycles(5);
+          @(negedge clk);
+          #0.01;
+          if (pred_valid !== 1'b1 || pred_qid !== (target.id + 1) % QUEUE_DEPTH)
+            fail($sformatf("request after the flush of qid %0d in cycle %0d: pred_valid %b pred_qid %0d, expected qid %0d",
+                           target.id, flush_cycle, pred_valid, pred_qid, (target.id + 1) % QUEUE_DEPTH));
+        end
+        wait_cycles(3 + random.below(5));
+      end
+      // consecutive flushes
+      bu_retire_lag = 30;
+      wait_cycles(30);
+      begin
+        bonito_bpu_block live [$];
+        live_blocks(live);
+        if (live.size() > 8) begin
+          flush_now(live[6].id, 1, 1);
+          wait_cycles(1);
+          flush_now(live[2].id, 0, 0);
+          wait_cycles(1);
+          flush_now(live[4].id, 0, 1);
+          wait_cycles(1);
+        end
+      end
+      bu_retire_lag = 12;
+      wait_cycles(30);
+    end
+    retire_all();
+    expect_register(10'h003, 2);
+    expect_register(10'h005, model.flushes);
+  endtask
+
+  // loop of fixed trip count, learned and then predicted by the loop predictor
+  task automatic test_loop_learn();
+    bonito_bpu_program_block trainer;
+    bonito_bpu_program_block loop;
+    bonito_bpu_program_block other;
+    int replacements_before;
+    start_bench();
+
+    // The trainer shares the pattern counters of the loop but not its loop row, so the loop first mispredicts its exit
+    // and allocates with exit direction 0.
+    trainer = add_block(32'h2468_0a13, 8'h01);
+    trainer.set(0, LOOP, 20);
+    fetch_mode = 1;
+    bu_enabled = 1;
+    repeat_percent = 100;
+    wait_cycles(220);
+    fetch_mode = 0;
+    wait_idle();
+
+    working_set.delete();
+    recent.delete();
+    held = null;
+    loop = add_block(32'h2468_0a03, 8'h05);
+    loop.set(0, LOOP, 20);
+    loop.set(1, NEVER);
+    fetch_mode = 1;
+    wait_cycles(900);
+    goal(loop_exit_predictions >= 3, $sformatf("loop exits predicted by the loop predictor: %0d", loop_exit_predictions));
+
+    // replacement by age
+    other = add_block(32'h9999_9903, 8'h01);
+    other.set(0, RANDOM, 50);
+    working_set.delete(0);
+    recent.delete();
+    held = null;
+    replacements_before = model.replacements;
+    repeat_percent = 100;
+    wait_cycles(400);
+    goal(model.replacements > replacements_before, "loop entry replaced by a miss with age 0");
+    goal(model.age_writes > 10, "loop entry aged by misses");
+    fetch_mode = 0;
+    wait_idle();
+    expect_register(10'h006, model.overrides);
+  endtask
+
+  // one block looked up and retired in every cycle
+  task automatic test_one_block_loop();
+    bonito_bpu_program_block block;
+    real lookups_rate;
+    real trainings_rate;
+    start_bench();
+    // Only the last slot is ever taken. Active slots behind a taken one still advance their speculative state, which
+    // training does not follow.
+    block = add_block(32'h0c0f_fee5, 8'h0F);
+    block.set(0, NEVER);
+    block.set(1, NEVER);
+    block.set(2, NEVER);
+    block.set(3, ALWAYS);
+    fetch_mode = 1;
+    bu_enabled = 1;
+    repeat_percent = 100;
+    wait_cycles(1500);
+    fetch_cycles = 0;
+    accepted_requests = 0;
+    measured_trainings = 0;
+    measured_cycles = 0;
+    before_flushes = model.flushes;
+    measuring = 1;
+    wait_cycles(2000);
+    measuring = 0;
+    lookups_rate = real'(accepted_requests) / real'(fetch_cycles);
+    trainings_rate = real'(measured_trainings) / real'(measured_cycles);
+    $display("FIGURE one_block_lookups_per_cycle %0.4f", lookups_rate);
+    $display("FIGURE one_block_trainings_per_cycle %0.4f", trainings_rate);
+    goal(model.flushes == before_flushes, "no misprediction once the block is learned");
+    goal(lookups_rate == 1.0, "one lookup per cycle");
+    goal(trainings_rate > 0.999, "one retirement per cycle");
+    goal(model.overrides > 0, "loop overrides of the one-block loop");
+    retire_all();
+    expect_register(10'h007, model.trainings);
+  endtask
+
+  // two blocks that share a loop row, with the old owner's copies in flight
+  task automatic test_loop_replace();
+    bonito_bpu_program_block owner;
+    bonito_bpu_program_block intruder;
+    int replacements_before;
+    int stale_before;
+    int waited;
+    start_bench();
+    owner = add_block(32'h1357_9b2c, 8'h01);
+    owner.set(0, ALWAYS);
+    fetch_mode = 1;
+    bu_enabled = 1;
+    repeat_percent = 100;
+    wait_cycles(300);
+    fetch_mode = 0;
+    wait_idle();
+    goal(model.loop_table[0][12].valid && model.loop_table[0][12].confidence == 15, "owner's entry confident");
+
+    // age the owner's entry
+    working_set.delete();
+    recent.delete();
+    held = null;
+    intruder = add_block(32'h0246_8a0c, 8'h01);
+    intruder.set(0, CONTRARY);
+    fetch_mode = 1;
+    waited = 0;
+    while (model.loop_table[0][12].age != 0 && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    fetch_mode = 0;
+    wait_idle();
+    goal(model.loop_table[0][12].valid && model.loop_table[0][12].tag == owner.address[31:6] &&
+         model.loop_table[0][12].age == 0, "owner's entry aged to 0");
+
+    // The replacing miss retires late, so the owner's copies behind it read the old entry and generation.
+    working_set.delete();
+    recent.delete();
+    held = null;
+    working_set.push_back(intruder);
+    for (int i = 0; i < 7; i++)
+      working_set.push_back(owner);
+    ordered = 1;
+    bu_retire_gap = 6;
+    bu_same_cycle_percent = 0;
+    replacements_before = model.replacements;
+    stale_before = model.stale_hits;
+    fetch_mode = 1;
+    waited = 0;
+    while (model.replacements == replacements_before && waited < 500) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(40);
+    fetch_mode = 0;
+    wait_idle();
+    goal(model.replacements > replacements_before, "intruder replaced the owner's entry");
+    goal(model.stale_hits > stale_before, "owner's blocks with a stale generation retired");
+    goal(model.loop_table[0][12].tag == intruder.address[31:6], "intruder holds the row");
+
+    // both blocks, then owner alone
+    ordered = 0;
+    bu_retire_gap = 1;
+    bu_same_cycle_percent = 50;
+    repeat_percent = 30;
+    fetch_mode = 1;
+    wait_cycles(300);
+    retire_all();
+    expect_register(10'h006, model.overrides);
+  endtask
+
+  // retirement and flush of one block, back-to-back retirements, consecutive flushes
+  task automatic test_retire_flush();
+    bonito_bpu_program_block block;
+    bonito_bpu_block live [$];
+    bonito_bpu_block target;
+    start_bench();
+    block = add_block(32'h00aa_bb01, 8'h03);
+    block.set(0, RANDOM, 50);
+    block.set(1, ALWAYS);
+    block = add_block(32'h00cc_dd02, 8'h01);
+    block.set(0, LOOP, 5);
+
+    // empty queue
+    retire_now(0);
+    wait_cycles(1);
+    flush_now(0);
+    wait_cycles(4);
+    expect_error(3, "a retirement and a flush of an empty queue");
+
+    // flush of a retired block
+    fetch_mode = 1;
+    wait_cycles(8);
+    fetch_mode = 0;
+    wait_presented(8);
+    live_blocks(live);
+    retire_now(live[0].id, 1, 0);
+    wait_cycles(1);
+    flush_now(live[0].id, 0, 1);
+    wait_cycles(5);
+    expect_error(2, "a flush of a retired block");
+
+    // same block, same cycle
+    live_blocks(live);
+    retire_now(live[0].id, 1, 1);
+    flush_now(live[0].id, 0, 1);
+    wait_cycles(1);
+
+    // different blocks, same cycle
+    fetch_mode = 1;
+    wait_cycles(16);
+    fetch_mode = 0;
+    wait_presented(16);
+    live_blocks(live);
+    retire_now(live[0].id, 1, 0);
+    flush_now(live[12].id, 1, 0);
+    wait_cycles(1);
+
+    // consecutive flushes
+    live_blocks(live);
+    flush_now(live[8].id, 0, 1);
+    wait_cycles(1);
+    flush_now(live[9].id, 0, 0);
+    wait_cycles(1);
+    flush_now(live[4].id, 1, 1);
+    wait_cycles(1);
+    flush_now(live[4].id, 0, 0);
+    wait_cycles(5);
+    expect_error(2, "a flush of a squashed block");
+
+    // retirement out of order
+    live_blocks(live);
+    retire_now((live[0].id + 1) % QUEUE_DEPTH, 1, 1);
+    wait_cycles(5);
+    expect_error(1, "a retirement of a block that is not the oldest");
+
+    // flush of a block just presented
+    fetch_mode = 1;
+    wait_cycles(3);
+    fetch_mode = 0;
+    target = null;
+    while (target == null) begin
+      foreach (model.blocks[i])
+        if (model.blocks[i].squashed < 0 && model.blocks[i].retired < 0 && model.blocks[i].accepted + 5 == model.cycle)
+          target = model.blocks[i];
+      if (target == null)
+        wait_cycles(1);
+    end
+    flush_now(target.id, 0, 0);
+    wait_cycles(1);
+    flush_now(target.id, 1, 1);
+    wait_cycles(5);
+    expect_error(2, "a flush of a block presented in the same cycle");
+    retire_all();
+
+    // back-to-back retirements
+    fetch_mode = 1;
+    bu_enabled = 1;
+    bu_same_cycle_percent = 50;
+    wait_cycles(400);
+    fetch_mode = 0;
+    wait_idle();
+    expect_error(0, "a correct branch unit");
+    expect_register(10'h007, model.trainings);
+    expect_register(10'h005, model.flushes);
+
+    // flush of a freed block
+    flush_now(model.last_id);
+    wait_cycles(5);
+    expect_error(2, "a flush of a freed block");
+  endtask
+
+  // rst_n in mid-traffic, and retirements and flushes during reset and clear
+  task automatic test_core_reset();
+    bonito_bpu_program_block block;
+    int lengths [4] = '{3, 5, 4, 12};
+    start_bench();
+    block = add_block(32'h00ab_cd01, 8'h03);
+    block.set(0, RANDOM, 40);
+    block.set(1, ALWAYS);
+    block = add_block(32'h00ef_0102, 8'h01);
+    block.set(0, LOOP, 7);
+    block = add_block(32'h0345_6789, 8'h0F);
+    block.set(1, RANDOM, 50);
+    fetch_mode = 1;
+    bu_enabled = 1;
+    check_first_prediction = 1;
+
+    for (int round = 0; round < 4; round++) begin
+      bu_retire_percent = (round == 2) ? 0 : 100;
+      wait_cycles(150 + random.below(20));
+      rst_n_next = 0;
+      wait_cycles(1);
+      bu_enabled = 0;
+      for (int i = 1; i < lengths[round]; i++) begin
+        if (i == 1) begin
+          retire_now(random.below(QUEUE_DEPTH), 1, 1);
+          flush_now(random.below(QUEUE_DEPTH), 0, 1);
+        end
+        wait_cycles(1);
+      end
+      rst_n_next = 1;
+      wait_cycles(1);
+      bu_enabled = 1;
+      bu_retire_percent = 100;
+      if (round == 3) begin
+        // reset during the clear
+        wait_cycles(60);
+        rst_n_next = 0;
+        wait_cycles(3);
+        rst_n_next = 1;
+        wait_cycles(1);
+      end
+      if (round == 0) begin
+        wait_cycles(10);
+        retire_now(0, 1, 1);
+        wait_cycles(1);
+        flush_now(0, 0, 1);
+        wait_cycles(3);
+        expect_error(3, "a retirement and a flush during the table clear");
+      end
+      // first request after the clear
+      while (model.cycle < release_cycle + 140)
+        wait_cycles(1);
+      goal(first_prediction_seen, $sformatf("a prediction after the clear of round %0d", round));
+    end
+
+    // requests during reset
+    wait_cycles(100);
+    fetch_mode = 0;
+    wait_idle();
+    expect_error(0, "idle traffic");
+    rst_n_next = 0;
+    wait_cycles(2);
+    retire_now(0, 1, 1);
+    flush_now(0, 0, 1);
+    wait_cycles(3);
+    rst_n_next = 1;
+    wait_cycles(4);
+    expect_error(0, "a retirement and a flush during reset");
+    wait_clear();
+    retire_all();
+    expect_register(10'h002, 32'h0000_0001);
+  endtask
+
+  // reg_rst_n alone and rst_n alone, in mid-access and mid-traffic
+  task automatic test_reg_reset();
+    bonito_bpu_program_block block;
+    bit [31:0] value;
+    bit [2:0] written;
+    start_bench();
+    block = add_block(32'h0101_0101, 8'h03);
+    block.set(0, RANDOM, 30);
+    block.set(1, LOOP, 5);
+    block = add_block(32'h0202_0202, 8'h01);
+    block.set(0, ALWAYS);
+    fetch_mode = 1;
+    bu_enabled = 1;
+    wait_cycles(50);
+
+    // reg_rst_n in mid-read
+    for (int round = 0; round < 6; round++) begin
+      fork
+        register_read(10'h004 + round % 4, value);
+        begin
+          repeat (1 + round) @(negedge reg_clk);
+          reg_rst_n = 0;
+        end
+      join
+      repeat (1 + round % 3) @(negedge reg_clk);
+      register_read(10'h000, value, 1);
+      if (value !== BLOCK_ID)
+        fail($sformatf("ID read 0x%08h in the first cycle after reg_rst_n", value));
+      wait_cycles(10 + random.below(10));
+    end
+
+    // reg_rst_n in mid-write
+    fetch_mode = 0;
+    wait_idle();
+    written = 3'b011;
+    fork
+      register_write(10'h001, written);
+      begin
+        repeat (2) @(negedge reg_clk);
+        reg_rst_n = 0;
+      end
+    join
+    repeat (2) @(negedge reg_clk);
+    register_access(0, 10'h001, 0, value, 1, 1);
+    if (value !== 7 && value !== written)
+      fail($sformatf("CTRL read 0x%08h after a write cut by reg_rst_n, expected 7 or %0d", value, written));
+    model.control = value[2:0];
+    register_write(10'h001, 7);
+    expect_register(10'h001, 7);
+
+    // rst_n in mid-write
+    fork
+      register_write(10'h001, 3'b101);
+      begin
+        wait_cycles(1);
+        rst_n_next = 0;
+        wait_cycles(60);
+        rst_n_next = 1;
+      end
+    join
+    expect_register(10'h001, 3'b101);
+    register_write(10'h001, 7);
+    wait_clear();
+
+    // rst_n in mid-read
+    fetch_mode = 1;
+    wait_cycles(100);
+    fork
+      register_read(10'h004, value);
+      begin
+        wait_cycles(2);
+        rst_n_next = 0;
+        wait_cycles(40);
+        rst_n_next = 1;
+      end
+    join
+    wait_clear();
+
+    // access right after rst_n
+    wait_cycles(100);
+    fetch_mode = 0;
+    rst_n_next = 0;
+    wait_cycles(30);
+    rst_n_next = 1;
+    @(negedge clk);
+    register_read(10'h002, value);
+    if (value !== 0)
+      fail($sformatf("STATUS read 0x%08h just after rst_n, expected 0 during the clear", value));
+    wait_clear();
+    expect_register(10'h002, 1);
+
+    // reg_rst_n with no access
+    fetch_mode = 1;
+    wait_cycles(100);
+    @(negedge reg_clk);
+    reg_rst_n = 0;
+    repeat (3) @(negedge reg_clk);
+    reg_rst_n = 1;
+    expect_register(10'h001, 7);
+    retire_all();
+    expect_register(10'h004, model.lookups);
+    expect_register(10'h007, model.trainings);
+  endtask
+
+  // register map and the enables of CTRL
+  task automatic test_registers();
+    bonito_bpu_program_block block;
+    bit [31:0] value;
+    bonito_bpu_program_block always_taken;
+
+    rst_n_next = 0;
+    reg_rst_n = 0;
+    bench_running = 1;
+    wait_cycles(6);
+    @(negedge reg_clk);
+    reg_rst_n = 1;
+    @(posedge clk);
+    rst_n_next = 1;
+    // during the clear
+    expect_register(10'h002, 0);
+    expect_register(10'h000, BLOCK_ID);
+    expect_register(10'h001, 7);
+    wait_clear();
+    expect_register(10'h002, 1);
+    expect_register(10'h003, 0);
+    for (int a = 4; a < 8; a++)
+      expect_register(a, 0);
+
+    // unmapped and read-only
+    register_write(10'h000, 32'h0);
+    register_write(10'h002, 32'hffff_ffff);
+    register_write(10'h004, 32'h1234_5678);
+    register_write(10'h008, 32'hffff_ffff);
+    register_write(10'h3ff, 32'hffff_ffff);
+    expect_register(10'h008, 0);
+    expect_register(10'h3ff, 0);
+    expect_register(10'h200, 0);
+    expect_register(10'h000, BLOCK_ID);
+    expect_register(10'h004, 0);
+    register_write(10'h001, 32'hffff_fff8);
+    expect_register(10'h001, 0);
+    register_write(10'h001, 32'h7);
+    expect_register(10'h001, 7);
+
+    always_taken = add_block(32'h0055_aa01, 8'h03);
+    always_taken.set(0, NEVER);
+    always_taken.set(1, ALWAYS);
+    block = add_block(32'h0066_bb02, 8'h01);
+    block.set(0, LOOP, 4);
+
+    // all enables on
+    fetch_mode = 1;
+    bu_enabled = 1;
+    wait_cycles(300);
+    fetch_mode = 0;
+    wait_idle();
+    goal(model.overrides > 0, "loop overrides before CTRL is changed");
+    expect_register(10'h004, model.lookups);
+    expect_register(10'h005, model.flushes);
+    expect_register(10'h006, model.overrides);
+    expect_register(10'h007, model.trainings);
+
+    // each enable off
+    for (int setting = 0; setting < 4; setting++) begin
+      bit [2:0] control;
+      control = (setting == 0) ? 3'b110 : (setting == 1) ? 3'b101 : (setting == 2) ? 3'b011 : 3'b000;
+      register_write(10'h001, control);
+      expect_register(10'h001, control);
+      fetch_mode = 1;
+      wait_cycles(150);
+      fetch_mode = 0;
+      wait_idle();
+      expect_register(10'h006, model.overrides);
+      expect_register(10'h007, model.trainings);
+      register_write(10'h001, 7);
+      fetch_mode = 1;
+      wait_cycles(100);
+      fetch_mode = 0;
+      wait_idle();
+    end
+
+    // occupancy
+    bu_enabled = 0;
+    for (int i = 0; i < 10; i++)
+      fetch_one(always_taken.address, always_taken.mask);
+    wait_cycles(12);
+    expect_register(10'h002, 32'h0000_0a01);
+    bu_enabled = 1;
+    wait_idle();
+    expect_register(10'h002, 32'h0000_0001);
+
+    // ERROR bits
+    retire_now(5);
+    wait_cycles(5);
+    expect_register(10'h003, 1);
+    flush_now(9);
+    wait_cycles(5);
+    expect_register(10'h003, 3);
+    register_write(10'h003, 32'h0000_0001);
+    expect_register(10'h003, 2);
+    register_write(10'h003, 32'hffff_fffc);
+    expect_register(10'h003, 2);
+    register_write(10'h003, 32'h0000_0002);
+    expect_register(10'h003, 0);
+
+    // full queue
+    bu_enabled = 0;
+    fetch_mode = 1;
+    wait_cycles(80);
+    fetch_mode = 0;
+    wait_cycles(10);
+    goal(model.occupancy >= QUEUE_DEPTH - 3, $sformatf("queue filled, occupancy %0d", model.occupancy));
+    expect_register(10'h002, model.read_register(2));
+    retire_all();
+    expect_register(10'h004, model.lookups);
+    expect_register(10'h005, model.flushes);
+    expect_register(10'h006, model.overrides);
+    expect_register(10'h007, model.trainings);
+  endtask
+
+  // random mixes
+  task automatic test_random();
+    int phases;
+    start_bench();
+    for (int i = 0; i < 24; i++) begin
+      bonito_bpu_program_block block;
+      bit [31:0] tag;
+      bit [7:0] mask;
+      tag = random.next();
+      // shared rows
+      if (i % 4 == 1) begin
+        bit [31:0] previous;
+        previous = bonito_bpu_model::block_tag(working_set[i - 1].address);
+        tag[7:0] = previous[7:0];
+      end
+      if (i % 6 == 2)
+        tag[4:0] = 5'd7;
+      case (random.below(6))
+        0: mask = 0;
+        1: mask = 8'hff;
+        2: mask = random.next() | 8'h81;
+        default: mask = random.next();
+      endcase
+      block = add_block(tag, mask, (i % 3 == 0) ? random.next() : 0);
+      for (int k = 0; k < 4; k++) begin
+        case (random.below(5))
+          0: block.set(k, NEVER);
+          1: block.set(k, ALWAYS);
+          2: block.set(k, LOOP, 2 + random.below(24));
+          3: block.set(k, RANDOM, random.below(100));
+          4: block.set(k, PERIODIC, 2 + random.below(6), random.next());
+        endcase
+      end
+    end
+    bu_enabled = 1;
+    bu_flush_wait = 4;
+    bu_illegal_percent = 1;
+    fork
+      begin
+        phases = 12;
+        for (int phase = 0; phase < phases; phase++) begin
+          fetch_mode = random.chance(60) ? 1 : 2;
+          fetch_percent = 30 + random.below(70);
+          bu_retire_percent = random.chance(30) ? 10 + random.below(40) : 100;
+          bu_same_cycle_percent = random.below(100);
+          bu_retire_gap = 1 + random.below(3);
+          repeat_percent = random.below(50);
+          wait_cycles(400 + random.below(400));
+        end
+      end
+      begin
+        bit [31:0] value;
+        for (int i = 0; i < 30; i++) begin
+          register_read(random.below(9), value);
+          repeat (random.below(20)) @(negedge reg_clk);
+        end
+      end
+    join
+    bu_illegal_percent = 0;
+    bu_retire_percent = 100;
+    retire_all();
+    for (int a = 0; a < 8; a++)
+      expect_register(a, model.read_register(a));
+    $display("random: fetch_ready low %0d cycles, %0d flushes near full, %0d zero masks, %0d wide masks, %0d high addresses, %0d history aliases, %0d loop aliases",
+             ready_low_cycles, flushes_while_full, zero_masks, wide_masks, high_addresses, model.history_aliases, model.loop_aliases);
+    goal(ready_low_cycles > 50, "queue full with fetch_ready low");
+    goal(flushes_while_full > 0, "flushes with the queue nearly full");
+    goal(zero_masks > 0 && wide_masks > 0, "masks with no branch and with more than four");
+    goal(high_addresses > 0, "addresses above bit 31");
+    goal(model.history_aliases > 0 && model.loop_aliases > 0, "history and loop rows shared by other tags");
+  endtask
+
+  // watchdog
+  initial begin
+    #200us;
+    $display("watchdog expired in test %s", test_name);
+    fail("watchdog");
+    finish_bench();
+  end
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
+    model = new(QUEUE_DEPTH);
+    random = new(seed);
+    held = null;
+    case (test_name)
+      "workload":       test_workload();
+      "flush_phases":   test_flush_phases();
+      "loop_learn":     test_loop_learn();
+      "one_block_loop": test_one_block_loop();
+      "loop_replace":   test_loop_replace();
+      "retire_flush":   test_retire_flush();
+      "core_reset":     test_core_reset();
+      "reg_reset":      test_reg_reset();
+      "registers":      test_registers();
+      "random":         test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(10);
+    finish_bench();
+  end
+
+endmodule
