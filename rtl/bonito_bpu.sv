@@ -1,5 +1,5 @@
 module bonito_bpu #(
-  parameter int QUEUE_DEPTH = 48
+  parameter int QUEUE_DEPTH = 38
 ) (
   input  logic        clk,
   input  logic        rst_n,
