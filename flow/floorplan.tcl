@@ -79,8 +79,9 @@ foreach {name anchor dx dy orient side} $macro_places {
 }
 
 # pin channels
-# The blockages are soft and stop short of the row ends, because the
-# detailed placer rejects fixed end caps and taps that lie under a hard one.
+# Soft blockages keep the global placer out of the channels, and the
+# detailed placer still accepts the fixed taps and end caps under them.
+# DEF has no blockage that is both soft and partial.
 set row_end_gap 1.0
 foreach {name anchor dx dy orient side} $macro_places {
   set box [[find_macro $name] getBBox]
@@ -94,7 +95,6 @@ foreach {name anchor dx dy orient side} $macro_places {
     set right [expr {$x1 - $macro_halo - $row_end_gap}]
   }
   set blockage [odb::dbBlockage_create $block [dbu $left] [$box yMin] [dbu $right] [$box yMax]]
-  $blockage setMaxDensity $channel_density
   $blockage setSoft
 }
 

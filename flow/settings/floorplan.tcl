@@ -6,7 +6,6 @@ set y_grid 2.16
 set y_grid_macro 0.048
 set pin_channel 10.0
 set macro_halo 2.0
-set channel_density 0.5
 set min_row_length 14.0
 
 # Cell area in um2, counted with every flop as its scan twin. Leave it empty
