@@ -65,3 +65,5 @@ doc/images/placed.png: $(FLOW_OUT)/place.odb flow/picture.py
 
 clean-flow:
 	rm -f $(foreach stage,$(STAGES),$(FLOW_OUT)/$(stage).*)
+
+include test.mk

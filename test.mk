@@ -1,0 +1,18 @@
+# The README's test command, which CI runs on a clean checkout.
+SIGNOFF_CONFIG := signoff/bonito_bpu.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: test test-function test-flow test-early
+
+test: test-function test-flow test-early
+
+# bench on the RTL, coverage and mutants
+test-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/test-function
+
+# flow through placement, equivalence of the placed netlist, floorplan and scan targets
+test-flow: place equiv-placed equiv-selftest check
+
+# constraints and taps of the placed design
+test-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/place.def --out $(SIGNOFF_OUT)/test-early
