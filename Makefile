@@ -13,14 +13,18 @@ export FLOW_NETLIST := $(abspath $(NETLIST))
 export FLOW_SDC := $(abspath $(SDC))
 export FLOW_THREADS := $(THREADS)
 
-STAGES := setup floorplan power place
+STAGES := setup floorplan power place cts route final
 
-.PHONY: all place floorplan check check-floorplan check-floorplan-case picture clean-flow FORCE
+.PHONY: all place floorplan cts route final gds check check-floorplan check-floorplan-case picture clean-flow FORCE
 .PRECIOUS: $(FLOW_OUT)/%.sum $(FLOW_OUT)/%.odb
 all: place
 
 place: $(FLOW_OUT)/place.odb
 floorplan: $(FLOW_OUT)/floorplan.odb
+cts: $(FLOW_OUT)/cts.odb
+route: $(FLOW_OUT)/route.odb
+final: $(FLOW_OUT)/final.odb
+gds: $(FLOW_OUT)/final.gds
 
 # A stage runs again only when the checksum of its inputs changes, so
 # touching a file without editing it costs nothing.
@@ -28,6 +32,9 @@ INPUTS_setup := $(NETLIST) $(SDC) flow/common.tcl flow/setup.tcl flow/settings/s
 INPUTS_floorplan := $(FLOW_OUT)/setup.odb flow/floorplan.tcl flow/scan_swap.tcl flow/settings/floorplan.tcl
 INPUTS_power := $(FLOW_OUT)/floorplan.odb flow/power.tcl flow/settings/power.tcl
 INPUTS_place := $(FLOW_OUT)/power.odb $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/settings/place.tcl
+INPUTS_cts := $(FLOW_OUT)/place.odb $(SDC) flow/common.tcl flow/cts.tcl flow/clock_tree.tcl flow/settings/cts.tcl
+INPUTS_route := $(FLOW_OUT)/cts.odb $(SDC) flow/route.tcl flow/settings/route.tcl
+INPUTS_final := $(FLOW_OUT)/route.odb $(SDC) flow/final.tcl
 
 $(FLOW_OUT)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -38,11 +45,14 @@ $(FLOW_OUT)/setup.sum: $(NETLIST)
 $(FLOW_OUT)/floorplan.sum: $(FLOW_OUT)/setup.odb
 $(FLOW_OUT)/power.sum: $(FLOW_OUT)/floorplan.odb
 $(FLOW_OUT)/place.sum: $(FLOW_OUT)/power.odb
+$(FLOW_OUT)/cts.sum: $(FLOW_OUT)/place.odb
+$(FLOW_OUT)/route.sum: $(FLOW_OUT)/cts.odb
+$(FLOW_OUT)/final.sum: $(FLOW_OUT)/route.odb
 
 $(FLOW_OUT)/%.odb: $(FLOW_OUT)/%.sum
 	@test -n "$(PNR)" || { echo "PNR is not set: $(TOOLS_MK) is missing"; exit 1; }
 	$(PNR) -exit flow/$*.tcl > $(FLOW_OUT)/$*.log 2>&1 || { tail -20 $(FLOW_OUT)/$*.log; exit 1; }
-	@grep -E '^(floorplan|scan|power|place):' $(FLOW_OUT)/$*.log || true
+	@grep -E '^(floorplan|scan|power|place|cts|global_route|repaired|route|final):' $(FLOW_OUT)/$*.log || true
 
 check: check-floorplan check-floorplan-case
 
@@ -66,4 +76,5 @@ doc/images/placed.png: $(FLOW_OUT)/place.odb flow/picture.py
 clean-flow:
 	rm -f $(foreach stage,$(STAGES),$(FLOW_OUT)/$(stage).*)
 
+include scripts/checks.mk
 include test.mk

@@ -1,0 +1,121 @@
+set check_corners {SS FF}
+source [file join [file dirname [info script]] load_layout.tcl]
+
+proc area {master} {
+  return [expr {double([$master getWidth]) * [$master getHeight] / $::units / $::units}]
+}
+
+# outline
+# The outline is sized in steps of 2.16 um, which move the ratio by about 0.03 at this size,
+# so 1.6:1 is held to within 0.05.
+set die [$block getDieArea]
+set width [expr {double([$die dx]) / $units}]
+set height [expr {double([$die dy]) / $units}]
+set aspect [expr {$width / $height}]
+result outline [expr {$aspect >= 1.55 && $aspect <= 1.65}] \
+  [format "die %.2f x %.2f um, %.3f:1 (window 1.55 to 1.65)" $width $height $aspect]
+
+# cells, without fill and decap
+set cells 0
+set slvt 0
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+set hold_buffers 0
+set hold_area 0.0
+set instances 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [area $master]}]
+    incr instances
+    continue
+  }
+  switch [$master getType] {
+    CORE_SPACER {
+      continue
+    }
+    CORE_WELLTAP {
+      set tap_area [expr {$tap_area + [area $master]}]
+      continue
+    }
+  }
+  incr instances
+  incr cells
+  set cell_area [expr {$cell_area + [area $master]}]
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+  # Hold repair names each buffer it adds hold<N>, and no other step uses that name.
+  if {[regexp {(^|[./])hold[0-9]+$} [$inst getName]]} {
+    incr hold_buffers
+    set hold_area [expr {$hold_area + [area $master]}]
+  }
+}
+
+# utilization
+# Repair and the clock tree add cells after the floorplan is sized for 53%, so the window is 3 points either side.
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+set utilization [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+result utilization [expr {$utilization >= 50 && $utilization <= 56}] \
+  [format "%.1f%% of %.0f um2 core (cells %.0f, taps %.0f, macros %.0f um2, window 50 to 56%%)" \
+    $utilization $core_area $cell_area $tap_area $macro_area]
+
+# threshold voltage mix
+set slvt_share [expr {$cells > 0 ? 100.0 * $slvt / $cells : 0}]
+result slvt [expr {$cells > 0 && $slvt_share <= 25}] [format "%d of %d cells SLVT, %.1f%% (at most 25%%)" $slvt $cells $slvt_share]
+
+# hold buffers
+set hold_share [expr {$cell_area > 0 ? 100 * $hold_area / $cell_area : 0}]
+result hold-buffers [expr {$hold_share < 8}] \
+  [format "%d buffers named hold<N>, %.1f um2, %.2f%% of %.0f um2 cell area (under 8%%)" $hold_buffers $hold_area $hold_share $cell_area]
+
+# B0 headroom
+# A hold endpoint counts when its slack at SS or FF is under 10 ps, which covers the 5 ps that
+# B0 adds to the uncertainty with as much again to spare. A fix can take more than one cell, so
+# the sum is held to half of the 4% of instances that B0 may change.
+set b0_slew 75.0
+set b0_hold_slack 10.0
+set slow_nets {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin is_clock]} {
+    continue
+  }
+  if {[get_property $pin slew_max] > $b0_slew} {
+    set net [get_nets -of_objects $pin]
+    if {$net ne ""} {
+      dict set slow_nets [get_full_name $net] 1
+    }
+  }
+}
+foreach port [get_ports *] {
+  if {![get_property $port is_clock] && [get_property $port slew_max] > $b0_slew} {
+    dict set slow_nets [get_full_name $port] 1
+  }
+}
+set short_endpoints {}
+foreach check_corner $check_corners {
+  foreach path [find_timing_paths -path_delay min -corner $check_corner -slack_max $b0_hold_slack \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set short_endpoints [get_full_name [get_property $path endpoint]] 1
+  }
+}
+set headroom [expr {[dict size $slow_nets] + [dict size $short_endpoints]}]
+set budget [expr {0.04 * $instances}]
+set routed [expr {$routed_nets > 0.9 * [llength [$block getNets]]}]
+result b0-headroom [expr {$routed && $headroom <= $budget / 2}] \
+  [format "%d nets over %.0f ps and %d hold endpoints under %.0f ps, %d in all, %.2f%% of %d instances (at most half of the B0 budget of 4%%)%s" \
+    [dict size $slow_nets] $b0_slew [dict size $short_endpoints] $b0_hold_slack $headroom [expr {100.0 * $headroom / $instances}] $instances \
+    [expr {$routed ? "" : ", not a routed database"}]]
+
+puts [format "FIGURE outline_aspect %.3f" $aspect]
+puts [format "FIGURE utilization_pct %.1f" $utilization]
+puts [format "FIGURE slvt_pct %.1f" $slvt_share]
+puts [format "FIGURE hold_buffer_area_pct %.2f" $hold_share]
+puts [format "FIGURE b0_headroom_count %d" $headroom]
+
+puts "$failures checks failed"
+if {$failures > 0} {
+  exit 1
+}

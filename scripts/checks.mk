@@ -1,0 +1,113 @@
+SIM_OPTIONS_MK ?= tools/sim_options.mk
+-include $(SIM_OPTIONS_MK)
+
+CHECKS_OUT ?= build/checks
+CHECK_FLOW ?= $(or $(FLOW_OUT),build/flow)
+CHECK_SDC ?= constraints/bonito_bpu.sdc
+CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_MACROS ?= $(wildcard rtl/macros/*.sv)
+
+# the latest database and netlist that the flow has written, and parasitics beside the database if any
+CHECK_DEF ?= $(firstword $(wildcard $(addprefix $(CHECK_FLOW)/,final.def route.def cts.def place.def)))
+CHECK_NETLIST ?= $(firstword $(wildcard $(addprefix $(CHECK_FLOW)/,final.v route.v cts.v place.v)))
+CHECK_SPEF ?= $(wildcard $(basename $(CHECK_DEF)).spef)
+
+SCAN_OUT ?= $(CHECKS_OUT)/scan
+RESET_X_OUT ?= $(CHECKS_OUT)/reset-x
+CLOCK_OUT ?= $(CHECKS_OUT)/clock
+TARGETS_OUT ?= $(CHECKS_OUT)/targets
+
+CHECKS := check-scan check-scan-case check-reset-x check-reset-x-case check-clock check-clock-case check-targets check-targets-case
+
+.PHONY: checks $(CHECKS)
+
+checks: $(CHECKS)
+
+# $(call scan_shift,NETLIST,OUT)
+define scan_shift
+test -n "$(1)" || { echo "FAIL  scan-shift: no netlist in $(CHECK_FLOW)"; exit 1; }; \
+mkdir -p $(2) && \
+echo "scan-shift: $(1)" && \
+python3 scripts/scan_chains.py $(1) -o $(2)/chains.svh && \
+python3 scripts/kit_models.py $(1) -o $(2)/cells.v && \
+{ $(call simulate,scan_shift_tb,$(2),scripts/scan_shift_tb.sv $(1) $(CHECK_MACROS),$(2)/cells.v,$(2)/sim.log); \
+  status=$$?; \
+  grep -E '^(pass|FAIL|FIGURE|scan-shift)' $(2)/sim.log || tail -20 $(2)/sim.log; \
+  test $$status -eq 0 && grep -q '^scan-shift: PASS' $(2)/sim.log; }
+endef
+
+# $(call reset_x,RTL_FILES,OUT)
+define reset_x
+mkdir -p $(2) && \
+python3 scripts/kit_models.py $(1) -o $(2)/cells.v && \
+{ $(call simulate,reset_x_tb,,scripts/reset_x_tb.sv $(1) $(CHECK_MACROS),$(2)/cells.v,$(2)/sim.log); \
+  status=$$?; \
+  grep -E '^(pass|FAIL|FIGURE|reset-x)' $(2)/sim.log || tail -20 $(2)/sim.log; \
+  test $$status -eq 0 && grep -q '^reset-x: PASS' $(2)/sim.log; }
+endef
+
+# $(call layout_check,SCRIPT,OUT,CASE)
+define layout_check
+test -n "$(CHECK_DEF)" || { echo "FAIL  no database in $(CHECK_FLOW)"; exit 1; }; \
+test -n "$(PNR)" || { echo "FAIL  PNR is not set"; exit 1; }; \
+mkdir -p $(2) && \
+{ CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_SDC=$(abspath $(CHECK_SDC)) CHECK_SPEF=$(abspath $(CHECK_SPEF)) CHECK_CASE=$(3) \
+    $(PNR) -exit $(1) > $(2)/check.log 2>&1; \
+  status=$$?; \
+  if grep -q '^database:' $(2)/check.log; then sed -n '/^case:/p; /^database:/,$$p' $(2)/check.log; else tail -20 $(2)/check.log; fi; \
+  test $$status -eq 0 && grep -q '^0 checks failed' $(2)/check.log; }
+endef
+
+# $(call expect_failure,NAME,COMMAND,LOG,EXPECTED_LINE,INPUT)
+define expect_failure
+mkdir -p $(dir $(3)); \
+( $(2) ) > $(3) 2>&1; \
+if [ $$? -ne 0 ] && grep -E '$(4)' $(3); then \
+  echo "pass  $(1): the check failed on $(5)"; \
+else \
+  tail -20 $(3); echo "FAIL  $(1): the check did not fail on $(5) with '$(4)'"; exit 1; \
+fi
+endef
+
+check-scan:
+	@test -f $(SIM_OPTIONS_MK) || { echo "FAIL  scan-shift: $(SIM_OPTIONS_MK) is missing"; exit 1; }
+	@$(call scan_shift,$(CHECK_NETLIST),$(SCAN_OUT))
+
+check-scan-case:
+	@test -n "$(CHECK_NETLIST)" || { echo "FAIL  check-scan-case: no netlist in $(CHECK_FLOW)"; exit 1; }
+	@mkdir -p $(CHECKS_OUT)/scan-case
+	@sed -f tests/cases/scan_enable_low.sed $(CHECK_NETLIST) > $(CHECKS_OUT)/scan-case/netlist.v
+	@! cmp -s $(CHECK_NETLIST) $(CHECKS_OUT)/scan-case/netlist.v || { echo "FAIL  check-scan-case: the netlist was not changed"; exit 1; }
+	@$(call expect_failure,check-scan-case,$(call scan_shift,$(CHECKS_OUT)/scan-case/netlist.v,$(CHECKS_OUT)/scan-case),$(CHECKS_OUT)/scan-case/check.log,^FAIL  chain,tests/cases/scan_enable_low.sed)
+
+check-reset-x:
+	@test -f $(SIM_OPTIONS_MK) || { echo "FAIL  reset-x: $(SIM_OPTIONS_MK) is missing"; exit 1; }
+	@$(call reset_x,$(CHECK_RTL),$(RESET_X_OUT))
+
+# $(call reset_x_case,SED_SCRIPT,RTL_FILE,EXPECTED_LINE)
+define reset_x_case
+mkdir -p $(CHECKS_OUT)/reset-x-case/$(basename $(notdir $(1))) && \
+sed -f $(1) $(2) > $(CHECKS_OUT)/reset-x-case/$(basename $(notdir $(1)))/$(notdir $(2)) || exit 1; \
+if cmp -s $(2) $(CHECKS_OUT)/reset-x-case/$(basename $(notdir $(1)))/$(notdir $(2)); then \
+  echo "FAIL  check-reset-x-case: $(1) did not change $(2)"; exit 1; \
+fi; \
+$(call expect_failure,check-reset-x-case,$(call reset_x,$(patsubst $(2),$(CHECKS_OUT)/reset-x-case/$(basename $(notdir $(1)))/$(notdir $(2)),$(CHECK_RTL)),$(CHECKS_OUT)/reset-x-case/$(basename $(notdir $(1)))),$(CHECKS_OUT)/reset-x-case/$(basename $(notdir $(1))).log,$(3),$(1))
+endef
+
+# The loop counters' missed reset shows as a loop predictor that never overrides,
+# because the RTL's if statements read an unknown count as false.
+check-reset-x-case:
+	@$(call reset_x_case,tests/cases/reset_x_gate.sed,rtl/bpu_loop_counters.sv,^FAIL  traffic)
+	@$(call reset_x_case,tests/cases/reset_x_ctrl.sed,rtl/bpu_registers.sv,^FAIL  core outputs)
+
+check-clock:
+	@$(call layout_check,scripts/check_clock.tcl,$(CLOCK_OUT),$(CHECK_CASE))
+
+check-clock-case:
+	@$(call expect_failure,check-clock-case,$(call layout_check,scripts/check_clock.tcl,$(CHECKS_OUT)/clock-case,tests/cases/clock_detour.tcl),$(CHECKS_OUT)/clock-case.log,^FAIL  insertion,tests/cases/clock_detour.tcl)
+
+check-targets:
+	@$(call layout_check,scripts/check_targets.tcl,$(TARGETS_OUT),$(CHECK_CASE))
+
+check-targets-case:
+	@$(call expect_failure,check-targets-case,$(call layout_check,scripts/check_targets.tcl,$(CHECKS_OUT)/targets-case,tests/cases/targets_slvt.tcl),$(CHECKS_OUT)/targets-case.log,^FAIL  slvt,tests/cases/targets_slvt.tcl)
