@@ -39,7 +39,7 @@
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=tables"
     ]
   },
   "spec": "doc/interface.rst",

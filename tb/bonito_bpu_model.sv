@@ -86,6 +86,7 @@ package bonito_bpu_model_pkg;
     bonito_bpu_block accepted_block;
     bonito_bpu_block presented_block;
     bonito_bpu_block flushed_block;
+    bonito_bpu_block retired_block;
     bit              retire_legal;
     bit              flush_legal;
 
@@ -96,6 +97,7 @@ package bonito_bpu_model_pkg;
     int loop_exits;
     int history_aliases;
     int loop_aliases;
+    bit [3:0] high_age_misses [64];
 
     function new(int queue_depth);
       depth = queue_depth;
@@ -193,6 +195,7 @@ package bonito_bpu_model_pkg;
       accepted_block = null;
       presented_block = null;
       flushed_block = null;
+      retired_block = null;
       retire_legal = 0;
       flush_legal = 0;
 
@@ -227,6 +230,7 @@ package bonito_bpu_model_pkg;
       if (retire_valid) begin
         if (in_range.size() > 0 && in_range[0].id == retire_qid) begin
           retire_legal = 1;
+          retired_block = in_range[0];
           in_range[0].retired = cycle;
           trainings++;
           if (control[2])
@@ -466,6 +470,8 @@ package bonito_bpu_model_pkg;
             generation_now[k][row] = !generation_now[k][row];
             replacements++;
           end else begin
+            if (block.age[k] >= 4'd8)
+              high_age_misses[block.id][k] = 1;
             training.loop_write[k] = 2;
             training.loop_entry[k] = '0;
             training.loop_entry[k].age = block.age[k] - 4'd1;

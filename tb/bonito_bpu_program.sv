@@ -1,6 +1,6 @@
 package bonito_bpu_program_pkg;
 
-  typedef enum int {NEVER, ALWAYS, LOOP, RANDOM, PERIODIC, CONTRARY} behaviour_t;
+  typedef enum int {NEVER, ALWAYS, LOOP, EXIT_TAKEN, RANDOM, PERIODIC, CONTRARY} behaviour_t;
 
   // xorshift, so that every simulator draws the same outcomes
   class bonito_bpu_random;
@@ -59,13 +59,14 @@ package bonito_bpu_program_pkg;
     function bit outcome(int slot, bonito_bpu_random random, bit predicted);
       bit taken;
       case (behaviour[slot])
-        NEVER:    taken = 0;
-        ALWAYS:   taken = 1;
-        LOOP:     taken = (count[slot] % length[slot]) != length[slot] - 1;
-        RANDOM:   taken = random.chance(length[slot]);
-        PERIODIC: taken = outcomes[slot][count[slot] % length[slot]];
-        CONTRARY: taken = !predicted;
-        default:  taken = 0;
+        NEVER:      taken = 0;
+        ALWAYS:     taken = 1;
+        LOOP:       taken = (count[slot] % length[slot]) != length[slot] - 1;
+        EXIT_TAKEN: taken = (count[slot] % length[slot]) == length[slot] - 1;
+        RANDOM:     taken = random.chance(length[slot]);
+        PERIODIC:   taken = outcomes[slot][count[slot] % length[slot]];
+        CONTRARY:   taken = !predicted;
+        default:    taken = 0;
       endcase
       count[slot]++;
       return taken;

@@ -143,6 +143,17 @@ module bonito_bpu_tb;
   int        recent_percent = 25;
   bit        ordered = 0;
   int        order_position = 0;
+  int        fetch_gap = 1;
+  longint    last_accept_cycle = -100;
+  bit        refetch = 0;
+  int        held_position = 0;
+  int        fetched_position [64];
+
+  // a reader presented two cycles after the writer retires
+  bonito_bpu_program_block bypass_writer;
+  bonito_bpu_program_block bypass_reader;
+  int        bypass_slot = 0;
+  bit [7:0]  writer_retired = 0;
 
   bit        bu_enabled = 0;
   int        bu_retire_percent = 100;
@@ -200,6 +211,7 @@ module bonito_bpu_tb;
     draw = random.below(100);
     if (ordered) begin
       block = working_set[order_position % working_set.size()];
+      held_position = order_position;
       order_position++;
     end else if (recent.size() > 0 && draw < repeat_percent)
       block = recent[recent.size() - 1];
@@ -224,7 +236,15 @@ module bonito_bpu_tb;
       directed_fetch = 0;
       return;
     end
+    if (bypass_reader != null && rst_n && model.fetch_ready && writer_retired[1]) begin
+      fetch_valid = 1;
+      fetch_addr = bypass_reader.address;
+      fetch_mask = bypass_reader.mask;
+      return;
+    end
     present = (fetch_mode == 1) || (fetch_mode == 2 && random.chance(fetch_percent));
+    if (model.cycle - last_accept_cycle < fetch_gap)
+      present = 0;
     if (fetch_pause || !present || working_set.size() == 0) begin
       fetch_pause = 0;
       fetch_valid = 0;
@@ -468,6 +488,45 @@ module bonito_bpu_tb;
   int     high_addresses = 0;
   int     flushes_while_full = 0;
 
+  // reads in the cycle of a table write
+  bit     history_bypass [2][2][32];
+  bit     loop_bypass [4][2][32];
+
+  initial
+    foreach (loop_bypass[k, value, position]) begin
+      loop_bypass[k][value][position] = 0;
+      if (k < 2)
+        history_bypass[k][value][position] = 0;
+    end
+
+  // Counted only when the other table contents would have changed the prediction, which is what a fault in the
+  // forwarded write data needs to be seen.
+  function automatic void tally_bypass(bonito_bpu_block block);
+    bit [31:0] writer_tag;
+    bit [31:0] difference;
+    bit [9:0] history;
+    bit [1:0] counter;
+    loop_entry_t entry;
+    int position;
+    writer_tag = bonito_bpu_model::block_tag(bypass_writer.address);
+    difference = writer_tag ^ block.tag;
+    position = -1;
+    for (int i = 0; i < 32; i++)
+      if (difference[i])
+        position = i;
+    if (position < 0 || $countones(difference) != 1 || model.flush_legal || !writer_retired[1])
+      return;
+    if (position >= 8 && model.history_tag[writer_tag[7:0]] == writer_tag[31:8] && block.history[bypass_slot] == 0) begin
+      history = model.history_table[writer_tag[7:0]][bypass_slot];
+      counter = model.pattern[bypass_slot][bonito_bpu_model::pattern_index(block.tag, history)];
+      if (counter[1] != block.counter[bypass_slot][1])
+        history_bypass[writer_tag[0]][writer_tag[position]][position] = 1;
+    end
+    entry = model.loop_table[bypass_slot][writer_tag[4:0]];
+    if (entry.valid && entry.tag == writer_tag[31:6] && entry.confidence == 4'd15 && !block.hit[bypass_slot])
+      loop_bypass[bypass_slot][writer_tag[position]][position] = 1;
+  endfunction
+
   // figures
   bit     measuring = 0;
   longint fetch_cycles = 0;
@@ -598,11 +657,24 @@ module bonito_bpu_tb;
       if (fetch_addr[42:32] != 0)
         high_addresses++;
       accepted_at[model.accepted_block.id] = model.accepted_block.accepted;
+      last_accept_cycle = model.accepted_block.accepted;
+      fetched_position[model.accepted_block.id] = held_position;
+      if (bypass_reader != null && fetch_addr == bypass_reader.address) begin
+        tally_bypass(model.accepted_block);
+        bypass_reader = null;
+      end
       if (held != null && fetch_addr == held.address)
         held = null;
     end
     if (model.flush_legal)
       last_flush_cycle = model.cycle - 1;
+    // fetch resumes after the flushed block, as a fetch unit would
+    if (model.flush_legal && refetch && ordered) begin
+      order_position = fetched_position[model.flushed_block.id] + 1;
+      held = null;
+    end
+    writer_retired = {writer_retired[6:0], model.retired_block != null && bypass_writer != null &&
+                                           model.retired_block.address == bypass_writer.address};
     if (model.presented_block != null) begin
       branch_record record;
       record = new();
@@ -857,6 +929,39 @@ module bonito_bpu_tb;
     fetch_mode = 0;
     wait_idle();
   endtask
+
+  // fetch the given blocks in turn
+  function automatic void rotate(bonito_bpu_program_block blocks [$]);
+    working_set = blocks;
+    recent.delete();
+    held = null;
+    ordered = 1;
+    order_position = 0;
+  endfunction
+
+  task automatic wait_lookups(int count);
+    bit [31:0] target;
+    target = model.lookups + count;
+    while (model.lookups < target)
+      wait_cycles(1);
+  endtask
+
+  // every slot's loop entry held by the block at confidence 15, with a retired count below the limit
+  function automatic bit learned(bonito_bpu_program_block blocks [$], int count_limit = 1024, bit [3:0] slots = 4'hf);
+    foreach (blocks[i]) begin
+      bit [31:0] tag;
+      tag = bonito_bpu_model::block_tag(blocks[i].address);
+      for (int k = 0; k < 4; k++) begin
+        loop_entry_t entry;
+        entry = model.loop_table[k][tag[4:0]];
+        if (!slots[k])
+          continue;
+        if (!entry.valid || entry.tag != tag[31:6] || entry.confidence != 4'd15 || model.count_now[k][tag[4:0]] >= count_limit)
+          return 0;
+      end
+    end
+    return 1;
+  endfunction
 
   task automatic print_figures();
     real rate;
@@ -1551,6 +1656,229 @@ module bonito_bpu_tb;
     expect_register(10'h007, model.trainings);
   endtask
 
+  // table bypass, then every loop entry from a fresh reset
+  task automatic test_tables();
+    bypass_sweep();
+    loop_sweep();
+  endtask
+
+  // every loop entry learned, then predicted from the tables, from copies in the pipeline and the queue, and aged
+  task automatic loop_sweep();
+    bit [7:0] masks [4] = '{8'h0f, 8'hf0, 8'h5a, 8'hff};
+    int sizes [4] = '{5, 3, 2, 1};
+    int gaps [4] = '{1, 2, 3, 5};
+    bonito_bpu_program_block owners [$];
+    bonito_bpu_program_block intruders [$];
+    bonito_bpu_program_block group [$];
+    int first;
+    int waited;
+    int replacements_before;
+    int resolved;
+    start_bench();
+
+    // one owner per loop row, trips of 2 to 191 iterations
+    for (int row = 0; row < 32; row++) begin
+      bonito_bpu_program_block block;
+      bit [31:0] tag;
+      tag = random.next();
+      tag[7:0] = 8'(row);
+      block = add_block(tag, masks[row % 4], (row % 3 == 0) ? 11'(random.next()) : 11'd0);
+      for (int k = 0; k < 4; k++)
+        block.set(k, EXIT_TAKEN, 5 + 6 * row - k);
+      owners.push_back(block);
+    end
+
+    // Learned four blocks at a time. Mispredictions are retired without a flush, because squashed requests would
+    // cost a third of the cycles.
+    bu_enabled = 1;
+    bu_flush_enabled = 0;
+    fetch_mode = 1;
+    for (first = 0; first < 32; first += 4) begin
+      group.delete();
+      for (int i = first; i < first + 4; i++)
+        group.push_back(owners[i]);
+      rotate(group);
+      waited = 0;
+      while (!learned(group) && waited < 4 * 60 * (6 * first + 28)) begin
+        wait_cycles(16);
+        waited += 16;
+      end
+      goal(learned(group), $sformatf("loop entries of rows %0d to %0d confident", first, first + 3));
+    end
+
+    // all 32 in turn, so that no copy is in flight and counts come from the retired-count table
+    bu_flush_enabled = 1;
+    rotate(owners);
+    wait_cycles(32 * 200);
+    goal(learned(owners), "every loop entry confident after a pass from the tables");
+
+    // groups of five, three, two and one, so that copies come from the queue and from each pipeline stage
+    first = 0;
+    for (int g = 0; first < 32; g++) begin
+      int size;
+      size = (first + sizes[g % 4] > 32) ? 32 - first : sizes[g % 4];
+      group.delete();
+      for (int i = first; i < first + size; i++)
+        group.push_back(owners[i]);
+      rotate(group);
+      wait_cycles(size * (6 * (first + size) + 20));
+      first += size;
+    end
+
+    // counts past 511 and 1023 while the entries stay confident, at each distance of the copy
+    group.delete();
+    group.push_back(owners[0]);
+    rotate(group);
+    for (int pass = 0; pass <= 4; pass++) begin
+      for (int k = 0; k < 4; k++)
+        owners[0].set(k, EXIT_TAKEN, 5 - k);
+      waited = 0;
+      while (!learned(group, 16) && waited < 4000) begin
+        wait_cycles(4);
+        waited += 4;
+      end
+      goal(learned(group, 16), $sformatf("short loops relearned after long run %0d", pass));
+      if (pass == 4)
+        break;
+      fetch_gap = gaps[pass];
+      for (int k = 0; k < 4; k++)
+        owners[0].set(k, NEVER);
+      wait_lookups((pass == 0 || pass == 3) ? 1100 : 600);
+      fetch_gap = 1;
+    end
+
+    // Prediction is off while the intruders run, so that each of their taken branches misses. Eight misses per
+    // slot take the age from 15 to 7, and eight more replace the entry.
+    for (int row = 0; row < 32; row++) begin
+      bonito_bpu_program_block block;
+      bit [31:0] tag;
+      tag = random.next();
+      tag[7:0] = {3'b111, 5'(row)};
+      block = add_block(tag, 8'h0f);
+      block.set(0, PERIODIC, 4, 16'b0001);
+      block.set(1, PERIODIC, 3, 16'b001);
+      block.set(2, PERIODIC, 2, 16'b01);
+      block.set(3, ALWAYS);
+      intruders.push_back(block);
+    end
+    replacements_before = model.replacements;
+    foreach (model.high_age_misses[id])
+      model.high_age_misses[id] = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      fetch_mode = 0;
+      wait_idle();
+      register_write(10'h001, 3'b110);
+      bu_flush_enabled = pass == 0;
+      refetch = 1;
+      rotate(intruders);
+      fetch_mode = 1;
+      resolved = intruders[31].count[0] + 32;
+      while (intruders[31].count[0] < resolved)
+        wait_cycles(1);
+      fetch_mode = 0;
+      wait_idle();
+      register_write(10'h001, 3'b111);
+      bu_flush_enabled = 1;
+      refetch = 0;
+      rotate(owners);
+      fetch_mode = 1;
+      wait_lookups(32);
+      fetch_mode = 0;
+      wait_idle();
+      if (pass == 0) begin
+        int missing;
+        missing = 0;
+        for (int id = 0; id < QUEUE_DEPTH; id++)
+          missing += 4 - $countones(model.high_age_misses[id]);
+        goal(missing == 0, $sformatf("queue IDs and slots trained with an age of 8 or more: %0d missing", missing));
+        goal(learned(owners), "owners' entries kept through eight misses");
+      end
+    end
+    goal(model.replacements - replacements_before >= 100,
+         $sformatf("owners' entries replaced by the intruders: %0d", model.replacements - replacements_before));
+    expect_register(10'h003, 0);
+  endtask
+
+  // rows read in the cycle of their write by blocks whose tags differ from the writer's in one bit
+  task automatic bypass_sweep();
+    bit [23:0] high = 24'h5a_c3a5;
+    bit [7:0] rows [8] = '{8'h20, 8'hc1, 8'h63, 8'h82, 8'ha4, 8'h45, 8'he7, 8'h06};
+    int missing;
+    start_bench();
+    bu_enabled = 1;
+    for (int writer_index = 0; writer_index < 8; writer_index++) begin
+      bonito_bpu_program_block readers [$];
+      bonito_bpu_program_block group [$];
+      bit [31:0] tag;
+      bit [9:0] history;
+      int slot;
+      int waited;
+      slot = writer_index / 2;
+      tag = {(writer_index % 2 == 1) ? ~high : high, rows[writer_index]};
+
+      // The writer is fetched in every free cycle, so its copies keep it off the history table and its history
+      // saturates. Its slot is always taken, which makes every retirement a loop exit at confidence 15.
+      bypass_writer = add_block(tag, 8'h0f);
+      bypass_writer.set(slot, ALWAYS);
+      for (int position = 6; position < 32; position++)
+        readers.push_back(add_block(tag ^ (32'd1 << position), 8'h0f));
+      group.push_back(bypass_writer);
+      rotate(group);
+      bypass_slot = slot;
+      fetch_mode = 1;
+      waited = 0;
+      while (waited < 2000 && !(learned(group, 1024, 4'b1 << slot) && model.history_table[tag[7:0]][slot] == 10'h3ff)) begin
+        wait_cycles(1);
+        waited++;
+      end
+      goal(waited < 2000, $sformatf("writer %0d learned", writer_index));
+      wait_cycles(10);
+
+      // each reader goes against the counter that the writer's history would select
+      history = model.history_table[tag[7:0]][slot];
+      foreach (readers[i]) begin
+        bit [31:0] reader_tag;
+        bit [1:0] counter;
+        reader_tag = bonito_bpu_model::block_tag(readers[i].address);
+        counter = model.pattern[slot][bonito_bpu_model::pattern_index(reader_tag, history)];
+        readers[i].set(slot, counter[1] ? NEVER : ALWAYS);
+      end
+
+      for (int round = 0; round < 3; round++) begin
+        foreach (readers[i]) begin
+          bypass_reader = readers[i];
+          waited = 0;
+          while (bypass_reader != null && waited < 200) begin
+            wait_cycles(1);
+            waited++;
+          end
+          bypass_reader = null;
+          wait_cycles(3);
+        end
+      end
+      fetch_mode = 0;
+      wait_idle();
+    end
+    bypass_writer = null;
+
+    missing = 0;
+    for (int value = 0; value < 2; value++)
+      for (int position = 6; position < 32; position++) begin
+        for (int bank = 0; bank < 2; bank++)
+          if (position >= 8 && !history_bypass[bank][value][position]) begin
+            missing++;
+            $display("history bank %0d tag bit %0d written as %0d: not read in the cycle of the write", bank, position, value);
+          end
+        for (int k = 0; k < 4; k++)
+          if (!loop_bypass[k][value][position]) begin
+            missing++;
+            $display("loop table %0d tag bit %0d written as %0d: not read in the cycle of the write", k, position, value);
+          end
+      end
+    goal(missing == 0, $sformatf("%0d table tag bits not read in the cycle of a write", missing));
+    expect_register(10'h003, 0);
+  endtask
+
   // random mixes
   task automatic test_random();
     int phases;
@@ -1623,6 +1951,10 @@ module bonito_bpu_tb;
     goal(model.history_aliases > 0 && model.loop_aliases > 0, "history and loop rows shared by other tags");
   endtask
 
+  always @(posedge clk)
+    if (errors >= 50)
+      finish_bench();
+
   // watchdog
   initial begin
     #200us;
@@ -1647,6 +1979,7 @@ module bonito_bpu_tb;
       "core_reset":     test_core_reset();
       "reg_reset":      test_reg_reset();
       "registers":      test_registers();
+      "tables":         test_tables();
       "random":         test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
