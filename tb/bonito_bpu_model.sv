@@ -210,13 +210,7 @@ package bonito_bpu_model_pkg;
       accept = fetch_valid && fetch_ready;
 
       // range before this cycle's retirement
-      foreach (blocks[i]) begin
-        if (blocks[i].squashed >= 0 || blocks[i].retired >= 0)
-          continue;
-        if (blocks[i].accepted + 5 > cycle - 1)
-          break;
-        in_range.push_back(blocks[i]);
-      end
+      range_blocks(in_range);
 
       flushed = null;
       if (flush_valid) begin
@@ -526,16 +520,39 @@ package bonito_bpu_model_pkg;
         error = error & ~data[1:0];
     endfunction
 
-    // first in-range block (the retire pointer), or null
-    function bonito_bpu_block oldest_in_range();
+    // blocks from the retire pointer to the youngest presented before this cycle
+    function void range_blocks(output bonito_bpu_block list [$]);
+      list.delete();
       foreach (blocks[i]) begin
         if (blocks[i].squashed >= 0 || blocks[i].retired >= 0)
           continue;
         if (blocks[i].accepted + 5 > cycle - 1)
-          return null;
-        return blocks[i];
+          break;
+        list.push_back(blocks[i]);
       end
-      return null;
+    endfunction
+
+    function bit [63:0] range_ids();
+      bonito_bpu_block list [$];
+      range_blocks(list);
+      range_ids = 0;
+      foreach (list[i])
+        range_ids[list[i].id] = 1;
+    endfunction
+
+    // first in-range block (the retire pointer), or null
+    function bonito_bpu_block oldest_in_range();
+      bonito_bpu_block list [$];
+      range_blocks(list);
+      return (list.size() > 0) ? list[0] : null;
+    endfunction
+
+    // ID of the oldest block not retired, else the ID that the next request gets
+    function int retire_pointer();
+      foreach (blocks[i])
+        if (blocks[i].squashed < 0 && blocks[i].retired < 0)
+          return blocks[i].id;
+      return (last_id < 0) ? 0 : (last_id + 1) % depth;
     endfunction
 
     function bit idle();

@@ -401,6 +401,56 @@ module bonito_bpu_tb;
     end
   endfunction
 
+  // illegal requests by queue ID, each port stepping through every ID outside the range
+  bit        sweep_running = 0;
+  int        sweep_flush_id = 0;
+  int        sweep_retire_id = 0;
+  bit [63:0] swept_flushes = 0;
+  bit [63:0] swept_retirements = 0;
+  bit [63:0] swept_pointers = 0;
+  int        sweep_widest = 0;
+
+  function automatic int next_outside(bit [63:0] window, int first);
+    for (int offset = 0; offset < 64; offset++)
+      if (!window[(first + offset) % 64])
+        return (first + offset) % 64;
+    return -1;
+  endfunction
+
+  function automatic void illegal_sweep();
+    bit [63:0] window;
+    int qid;
+    window = model.range_ids();
+    if ($countones(window) > sweep_widest)
+      sweep_widest = $countones(window);
+    if (!flush_valid) begin
+      qid = next_outside(window, sweep_flush_id);
+      if (qid >= 0) begin
+        flush_valid = 1;
+        flush_qid = qid;
+        flush_slot = qid % 4;
+        flush_taken = qid / 4 % 2;
+        swept_flushes[qid] = 1;
+        sweep_flush_id = (qid + 1) % 64;
+      end
+    end
+    if (!retire_valid) begin
+      // With the range empty the retire pointer itself is outside it.
+      if (window == 0) begin
+        qid = model.retire_pointer();
+        swept_pointers[qid] = 1;
+      end else begin
+        qid = next_outside(window, sweep_retire_id);
+        sweep_retire_id = (qid + 1) % 64;
+      end
+      retire_valid = 1;
+      retire_qid = qid;
+      retire_slots = 4'hf;
+      retire_taken = qid % 16;
+      swept_retirements[qid] = 1;
+    end
+  endfunction
+
   // register values over an access
   // The window starts eight cycles early because a counter may trail its event by a few cycles.
   bit [31:0] ring [8][8];
@@ -613,6 +663,8 @@ module bonito_bpu_tb;
       branch_unit();
       illegal_request();
     end
+    if (sweep_running)
+      illegal_sweep();
     if (directed_retire) begin
       retire_valid = 1;
       retire_qid = directed_retire_qid;
@@ -1056,6 +1108,8 @@ module bonito_bpu_tb;
         bonito_bpu_block target;
         longint flush_cycle;
         int found;
+        bit [1:0] slot;
+        bit taken;
         found = 0;
         while (!found) begin
           target = null;
@@ -1070,7 +1124,10 @@ module bonito_bpu_tb;
         end
         if (pass == 1)
           fetch_pause = 1;
-        flush_now(target.id, random.below(4), random.chance(50));
+        // draws in a fixed order
+        taken = random.chance(50);
+        slot = random.below(4);
+        flush_now(target.id, slot, taken);
         flush_cycle = model.cycle;
         wait_cycles(1);
         if (!model.flush_legal && model.cycle - 1 == flush_cycle)
@@ -1267,6 +1324,7 @@ module bonito_bpu_tb;
     bonito_bpu_program_block block;
     bonito_bpu_block live [$];
     bonito_bpu_block target;
+    int waited;
     start_bench();
     block = add_block(32'h00aa_bb01, 8'h03);
     block.set(0, RANDOM, 50);
@@ -1361,6 +1419,35 @@ module bonito_bpu_tb;
     flush_now(model.last_id);
     wait_cycles(5);
     expect_error(2, "a flush of a freed block");
+
+    // every ID outside the range, with the queue partly filled
+    before_flushes = model.flushes;
+    bu_retire_lag = 12;
+    fetch_mode = 1;
+    sweep_running = 1;
+    wait_cycles(300);
+
+    // sparse requests, so that the range is often empty and the retire pointer steps through every ID
+    fetch_mode = 0;
+    bu_retire_lag = 1;
+    wait_cycles(20);
+    fetch_gap = 8;
+    fetch_mode = 1;
+    waited = 0;
+    while (swept_pointers[QUEUE_DEPTH - 1:0] != '1 && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    sweep_running = 0;
+    fetch_gap = 1;
+    retire_all();
+    goal(swept_flushes == '1 && swept_retirements == '1, "illegal flushes and retirements of every queue ID");
+    goal(swept_pointers[QUEUE_DEPTH - 1:0] == '1, "illegal retirements at every position of the retire pointer");
+    goal(model.flushes > before_flushes, "legal flushes during the sweep");
+    goal(sweep_widest >= 8, $sformatf("range of %0d blocks at most during the sweep", sweep_widest));
+    expect_error(3, "illegal flushes and retirements of every queue ID");
+    expect_register(10'h005, model.flushes);
+    expect_register(10'h007, model.trainings);
   endtask
 
   // rst_n in mid-traffic, and retirements and flushes during reset and clear
@@ -1887,6 +1974,8 @@ module bonito_bpu_tb;
       bonito_bpu_program_block block;
       bit [31:0] tag;
       bit [7:0] mask;
+      int period;
+      bit [15:0] pattern;
       tag = random.next();
       // shared rows
       if (i % 4 == 1) begin
@@ -1909,7 +1998,12 @@ module bonito_bpu_tb;
           1: block.set(k, ALWAYS);
           2: block.set(k, LOOP, 2 + random.below(24));
           3: block.set(k, RANDOM, random.below(100));
-          4: block.set(k, PERIODIC, 2 + random.below(6), random.next());
+          // Each draw is a statement of its own, because simulators evaluate call arguments in different orders.
+          4: begin
+            pattern = random.next();
+            period = 2 + random.below(6);
+            block.set(k, PERIODIC, period, pattern);
+          end
         endcase
       end
     end
@@ -1918,6 +2012,8 @@ module bonito_bpu_tb;
     bu_illegal_percent = 1;
     fork
       begin
+        bonito_bpu_program_block contrary;
+        bonito_bpu_program_block stalled [$];
         phases = 12;
         for (int phase = 0; phase < phases; phase++) begin
           fetch_mode = random.chance(60) ? 1 : 2;
@@ -1928,6 +2024,19 @@ module bonito_bpu_tb;
           repeat_percent = random.below(50);
           wait_cycles(400 + random.below(400));
         end
+
+        // A mix with many mispredictions keeps the queue low, and one with none gives no flush while it is full.
+        // The run therefore ends with retirement nearly stalled, first on the mix and then on a block that is
+        // mispredicted at every lookup.
+        fetch_mode = 1;
+        bu_retire_percent = 5;
+        wait_cycles(300);
+        contrary = add_block(32'h3c3c_5a01, 8'h01);
+        contrary.set(0, CONTRARY);
+        stalled.push_back(contrary);
+        rotate(stalled);
+        wait_cycles(300);
+        ordered = 0;
       end
       begin
         bit [31:0] value;
