@@ -130,3 +130,10 @@ if {$mode ne "shift"} {
   # hold is not defined between asynchronous clocks
   set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 }
+
+if {$mode eq "shift"} {
+  # The scan enable selects SI in shift, so the first stage of each synchronizer takes
+  # nothing from D. Both clocks run from the tester at one period there, and the
+  # crossing into D would otherwise get a hold check that no shift cycle uses.
+  set_false_path -hold -to [get_pins {u_registers.u_request_sync.stage1*/D u_reg_port.u_acknowledge_sync.stage1*/D}]
+}
