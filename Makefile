@@ -15,7 +15,7 @@ export FLOW_THREADS := $(THREADS)
 
 STAGES := setup floorplan power place cts route final
 
-.PHONY: all place floorplan cts route final gds check check-floorplan check-floorplan-case picture clean-flow FORCE
+.PHONY: all place floorplan cts route final gds routed-picture check check-floorplan check-floorplan-case picture clean-flow FORCE
 .PRECIOUS: $(FLOW_OUT)/%.sum $(FLOW_OUT)/%.odb
 all: place
 
@@ -33,8 +33,8 @@ INPUTS_floorplan := $(FLOW_OUT)/setup.odb flow/floorplan.tcl flow/scan_swap.tcl 
 INPUTS_power := $(FLOW_OUT)/floorplan.odb flow/power.tcl flow/settings/power.tcl
 INPUTS_place := $(FLOW_OUT)/power.odb $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/settings/place.tcl
 INPUTS_cts := $(FLOW_OUT)/place.odb $(SDC) flow/common.tcl flow/cts.tcl flow/clock_tree.tcl flow/settings/cts.tcl
-INPUTS_route := $(FLOW_OUT)/cts.odb $(SDC) flow/route.tcl flow/settings/route.tcl
-INPUTS_final := $(FLOW_OUT)/route.odb $(SDC) flow/final.tcl
+INPUTS_route := $(FLOW_OUT)/cts.odb $(SDC) flow/common.tcl flow/route.tcl flow/settings/route.tcl
+INPUTS_final := $(FLOW_OUT)/route.odb $(SDC) flow/final.tcl flow/clock_tree.tcl flow/settings/final.tcl
 
 $(FLOW_OUT)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -72,6 +72,17 @@ picture: doc/images/placed.png
 doc/images/placed.png: $(FLOW_OUT)/place.odb flow/picture.py
 	@mkdir -p $(@D)
 	DEF=$(FLOW_OUT)/place.def PICTURE=$@ klayout -zz -r flow/picture.py
+
+# The layout is merged with the kit's cell layouts by KLayout, with the
+# platform's layer map and the cells kept as instances.
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb flow/gds.py
+	DEF=$(FLOW_OUT)/final.def GDS=$@ klayout -zz -r flow/gds.py > $(FLOW_OUT)/gds.log 2>&1 || { tail -20 $(FLOW_OUT)/gds.log; exit 1; }
+	@grep '^gds:' $(FLOW_OUT)/gds.log
+
+routed-picture: doc/images/routed.png
+doc/images/routed.png: $(FLOW_OUT)/final.odb flow/routed_picture.py
+	@mkdir -p $(@D)
+	DEF=$(FLOW_OUT)/final.def PICTURE=$@ klayout -zz -r flow/routed_picture.py
 
 clean-flow:
 	rm -f $(foreach stage,$(STAGES),$(FLOW_OUT)/$(stage).*)

@@ -74,6 +74,48 @@ foreach {name anchor dx dy orient side} $macro_places {
   set x [expr {$x_grid * (($anchor in {ne e se}) ? floor(($x + 1e-6) / $x_grid) : ceil(($x - 1e-6) / $x_grid))}]
   set y [expr {$y_grid_macro * (($anchor in {nw n ne}) ? floor(($y + 1e-6) / $y_grid_macro) : ceil(($y - 1e-6) / $y_grid_macro))}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+
+  # A macro flipped in y puts its pins half a track pitch off the M4 tracks,
+  # where the router finds no access point. It is moved onto a track away
+  # from its anchor edge, at least one pitch, because a gap of half a pitch
+  # to a macro that it abuts breaks M4 spacing between their edge shapes.
+  set pin_box [[$inst findITerm rclk] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set tracks [[$block findTrackGrid [[$db getTech] findLayer $horizontal_pin_layer]] getGridY]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set shift {}
+  foreach track $tracks {
+    set step [expr {$track - $pin_y}]
+    if {$step != 0 && abs($step) < $pitch} {
+      continue
+    }
+    if {($anchor in {nw n ne}) ? $step <= 0 : $step >= 0} {
+      if {$shift eq "" || abs($step) < abs($shift)} {
+        set shift $step
+      }
+    }
+  }
+  if {$shift != 0} {
+    set y [expr {$y + [microns $shift]}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  }
+
+  # The 128x64 supply stripes end 48 nm from the pin edge. On a west-facing
+  # macro the grid puts an M5 track over the middle of each pin, and a via
+  # there touches the stripes. Such a macro is moved so that the nearest M5
+  # track lies 4 nm outside its pins, as on the east-facing ones.
+  if {$side eq "west"} {
+    set tracks [[$block findTrackGrid [[$db getTech] findLayer $vertical_pin_layer]] getGridX]
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set offset [expr {([dbu $x] - [lindex $tracks 0] - [dbu 0.004]) % $pitch}]
+    if {$offset != 0} {
+      set step [expr {$anchor in {ne e se} ? -$offset : $pitch - $offset}]
+      set x [expr {$x + [microns $step]}]
+      $inst setPlacementStatus PLACED
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    }
+  }
   $inst setPlacementStatus FIRM
   puts [format "floorplan: %-14s %-5s at %8.3f %8.3f, pins %s" $name $orient $x $y $side]
 }

@@ -12,6 +12,25 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect
 write_verilog $out/scan.v
 
+# Every port that switches gets a buffer of its own, which sign-off asks for
+# and which repair does not add where a port meets one gate. Setup repair
+# took one of them out again, so they are kept from it.
+buffer_ports -inputs -outputs
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers"
+
 # repair at the slow corner
 estimate_parasitics -placement
 repair_design

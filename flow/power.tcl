@@ -16,7 +16,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default via array between M6 and M7 straps breaks the V6 spacing rule
-# of 45 nm, so its cut pitch is set here and in the macro grid.
+# of 45 nm, so its cut pitch is set here. The macro grid leaves M6 to M7 to
+# this one, because its own vias there stood 8 nm from these.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # macro grid
@@ -26,7 +27,6 @@ define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE 
 add_pdn_stripe -grid macros -layer M5 -width $width -pitch $pitch -spacing $spacing -offset [expr {$pitch / 4}]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
 global_connect

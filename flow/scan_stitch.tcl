@@ -114,6 +114,13 @@ proc serpentine {flops} {
 set core_flops [serpentine $core_flops]
 set register_flops [serpentine $register_flops]
 
+# The reg_clk flops end on the lockup latch, whose input is not gated by
+# scan_en, so the last of them must not be a synchronizer's first stage.
+set synchronizer_first {(^|[./])stage1($|[$./\[])}
+if {[llength $register_flops] > 1 && [regexp $synchronizer_first [[lindex $register_flops end] getName]]} {
+  set register_flops [lreplace $register_flops end-1 end [lindex $register_flops end] [lindex $register_flops end-1]]
+}
+
 # split into chains
 set total [expr {[llength $core_flops] + [llength $register_flops]}]
 set length [expr {($total + $scan_chains - 1) / $scan_chains}]
@@ -131,7 +138,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # No chain may end on a synchronizer's first stage, so such a flop changes
 # place with the one before it.
-set synchronizer_first {(^|[./])stage1($|[$./\[])}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set flops [lindex $chains $chain]
   set last [expr {[llength $flops] - 1}]
