@@ -1,0 +1,103 @@
+Runs
+====
+
+Every run below starts from the RTL of commit 4d4834d (``QUEUE_DEPTH`` 38)
+and goes through the flow's own stages with eight threads. Timing is in ps.
+WNS and TNS are setup at SS, hold WNS is given at SS and FF. Figures marked
+GR are taken on global routes after repair, the others on the routed layout
+with extracted parasitics. DRC is the router's own count of violations.
+Cells exclude taps, fill and decap, and the area is standard-cell area.
+Utilization counts cells, taps and macros over the core. Each run that
+decided something has a record of the same name in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow state
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS (SS / FF)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - utilization
+   * - a0-r1
+     - first tree and route
+     - detailed route, stopped (no pin access)
+     - +15.1 GR
+     - 0
+     - +14.4 / +10.1 GR
+     - 0
+     - not reached
+     - 54,982
+     - 7,838.6
+     - 61.6%
+   * - a0-r2
+     - flipped macros on M4 tracks
+     - detailed route
+     - +13.8 GR
+     - 0
+     - +23.2 / +10.1 GR
+     - 0
+     - 1,296
+     - 55,111
+     - 7,839.6
+     - 61.6%
+   * - a0-r3
+     - macro grid and west pins mended
+     - detailed route
+     - +15.3 GR
+     - 0
+     - +24.9 / +11.8 GR
+     - 0
+     - 2
+     - 52,329
+     - 7,719.1
+     - 60.9%
+   * - a0-r4
+     - abutting macros kept apart
+     - final, extracted
+     - +38.5
+     - 0
+     - +16.4 / +7.4
+     - 0
+     - 0
+     - 55,232
+     - 7,846.6
+     - 61.7%
+   * - a0-r5
+     - slew guard on macro clock taps
+     - final, quick sign-off
+     - +38.1
+     - 0
+     - +16.9 / +6.6
+     - 0
+     - 0
+     - 55,087
+     - 7,817.5
+     - 61.5%
+   * - a0-r6
+     - port buffers, reg_clk delayed
+     - full sign-off, FAIL
+     - +39.1
+     - 0
+     - +23.4 / +3.9
+     - 0
+     - 0
+     - 54,821
+     - 7,806.7
+     - 61.4%
+   * - a0-r7
+     - lockup order, port buffers kept, reg_clk sized at FF
+     - full sign-off, PASS
+     - +34.4
+     - 0
+     - +17.3 / +7.5
+     - 0
+     - 0
+     - 54,035
+     - 7,773.0
+     - 61.2%
