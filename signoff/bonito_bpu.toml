@@ -1,18 +1,19 @@
-include = "signoff/bonito_bpu.limits.toml"
+include = ["signoff/bonito_bpu.limits.toml", "signoff/$variant.toml"]
+name = "bonito_bpu-$variant"
 design = "design.json"
 
-[files]
-synth = "build/synth/bonito_bpu.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+[vars]
+variant = "a0"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/bonito_bpu.sdc"]
+vars = { BPU_VARIANT = "$variant" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/bonito_bpu.sdc"]
+vars = { BPU_VARIANT = "$variant" }
 
 [[macro]]
 name = "fakeregfile_128x64"
