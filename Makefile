@@ -88,4 +88,5 @@ clean-flow:
 	rm -f $(foreach stage,$(STAGES),$(FLOW_OUT)/$(stage).*)
 
 include scripts/checks.mk
+-include flow/b0.mk
 include test.mk
