@@ -54,29 +54,29 @@ Findings
      - With the register ports sampled in ``clk``, the 1.0 ns crossing bound would have to include the 2.0 ns input delay, and the budget on ``reg_clk`` could not be met.
      - serious
      - Every ``reg_*`` port is registered in or driven from a ``reg_clk`` flop at the west edge, and each crossing is flop to flop under ``set_max_delay`` of 1.0 ns.
-     - ``signoff run --early`` (sdc, constrained) and placed timing in both modes
+     - early sign-off run on the placed DEF in every CI run (``make test-early``), and setup and hold in ``func`` and ``shift`` in the full sign-off of run a0-r7 and later
    * - R9
      - If A0 closes only to 100 ps transition and 5 ps hold uncertainty, B0 does not fit in 4% of instances. Small RVT gates on common nets pass 100 ps and fail 75 ps, repaired hold endpoints sit within one buffer of zero, and the early clock of the macros shrinks to about 29 ps at FF.
      - serious
      - A0 closes with repair margins on transition and hold. The nets over 75 ps and the hold endpoints short of 10 ps are counted on the routed A0 before freeze and must stay well under 4% of instances. The macro clock pins are clocked at least 35 ps early at FF.
-     - B0 headroom count on the routed A0, and the B0 ECO trial with its change counts
+     - headroom count of ``make check-targets`` on the routed A0 (runs a0-r7 and later), macro clock lead in the clock stage's report, and the B0 ECO runs with their change counts (runs b0-*)
    * - R10
      - A clock gate whose enable is low during reset stops a synchronous reset, so the valid bits behind it stay random after power-up or scan.
      - minor
      - Every gate enable is forced on while its reset is asserted.
-     - four-state reset simulation
+     - ``make check-reset-x``, a four-state simulation of the RTL from an unknown state, which fails on the bad input that leaves a gate closed in reset
    * - R11
      - With ``scan_en`` held at 1 by case analysis, the timer passes no edge through the clock gates, so the flow leaves the shift hold paths of about 7,500 flops unrepaired while sign-off times them.
      - minor
      - The flow's SDC leaves ``scan_en`` free. Only the sign-off shift mode holds it at 1.
-     - sign-off shift-mode hold on the first full pass
+     - shift-mode hold in the full sign-off of run a0-r6 (one miss on a synchronizer's D pin, answered in a0-r7) and later
    * - R12
      - The 60 ps clock transition limit with the specified port driver puts the root buffer within about 38 µm of the ``clk`` pin, and a pattern macro at the middle of the north edge would push it farther.
      - minor
      - The middle of the north edge is kept free of macros for the clock entry and root buffer.
-     - sign-off electrical check on the clock port net
+     - electrical check of the full sign-off, run a0-r7 and later
 
-R1 to R7 are covered by testbench runs, and R8 by the early sign-off check and placed timing. R9, R10, R11 and R12 are covered by runs of the full flow, which are listed in ``runs/`` when made.
+R1 to R7 are covered by testbench runs, which compare every output in every cycle with the reference model. R8 to R12 are covered by the flow, the sign-off command and the project's own checks, and the runs named are recorded in ``runs/``.
 
 Checked without a finding
 -------------------------

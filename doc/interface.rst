@@ -386,3 +386,12 @@ Scan
 ----
 
 In the functional mode ``scan_en`` is 0 and ``scan_out`` is zero in the RTL. The eight chains are stitched after placement (see the plan).
+
+Limitations
+-----------
+
+The following behaviour is specified as it stands and is known to cost prediction accuracy or to bound the use of the block.
+
+- A slot that follows a slot predicted taken stays active, so its speculative history and iteration count advance in later copies of the block, while training advances only the executed slots. A confident loop in such a slot can then mispredict until no copy of its block is in flight. Only a flush with ``flush_taken`` 1 makes the later slots inactive.
+- ``rst_n`` must be held low for at least three cycles. With a shorter pulse, a table write of a training still in flight and the first write of the clear can fall in one cycle, and their order is not specified.
+- ``reg_rst_n`` must be held low for at least three ``reg_clk`` cycles with both clocks running, because the handshake's synchronizers clear themselves from the request and have no reset of their own. The handshake is correct for a ``clk`` at least twice as fast as ``reg_clk``, which the specified 937.5 MHz and 200 MHz meet.
