@@ -10,6 +10,10 @@ set variant a0
 if {[info exists ::env(BPU_VARIANT)]} { set variant $::env(BPU_VARIANT) }
 if {[info exists ::BPU_VARIANT]} { set variant $::BPU_VARIANT }
 
+set views 0
+if {[info exists ::env(BPU_VIEWS)]} { set views $::env(BPU_VIEWS) }
+if {[info exists ::BPU_VIEWS]} { set views $::BPU_VIEWS }
+
 # core clock
 set clk_period 1066.67
 if {$mode eq "shift"} { set clk_period 10000 }
@@ -43,7 +47,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The Liberty views are written without input drivers, because the view writer would count
+# the clock port's driver into every arc, and the integrating design times its own.
+if {!$views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # test mode
