@@ -15,7 +15,8 @@ export FLOW_THREADS := $(THREADS)
 
 STAGES := setup floorplan power place cts route final
 
-.PHONY: all place floorplan cts route final gds routed-picture check check-floorplan check-floorplan-case picture clean-flow FORCE
+.PHONY: all place floorplan cts route final gds routed-picture check check-floorplan check-floorplan-case picture clean-flow \
+  signoff signoff-a0 views views-a0 FORCE
 .PRECIOUS: $(FLOW_OUT)/%.sum $(FLOW_OUT)/%.odb
 all: place
 
@@ -86,6 +87,46 @@ doc/images/routed.png: $(FLOW_OUT)/final.odb flow/routed_picture.py
 
 clean-flow:
 	rm -f $(foreach stage,$(STAGES),$(FLOW_OUT)/$(stage).*)
+
+# Every revision is signed off on its own layout, one run at a time, and the
+# project's own checks follow.
+.NOTPARALLEL: signoff
+signoff: signoff-a0 signoff-b0 checks
+
+signoff-a0: $(FLOW_OUT)/final.gds
+	signoff run signoff/bonito_bpu.toml --out build/signoff/full
+
+VIEWS_OUT ?= build/views
+VIEW_CORNERS := SS TT FF
+
+# $(call view_session,VARIANT,DATABASE,SCRIPT,LOG,SETTINGS)
+view_session = mkdir -p $(VIEWS_OUT)/$(1) && \
+  VIEWS_DB=$(abspath $(2)) VIEWS_DIR=$(abspath $(VIEWS_OUT)/$(1)) BPU_VARIANT=$(1) $(5) \
+  $(PNR) -exit $(3) > $(VIEWS_OUT)/$(1)/$(4).log 2>&1 || { tail -20 $(VIEWS_OUT)/$(1)/$(4).log; exit 1; }
+
+# $(call layout_views,VARIANT,DATABASE,GDS) defines views-VARIANT, which writes
+# the hand-off views of that layout into $(VIEWS_OUT)/VARIANT.
+define layout_views
+views-$(1): $(VIEWS_OUT)/$(1)/bonito_bpu.gds $(VIEWS_OUT)/$(1)/bonito_bpu.lef $(VIEWS_OUT)/$(1)/bonito_bpu.v \
+  $(VIEWS_OUT)/$(1)/bonito_bpu_func.sdc $(VIEWS_OUT)/$(1)/bonito_bpu_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(1)/bonito_bpu_$(corner).lib $(VIEWS_OUT)/$(1)/bonito_bpu_$(corner).spef)
+
+$(VIEWS_OUT)/$(1)/bonito_bpu.gds: $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS_OUT)/$(1)/bonito_bpu.lef $(VIEWS_OUT)/$(1)/bonito_bpu.v $(VIEWS_OUT)/$(1)/bonito_bpu_func.sdc &: $(2) $(SDC) flow/views.tcl
+	$$(call view_session,$(1),$(2),flow/views.tcl,func,VIEW_MODE=func)
+
+$(VIEWS_OUT)/$(1)/bonito_bpu_shift.sdc: $(2) $(SDC) flow/views.tcl
+	$$(call view_session,$(1),$(2),flow/views.tcl,shift,VIEW_MODE=shift)
+
+$(VIEWS_OUT)/$(1)/bonito_bpu_%.lib $(VIEWS_OUT)/$(1)/bonito_bpu_%.spef: $(2) $(SDC) flow/timing_view.tcl
+	$$(call view_session,$(1),$(2),flow/timing_view.tcl,timing_$$*,VIEW_CORNER=$$* BPU_VIEWS=1)
+endef
+
+$(eval $(call layout_views,a0,$(FLOW_OUT)/final.odb,$(FLOW_OUT)/final.gds))
+views: views-a0
 
 include scripts/checks.mk
 -include flow/b0.mk

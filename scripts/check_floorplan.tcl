@@ -49,12 +49,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# The outline is sized for 53% on the routed layout. The tree and hold repair add about 5% of
+# cell area after placement, so the placed design is held to 48 to 53%.
 set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-result utilization [expr {$target_utilization == 0.53 && $utilization >= 51 && $utilization <= 60}] \
-  [format "%.1f%% of the core (cells and taps %.0f um2, macros %.0f um2), floorplan target %.0f%%" $utilization $cell_area $macro_area [expr {100 * $target_utilization}]]
+result utilization [expr {$target_utilization == 0.53 && $utilization >= 48 && $utilization <= 53}] \
+  [format "%.1f%% of the core (cells and taps %.0f um2, macros %.0f um2), window 48 to 53%% at placement" $utilization $cell_area $macro_area]
 
 # macros
 set pin_side_of {R0 west MX west MY east R180 east}
+set tech [[ord::get_db] getTech]
+set manufacturing_grid [$tech getManufacturingGrid]
+set pin_tracks [[$block findTrackGrid [$tech findLayer $horizontal_pin_layer]] getGridY]
 foreach {name anchor dx dy orient side} $macro_places {
   set found {}
   foreach inst $macros {
@@ -84,11 +89,18 @@ foreach {name anchor dx dy orient side} $macro_places {
       set clear 0
     }
   }
-  set on_grid [expr {[$box xMin] % round($x_grid * $units) == 0 && [$box yMin] % round($y_grid_macro * $units) == 0}]
-  set ok [expr {$placed eq $orient && $faces eq $side && $inside && $clear && $on_grid}]
-  result macro:$name $ok [format "%s at %.3f %.3f, pins face %s (settings %s %s), %.0f um channel %s, %s" \
+
+  # The floorplan nudges some macros off its placement grid to put their pins on tracks,
+  # so the origin is held to the manufacturing grid and the clock pin to an M4 track.
+  set pin_box [[$inst findITerm rclk] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set on_grid [expr {[$box xMin] % $manufacturing_grid == 0 && [$box yMin] % $manufacturing_grid == 0}]
+  set on_track [expr {[lsearch -exact -integer $pin_tracks $pin_y] >= 0}]
+  set ok [expr {$placed eq $orient && $faces eq $side && $inside && $clear && $on_grid && $on_track}]
+  result macro:$name $ok [format "%s at %.3f %.3f, pins face %s (settings %s %s), %.0f um channel %s, %s, %s" \
     $placed [um [$box xMin]] [um [$box yMin]] $faces $orient $side $pin_channel \
-    [expr {$inside && $clear ? "clear" : "blocked"}] [expr {$on_grid ? "on grid" : "off grid"}]]
+    [expr {$inside && $clear ? "clear" : "blocked"}] [expr {$on_grid ? "on grid" : "off grid"}] \
+    [expr {$on_track ? "pins on $horizontal_pin_layer tracks" : "pins off $horizontal_pin_layer tracks"}]]
 }
 
 # keep-outs
@@ -173,7 +185,7 @@ foreach inst [$block getInsts] {
 proc next_in_chain {net chain seen} {
   set nets [list $net]
   set port ""
-  for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
+  for {set depth 0} {$depth < 12 && [llength $nets] > 0} {incr depth} {
     set further {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {

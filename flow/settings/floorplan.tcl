@@ -8,9 +8,12 @@ set pin_channel 10.0
 set macro_halo 2.0
 set min_row_length 14.0
 
-# Cell area in um2, counted with every flop as its scan twin. Leave it empty
-# to take the figure from the netlist, or fix it once the outline is frozen.
-set cell_area {}
+# Cell area in um2 that the outline is sized for, counted with every flop as
+# its scan twin. Port buffers, the tree, repair and hold cells add about a
+# fifth to the synthesized 6,447 um2, so the figure is the routed layout's
+# 7,773 um2 of cells and 85 um2 of taps, rounded up. Left empty, it is taken
+# from the netlist.
+set cell_area 7860
 
 # Each macro is placed from a core corner or edge centre: anchor, x and y
 # offsets of the macro's outline from that point (um, pointing into the core),
