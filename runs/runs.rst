@@ -101,3 +101,14 @@ decided something has a record of the same name in this folder.
      - 54,035
      - 7,773.0
      - 61.2%
+   * - a0-r8
+     - outline sized from the routed cell area
+     - full sign-off, PASS
+     - +35.8
+     - 0
+     - +17.3 / +7.7
+     - 0
+     - 0
+     - 55,986
+     - 7,884.8
+     - 53.6%
