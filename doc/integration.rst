@@ -1,7 +1,7 @@
 Bonito-BPU integration notes
 ============================
 
-Bonito-BPU (``bonito_bpu``) is delivered to core integration as a hard block on M1 to M7 in ASAP7, one copy per performance core. The planned outline is about 168 × 105 µm, and the LEF gives the final one. Two revisions are delivered. A0 is closed at the base limits, and B0 is an ECO of the routed A0 at tighter hold uncertainty and transition limits. B0 keeps the outline, pins, supply grid, clock tree and macros of A0 and changes only a few percent of the cells, so both revisions fit the same place in the core. Port and register behaviour is defined in the interface specification, and the design in the implementation plan.
+Bonito-BPU (``bonito_bpu``) is delivered to core integration as a hard block on M1 to M7 in ASAP7, one copy per performance core. The die is 182.736 × 114.48 µm, as the LEF gives it. Two revisions are delivered. A0 is closed at the base limits, and B0 is an ECO of the routed A0 at tighter hold uncertainty and transition limits. B0 keeps the outline, pins, supply grid, clock tree and macros of A0 and changes only a few percent of the cells, so both revisions fit the same place in the core. Port and register behaviour is defined in the interface specification, and the design in the implementation plan.
 
 Hand-off views
 --------------
@@ -19,7 +19,7 @@ Each view is written by make from the committed RTL, constraints and flow script
    * - LEF
      - abstract with the outline, signal pins, M7 supply pins and routing obstructions
    * - Liberty
-     - timing model of the block, one file for each corner (SS and FF)
+     - timing model of the block, one file for each corner (SS, TT and FF)
    * - netlist
      - Verilog netlist of the routed block, with scan chains stitched
    * - SPEF

@@ -169,7 +169,7 @@ The queue holds most of the flops of the block. Each entry holds the state that 
      -
      - 145
 
-At the planned ``QUEUE_DEPTH`` of 48 the queue holds 48 × 145 = 6,960 flops. The retired iteration counts and generation bits add 128 × (10 + 1) = 1,408. The depth is set from the cell count after the first synthesis, anywhere from 32 to 64, and the run records in ``runs/`` give the depth chosen. The queue macros have 64 rows and the queue ID has 6 bits, so neither changes with the depth.
+At the planned ``QUEUE_DEPTH`` of 48 the queue holds 48 × 145 = 6,960 flops, and at the chosen depth of 38 it holds 38 × 145 = 5,510. The retired iteration counts and generation bits add 128 × (10 + 1) = 1,408. The depth is set from the placed cell count after the first synthesis, anywhere from 32 to 64. A sweep through placement put 38 entries nearest 50,000 placed cells, and the run records in ``runs/`` give the table. The queue macros have 64 rows and the queue ID has 6 bits, so neither changes with the depth.
 
 Speculative loop counts travel with the queue entries. A flush then restores them by squashing younger entries, where restoring the 128 counters in place would need a search of the queue for each counter.
 
@@ -304,7 +304,7 @@ Floorplan
    * - outline at 1.6:1
      - √(17,500 / 1.6) ≈ 105 µm, so 168 × 105 µm
 
-Utilization is standard-cell and macro area over core area. The cell figure is recomputed from the synthesized netlist and the outline follows from it.
+Utilization is standard-cell and macro area over core area, and the target holds for the routed design. Port buffers, the clock tree, repair and hold cells add about a fifth to the synthesized cell area, so the core is sized from the final cell area of a routed run (7,860 µm² with taps, at 38 queue entries), not from the synthesized netlist. The frozen outline is a core of 178.4 × 110.2 µm (19,654 µm²) in a die of 182.7 × 114.5 µm (20,920 µm², 1.60:1), and the routed design fills 53.6% of the core.
 
 The macros have all signal pins on one long edge on M4, and each is oriented so that this edge faces its logic. The arrangement follows the data flow:
 
