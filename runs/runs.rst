@@ -112,3 +112,25 @@ decided something has a record of the same name in this folder.
      - 55,986
      - 7,884.8
      - 53.6%
+   * - b0-r1
+     - B0 ECO on the a0-r7 layout
+     - quick sign-off (slack, electrical, frozen)
+     - +37.1
+     - 0
+     - +12.7 / +6.6
+     - n/a
+     - 0
+     - 54,906
+     - 7,836.5
+     - 61.6%
+   * - b0-r2
+     - B0 ECO on the frozen a0-r8 layout
+     - full sign-off, PASS
+     - +35.4
+     - 0
+     - +14.6 / +6.3
+     - n/a
+     - 0
+     - 56,887
+     - 7,950.5
+     - 54.0%
