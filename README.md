@@ -38,7 +38,18 @@ The register-file macros have typical-only Liberty, so every path, power and dro
 
 ### B0
 
-The B0 stepping (10 ps hold uncertainty, 75 ps transition) is an ECO script on the routed A0 database with its own sign-off configuration; its runs are recorded in runs/ as they land.
+The B0 stepping tightens hold uncertainty to 10 ps and signal transition to 75 ps. It is an ECO script (`make b0`, flow/eco_b0.tcl) on the routed A0 database of run a0-r8, with the clock tree, macros and placement frozen, and it is signed off as variant b0 of the same configuration (`signoff run signoff/bonito_bpu.toml -D variant=b0`). Run b0-r2 ended in SIGNOFF PASS for `bonito_bpu-b0`, with the flow of commit ec1185f ([runs/b0-r2.rst](runs/b0-r2.rst)).
+
+| target (late change) | measured on B0 | source |
+|---|---|---|
+| hold at SS and FF with 10 ps uncertainty | +14.8 ps at SS, +6.0 ps at FF | sign-off, b0-r2 |
+| setup still closed | +83.0 ps at SS | sign-off, b0-r2 |
+| transition at most 75 ps | 64.8 ps worst | sign-off electrical, b0-r2 |
+| at most 4% of instances added or resized, 2% moved | 901 buffers added (1.61%), none resized or moved | sign-off goals and frozen, b0-r2 |
+| clock tree, macros and placement frozen | ports, logic, tree, placement, pins and outline unchanged | sign-off frozen, b0-r2 |
+| equivalent to the unchanged RTL | proved against the synthesized netlist; 6 of 31,035 RTL compare points rest on random cycles | sign-off equiv and rtl, b0-r2 |
+
+The B0 limits reach the timing checks through the constraints' b0 variant (`BPU_VARIANT`). The locked limits bind the A0 figures, and a clock entry after a locked one does not bind, so the sign-off's own check of the constraints holds them to 5 ps and 100 ps. Most of the 901 buffers are hold margin: A0 already met both B0 limits but for one net 0.8 ps over 75 ps.
 
 ### RTL freeze
 
