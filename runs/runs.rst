@@ -1,6 +1,11 @@
 Runs
 ====
 
+Before these, the queue depth was chosen by taking depths 32 to 48 through
+placement (the record depth.rst): 38 entries placed 48,559 cells, with a
+WNS of +31.7 ps at SS under ideal clocks, a TNS of 0, hold +35.6 ps and no
+global-route overflow.
+
 Every run below starts from the RTL of commit 4d4834d (``QUEUE_DEPTH`` 38)
 and goes through the flow's own stages with eight threads. Timing is in ps.
 WNS and TNS are setup at SS, hold WNS is given at SS and FF. Figures marked

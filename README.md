@@ -32,7 +32,7 @@ Run a0-r8 is signed off: `signoff run signoff/bonito_bpu.toml` ended in SIGNOFF 
 | testbench, coverage and mutants | 12 runs pass, 100% of lines and 99.5% of branches, 29 of 30 mutants and 20 of 20 control mutants caught | sign-off bench, coverage, mutants |
 | DRC and LVS | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean | sign-off, a0-r8 |
 
-The register-file macros have typical-only Liberty, so every path, power and drop figure that runs through them is an estimate. ASAP7 has no antenna rules. The kit's DRC deck was run by the sign-off command on a sample of 46 of the 228 windows of the die. The routed layout (run a0-r8):
+The block is flat, so its flat timing is the sign-off command's own. The register-file macros have typical-only Liberty, so every path, power and drop figure that runs through them is an estimate. ASAP7 has no antenna rules. The kit's DRC deck was run by the sign-off command on a sample of 46 of the 228 windows of the die. The routed layout (run a0-r8):
 
 ![routed layout](doc/images/routed.png)
 
