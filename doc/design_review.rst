@@ -78,6 +78,51 @@ Findings
 
 R1 to R7 are covered by testbench runs, which compare every output in every cycle with the reference model. R8 to R12 are covered by the flow, the sign-off command and the project's own checks, and the runs named are recorded in ``runs/``.
 
+Second review
+-------------
+
+The plan and the interface specification were reviewed a second time by working cases through them. Each case below held against the plan. The directed tests were run first on the design as it stood, and the result is given with each case. The fixes changed the flush port and the slot numbering, so the tests also run on the new design against the updated reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13
+     - Copies of a block with slots 1 and 0 are accepted one cycle apart. When the earlier slot is predicted taken, the later slot is not executed, but the copy behind still shifted the later slot's predicted direction into its history. Training started from that history, so the false bit reached the history table. Recording nothing instead would make the next pattern row depend on a direction formed in the same cycle. The directed test failed on the design as it stood.
+     - serious
+     - Every active slot records exactly one bit per block, its direction on the path and 0 behind a taken slot, in prediction, flush and training alike. The row then uses known bits only, and the column takes the new bit in F4. The iteration count of a slot behind a taken slot is held, and F3 forms the loop direction for each count that the copy ahead can leave, for F4 to select.
+     - bench run ``test=one_block_loop``, the directed case behind a taken slot, with a count held behind a corrected slot
+   * - R14
+     - A block ends in a wrong indirect target or takes an exception with its directions right. The flush port could only correct a direction, so either the younger blocks stayed queued and the queue filled, or a flush naming slot 0 not taken kept the predictions of slots that never ran. The directed test showed the kept slots on the design as it stood.
+     - serious
+     - The branch unit flushes every redirect. ``flush_correct`` says whether a direction is corrected, and ``flush_slots`` names the slots that stay in the block, so the others are dropped.
+     - bench run ``test=flush_phases``, the redirect at queue ID 20 and a sweep of redirects over every queue ID and slot
+   * - R15
+     - A flush in the cycle after an older flush names a block that the older flush squashes. Checked against the tail register, it would pass and move the tail back over squashed IDs, and the queue would hang.
+     - serious
+     - Already handled. The X0 range check excludes every entry that the flush in X1 squashes, so the second flush is ignored with ERROR bit 1. Flushes in both age orders are tested, and the directed test passed on the design as it stood.
+     - bench run ``test=retire_flush``, the flushes of blocks 10 and 15 in both orders
+   * - R16
+     - A block with branches at instructions 1 and 4 is entered again at instruction 2 after branch 1 was mispredicted taken. With slots counted from bit 0, branch 4 moved to slot 0 and used branch 1's history, pattern and loop state, and the flushed block kept a prediction for it as well. The directed test failed on the design as it stood.
+     - serious
+     - The mask marks the branches from the entry point to the end of the block, and slots are counted downwards from bit 7, so a block entered in the middle keeps its slot numbers. The branch unit leaves the slots that fetch requests again out of ``flush_slots``.
+     - bench run ``test=flush_phases``, the block entered again at instruction 2, also with its flush and retirement in one cycle
+   * - R17
+     - After a completed access, ``reg_rst_n`` is low for one ``reg_clk`` cycle and a new read is raised at once. If the acknowledge were formed from the registered request, the stale synchronized acknowledge would answer the new read before it is performed.
+     - serious
+     - Already handled. ``reg_ack`` is formed from the forwarded request, and after ``reg_rst_n`` no request is forwarded for three cycles and then only while the synchronized acknowledge reads low. The directed test with resets of one to three cycles at several phases passed on the design as it stood.
+     - bench run ``test=reg_reset``, resets of one to three cycles at seven points of an access
+   * - R18
+     - Blocks B, C and A are in flight on one loop entry owned by A. B's miss replaces the entry, C's saved miss passed the age check and replaced it again, which toggled the generation bit back, and A's saved hit then trained the new entry with A's trip count. The directed test failed on the design as it stood.
+     - serious
+     - The generation check applies to saved misses as to saved hits, so a stale miss neither replaces the entry nor writes its age. Because training is in order, every block that read the old generation retires before a second replacement is possible.
+     - bench run ``test=loop_replace``, blocks B, C and A on every loop entry of every slot
+
 Checked without a finding
 -------------------------
 

@@ -70,8 +70,8 @@ Port delays count from the mean arrival of the clock at the block's registers. T
      - 580 ps input delay on ``clk``
    * - south
      - flush
-     - ``flush_valid``, ``flush_qid[5:0]``, ``flush_slot[1:0]``, ``flush_taken``
-     - 10
+     - ``flush_valid``, ``flush_qid[5:0]``, ``flush_slot[1:0]``, ``flush_taken``, ``flush_correct``, ``flush_slots[3:0]``
+     - 15
      - 580 ps input delay on ``clk``
    * - west
      - register port
@@ -84,7 +84,14 @@ Port delays count from the mean arrival of the clock at the block's registers. T
      - 17
      - 3.0 ns input and output delay in shift mode
 
-The edge totals are 74 pins north, 25 south, 79 west and 17 east. Hold is checked with a minimum input delay of 50 ps on the ``clk`` inputs and 100 ps on the register and scan inputs, and a minimum output delay of 0 ps.
+The edge totals are 74 pins north, 30 south, 79 west and 17 east. Hold is checked with a minimum input delay of 50 ps on the ``clk`` inputs and 100 ps on the register and scan inputs, and a minimum output delay of 0 ps.
+
+Fetch and branch unit
+---------------------
+
+The fetch unit marks in ``fetch_mask`` the conditional branches from the instruction at which it enters the block to the end of the block, or to the first unconditional transfer that it predicts there. Slots are counted from the last marked branch (bit 7 downwards), so a block that is entered again after a redirect inside it keeps the slot numbers of its remaining branches. ``pred_taken`` gives a direction for every slot, also for a slot behind a slot predicted taken, and the fetch unit uses the first taken one.
+
+The branch unit must flush every redirect of the fetch path inside a block in flight, whether it corrects a direction, a target or follows an exception, because the blocks behind a redirect are otherwise never retired and the queue fills. ``flush_correct`` says whether ``flush_slot`` gets the direction ``flush_taken``, and ``flush_slots`` names the slots that stay in the flushed block. Slots that the fetch unit will request again, in the same block entered after the redirect point, must be left out of ``flush_slots``. The interface specification gives the usual cases in a table.
 
 Clocks
 ------

@@ -40,7 +40,7 @@ Ports
      - in
      - 8
      - ``clk``
-     - bit *i* set: instruction *i* of the block is a conditional branch
+     - bit *i* set: instruction *i* of the block is a conditional branch on the fetch path
    * - ``fetch_ready``
      - out
      - 1
@@ -95,22 +95,32 @@ Ports
      - in
      - 1
      - ``clk``
-     - the branch unit repairs a misprediction
+     - the branch unit redirects the fetch path
    * - ``flush_qid``
      - in
      - 6
      - ``clk``
-     - queue ID of the block with the wrong direction
+     - queue ID of the block in which the fetch path was redirected
    * - ``flush_slot``
      - in
      - 2
      - ``clk``
-     - the slot whose direction was wrong
+     - the slot whose direction is corrected
    * - ``flush_taken``
      - in
      - 1
      - ``clk``
      - the resolved direction of that slot
+   * - ``flush_correct``
+     - in
+     - 1
+     - ``clk``
+     - 1 when the direction of ``flush_slot`` is corrected, 0 for a redirect that corrects no direction
+   * - ``flush_slots``
+     - in
+     - 4
+     - ``clk``
+     - bit *k* set: slot *k* stays in the block
    * - ``reg_clk``
      - in
      - 1
@@ -174,7 +184,7 @@ Lookup
 
 A request is accepted in a cycle in which ``fetch_valid``, ``fetch_ready`` and ``rst_n`` are all high. A request presented in any other cycle is not a transfer and is not seen by the block.
 
-Slot *k* (0 to 3) is the *k*-th set bit of ``fetch_mask``, counted from bit 0. A slot is active when the mask has more than *k* bits set, so a mask with more than four bits set predicts its first four branches. A mask of zero gives a prediction with no active slot.
+The fetch unit marks the conditional branches from the instruction at which it enters the block to the end of the block, or to the first unconditional transfer that it predicts in the block. Slot *k* (0 to 3) is the *k*-th set bit of ``fetch_mask`` counted downwards from bit 7, so slot 0 is the last marked branch and a higher slot comes earlier in program order. A block entered in the middle therefore keeps the slot numbers of the branches after its entry point. A slot is active when the mask has more than *k* bits set. A mask with more than four bits set predicts its last four branches, and the earlier ones get no slot. A mask of zero gives a prediction with no active slot.
 
 The prediction of a request accepted in cycle *a* is presented in cycle *a* + 5 with ``pred_valid`` high, unless a flush squashed the request before then (see Flush). ``pred_slots`` has bit *k* set for each active slot. ``pred_taken`` and ``pred_loop`` are zero for inactive slots.
 
@@ -219,10 +229,11 @@ For each slot a lookup needs a history *H* and an iteration count *I*. They are 
 
 For a request accepted in cycle *a*, let *b* be the youngest request with the same tag that was accepted before *a* and not squashed by a flush of cycle *a* - 1 or earlier. If *b* exists and has not been freed before cycle *a* + 1 (it has not retired, or it retired in cycle *a* - 2 or later), then for each slot *k*:
 
-- if slot *k* of *b* is active, *H* = *b*.\ *H*\ :sub:`k` shifted by *b*.dir\ :sub:`k`, and *I* = 0 when *b*.dir\ :sub:`k` equals *b*.exit\ :sub:`k`, else *b*.\ *I*\ :sub:`k` + 1 (held at 1023);
+- if slot *k* of *b* is on the path, *H* = *b*.\ *H*\ :sub:`k` shifted by *b*.dir\ :sub:`k`, and *I* = 0 when *b*.dir\ :sub:`k` equals *b*.exit\ :sub:`k`, else *b*.\ *I*\ :sub:`k` + 1 (held at 1023);
+- if slot *k* of *b* is active but not on the path, *H* = *b*.\ *H*\ :sub:`k` shifted by 0, and *I* = *b*.\ *I*\ :sub:`k`;
 - otherwise *H* = *b*.\ *H*\ :sub:`k` and *I* = *b*.\ *I*\ :sub:`k`.
 
-Here *b*.\ *H*\ :sub:`k` and *b*.\ *I*\ :sub:`k` are the values that *b* itself used, *b*.exit\ :sub:`k` is the exit direction of the loop entry that *b* read (whether it hit or not), and *b*.dir\ :sub:`k` and the active slots of *b* are those of its own prediction, changed by every flush of *b* (see Flush).
+A slot of *b* is on the path when it is active and no active slot of *b* with a higher number (earlier in program order) has direction 1. Every active slot thus records exactly one history bit per block, its direction on the path and 0 behind a taken slot, and training records the same bits when the prediction was right. Here *b*.\ *H*\ :sub:`k` and *b*.\ *I*\ :sub:`k` are the values that *b* itself used, *b*.exit\ :sub:`k` is the exit direction of the loop entry that *b* read (whether it hit or not), and *b*.dir\ :sub:`k` and the active slots of *b* are those of its own prediction, changed by every flush of *b* (see Flush).
 
 Otherwise *H* is the history of slot *k* in the history table row when the row's tag equals *T*\ [31:8], else zero, and *I* is the retired count *R* of loop entry (*k*, *T*\ [4:0]).
 
@@ -235,6 +246,8 @@ For each active slot *k*:
 - the loop entry (*k*, *T*\ [4:0]) hits when it is valid and its tag equals *T*\ [31:6]; its direction is the exit direction when *I* + 1 equals the trip count (compared in 11 bits), and the opposite direction otherwise;
 - the slot is loop-decided (``pred_loop``) when the entry hits, its confidence is 15, and CTRL enables both prediction and loop override;
 - the direction is 0 when CTRL disables prediction, the loop direction when the slot is loop-decided, and the pattern direction otherwise.
+
+Every active slot is predicted, including a slot behind a slot predicted taken.
 
 Table visibility
 ~~~~~~~~~~~~~~~~
@@ -253,40 +266,73 @@ A block holds its ID from the cycle after its acceptance until its training ends
 Retirement
 ----------
 
-A retirement in cycle *r* names the oldest block not yet retired. The block takes one retirement in every cycle.
+A retirement in cycle *r* names the oldest block not yet retired. The block takes one retirement in every cycle. ``retire_slots`` marks the slots that were executed. A bit set for a slot that is not active in the block (as its flushes have left it) is ignored.
 
 In cycle *c* the in-range blocks are those from the retire pointer (the oldest block not retired before cycle *c*) to the youngest block whose prediction was presented before cycle *c* and that no legal flush of an earlier cycle has squashed. A retirement is legal when ``retire_qid`` is the retire pointer and that block is in range. A legal retirement advances the retire pointer, increments TRAININGS, and trains the tables with the block's saved state and the port's outcomes. Training ends at the end of cycle *r* + 3, when the block's ID is freed. An illegal retirement is ignored and sets ERROR bit 0.
 
 Training
 ~~~~~~~~
 
-With training enabled in CTRL, a legal retirement of block *b* does the following. ``retire_slots`` bit *k* marks an executed slot and ``retire_taken`` bit *k* its outcome *t*.
+With training enabled in CTRL, a legal retirement of block *b* does the following. The active slots of *b* are those that every flush of *b* up to and including the cycle of the retirement has left. An active slot whose ``retire_slots`` bit is set is executed, with ``retire_taken`` bit *k* as its outcome *t*.
 
-History table: the row of *b* is written with tag *T*\ [31:8] and, for each slot, *b*.\ *H*\ :sub:`k` shifted by *t* if the slot was executed, else *b*.\ *H*\ :sub:`k`. The row is written even when no slot was executed.
+History table: the row of *b* is written with tag *T*\ [31:8] and, for each slot, *b*.\ *H*\ :sub:`k` shifted by *t* if the slot was executed, shifted by 0 if it is active and was not executed, and *b*.\ *H*\ :sub:`k` if it is not active. The row is written even when no slot was executed.
 
 Pattern tables: for each executed slot the counter at *b*'s index *P*\ :sub:`k` is written with *b*'s counter as read at its lookup, incremented when *t* is 1 and decremented when *t* is 0, saturating at 3 and 0.
 
 Loop tables, for each executed slot, with the entry that *b* read (its trip count, confidence, hit, exit direction and age as read at *b*'s lookup), the generation bit that *b* read, and the current *R* and *G* of entry (*k*, *T*\ [4:0]):
 
 - When *b* hit and its generation bit equals *G*: if *t* differs from the exit direction, *R* is incremented (held at 1023). Otherwise the loop has exited. The confidence becomes the read confidence + 1 (held at 15) when *R* + 1 equals the read trip count, else the trip count becomes *R* + 1 (held at 1023) and the confidence 0. The entry is written valid with the tag, that trip count and confidence, age 15 and the read exit direction, and *R* becomes 0.
-- Otherwise, when *t* differs from *b*'s presented direction of the slot: if the read age is 0, the entry is replaced (valid, tag *T*\ [31:6], trip count 0, confidence 0, age 15, exit direction *t*), *R* becomes 0 and *G* toggles. If the read age is not 0, only the entry's age is written, as the read age - 1.
+- Otherwise, when *t* differs from *b*'s presented direction of the slot and the generation bit that *b* read equals *G*: if the read age is 0, the entry is replaced (valid, tag *T*\ [31:6], trip count 0, confidence 0, age 15, exit direction *t*), *R* becomes 0 and *G* toggles. If the read age is not 0, only the entry's age is written, as the read age - 1.
 - Otherwise the loop entry, *R* and *G* are unchanged.
 
-Because training uses the values that *b* read at its lookup, two trainings of one entry close together both start from the values read by their own lookups. Trainings are applied in retirement order, and *R* and *G* are always current.
+Because training uses the values that *b* read at its lookup, two trainings of one entry close together both start from the values read by their own lookups. Trainings are applied in retirement order, and *R* and *G* are always current. A block that read an entry before it was replaced carries the old generation bit, so neither its hit nor its miss trains the new owner's entry. Because a block that reads the new generation is looked up, and so retires, after every block that read the old one, *G* cannot toggle back while an old owner's block is still queued.
 
 With training disabled, a legal retirement advances the retire pointer, increments TRAININGS and frees the ID, and writes no table, *R* or *G*.
 
 Flush
 -----
 
+The branch unit flushes every redirect of the fetch path inside a block in flight: a wrong direction, a wrong target and an exception alike. Without a flush the blocks behind the redirect are never retired, and the queue fills.
+
 A flush in cycle *c* is legal when ``flush_qid`` names an in-range block (as for a retirement, with the retire pointer as it stood before a retirement in the same cycle). A legal flush of block *q*:
 
 - squashes every request accepted in cycle *c* or earlier that is younger than *q*, and none accepted later;
-- sets the direction of slot ``flush_slot`` of *q* to ``flush_taken``, and when ``flush_taken`` is 1 makes every later slot of *q* inactive;
+- when ``flush_correct`` is 1, sets the direction of slot ``flush_slot`` of *q* to ``flush_taken``;
+- makes every slot of *q* whose ``flush_slots`` bit is clear inactive;
 - forces every ``pred_*`` output to zero in cycle *c* + 1;
 - increments FLUSHES.
 
-The request accepted in cycle *c* + 1 gets the ID after *q* and is predicted normally. A prediction presented in cycle *c* belongs to the squashed path. A squashed request is never presented after cycle *c*. A flush changes no table and does not change the values that training of *q* uses. An illegal flush is ignored and sets ERROR bit 1.
+The request accepted in cycle *c* + 1 gets the ID after *q* and is predicted normally. A prediction presented in cycle *c* belongs to the squashed path. A squashed request is never presented after cycle *c*. A flush changes no table. Of the values that training of *q* uses it changes only the active slots. An illegal flush is ignored and sets ERROR bit 1.
+
+``flush_slots`` keeps in *q* the slots up to the redirect in program order, and the slots behind a taken branch that the fetch unit does not request again. Slots that the fetch unit requests again, in the same block entered after the redirect point, must be left out, so that every executed branch is recorded in one block only. The usual cases are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - redirect in block *q*
+     - ``flush_correct``
+     - ``flush_taken``
+     - ``flush_slots``
+   * - slot *j* resolved not taken, fetch goes on in the same block
+     - 1
+     - 0
+     - slot *j* and the active slots above it
+   * - slot *j* resolved taken, target outside the block
+     - 1
+     - 1
+     - every active slot (the slots below *j* then record 0)
+   * - slot *j* resolved taken, target later in the same block
+     - 1
+     - 1
+     - slot *j*, the slots above it and the skipped slots
+   * - wrong target of a jump after the last slot
+     - 0
+     -
+     - every active slot
+   * - exception or unpredicted jump ahead of slot *j*
+     - 0
+     -
+     - the active slots above *j*
 
 The branch unit flushes only blocks whose prediction was presented at least two cycles earlier. Blocks presented in cycle *c* - 1 are in range as well.
 
@@ -307,7 +353,9 @@ Requests that meet
    * - flush of a retired block
      - illegal, ERROR bit 1
    * - flushes in consecutive cycles
-     - the second is checked against the range that the first has left
+     - the second is checked against the range that the first has left, so a flush of a block that the first squashes is illegal
+   * - flushes of one block in different cycles
+     - each is legal while the block is in range, and each clears its own ``flush_slots`` from the active slots
    * - flush in the cycle of a request
      - the request is squashed
    * - flush in the cycle of a prediction
@@ -329,7 +377,7 @@ Register port
 
 The port uses a four-phase handshake on ``reg_clk``. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack`` rises. It then lowers ``reg_req``, and ``reg_ack`` falls a few cycles later. A new request may be raised once ``reg_ack`` is low. ``reg_rdata`` holds the read data while ``reg_ack`` is high and is zero otherwise. A write returns zero read data.
 
-Every access is performed once in the ``clk`` domain. A transfer needs ``reg_rst_n`` high, and no access is acknowledged while ``rst_n`` is low. After ``reg_rst_n`` the ``reg_clk`` side forwards no new request until the ``clk`` side has lowered its acknowledge, so a request raised in the first cycle after ``reg_rst_n`` rises is performed and acknowledged. A write that the ``clk`` side performed before ``reg_rst_n`` stands, and one that it had not yet seen is lost. When ``rst_n`` is asserted during an access, the ``clk`` side forgets it, and performs it after ``rst_n`` rises if ``reg_req`` is still high.
+Every access is performed once in the ``clk`` domain. A transfer needs ``reg_rst_n`` high, and no access is acknowledged while ``rst_n`` is low. After ``reg_rst_n`` the ``reg_clk`` side forwards no new request for three ``reg_clk`` cycles and then only once the synchronized acknowledge reads low, so that an acknowledge still in the synchronizer cannot answer it. ``reg_ack`` answers only a forwarded request, and a request raised in the first cycle after ``reg_rst_n`` rises is performed once and then acknowledged. A write that the ``clk`` side performed before ``reg_rst_n`` stands, and one that it had not yet seen is lost. When ``rst_n`` is asserted during an access, the ``clk`` side forgets it, and performs it after ``rst_n`` rises if ``reg_req`` is still high.
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +440,5 @@ Limitations
 
 The following behaviour is specified as it stands and is known to cost prediction accuracy or to bound the use of the block.
 
-- A slot that follows a slot predicted taken stays active, so its speculative history and iteration count advance in later copies of the block, while training advances only the executed slots. A confident loop in such a slot can then mispredict until no copy of its block is in flight. Only a flush with ``flush_taken`` 1 makes the later slots inactive.
 - ``rst_n`` must be held low for at least three cycles. With a shorter pulse, a table write of a training still in flight and the first write of the clear can fall in one cycle, and their order is not specified.
-- ``reg_rst_n`` must be held low for at least three ``reg_clk`` cycles with both clocks running, because the handshake's synchronizers clear themselves from the request and have no reset of their own. The handshake is correct for a ``clk`` at least twice as fast as ``reg_clk``, which the specified 937.5 MHz and 200 MHz meet.
+- Both clocks must run while ``reg_rst_n`` is low, because the handshake's synchronizers clear themselves from the request and have no reset of their own. A pulse of one ``reg_clk`` cycle is enough. The handshake is correct for a ``clk`` at least twice as fast as ``reg_clk``, which the specified 937.5 MHz and 200 MHz meet.

@@ -23,7 +23,7 @@ Function
    * - training
      - Retirements arrive in order, one per cycle, and write the history, pattern and loop tables from the state saved at lookup.
    * - flush repair
-     - A flush by queue ID squashes the younger blocks, corrects the flushed entry and zeroes the prediction outputs of the next cycle.
+     - A flush by queue ID squashes the younger blocks, corrects the flushed entry's direction and drops the slots that the branch unit leaves out, and zeroes the prediction outputs of the next cycle. The branch unit flushes every redirect, also one that corrects no direction.
    * - register port
      - A four-phase handshake on ``reg_clk`` reaches the control, status, error and event registers in the ``clk`` domain.
 
@@ -72,7 +72,9 @@ Cycle 0 is the cycle in which a request, retirement or flush is presented at the
      - 1
      - Younger queue entries and F1 to F5 squashed, tail moved, flushed entry corrected. The X0 flag forces the ``pred_*`` outputs to zero.
 
-A copy of a block accepted one cycle after the previous copy needs the direction that the previous copy forms in F4. The pattern row uses only history bits 9:1, which are already known, and the new direction enters as history bit 0 to select the column in the next F4. The one single-cycle loop is therefore the path from the pattern macro through counter select and direction to the registers that steer the next prediction of that slot, and the four pattern macros are placed beside that logic. Copies two and three cycles apart are resolved from the same registers in F3 and F4, and older copies from the queue.
+A copy of a block accepted one cycle after the previous copy needs the directions that the previous copy forms in F4. Every active slot records exactly one history bit per block, its direction while no earlier slot of the block is predicted taken and 0 behind a taken slot, so the pattern row uses only history bits 9:1, which are already known. The recorded bit enters as history bit 0 and selects the column in the next F4. It is formed from the F5 direction registers of all four slots, beside the macro read. The one single-cycle loop is therefore the path from the pattern macro through counter select and direction to the registers that steer the next prediction of that slot, and the four pattern macros are placed beside that logic.
+
+The iteration count of a slot behind a taken slot is held, because that branch is not executed. The count of the copy one behind is thus 0, the previous count plus 1, or the previous count, depending on the previous copy's directions. F3 forms the loop direction for each of the three counts, and F4 selects one from the F5 direction registers. Copies two and three cycles apart are resolved from the same registers in F3 and F4, and older copies from the queue.
 
 The table visibility rule of the interface specification follows from the stages. A request accepted in cycle *a* reads the history and loop tables in cycle *a* + 1 and the pattern tables in cycle *a* + 3. Training of a retirement in cycle *r* writes in cycle *r* + 3 and is forwarded to a read of that cycle. The request therefore sees the history and loop trainings of retirements up to *a* - 2 and the pattern trainings up to *a*.
 
@@ -172,6 +174,8 @@ The queue holds most of the flops of the block. Each entry holds the state that 
 At the planned ``QUEUE_DEPTH`` of 48 the queue holds 48 × 145 = 6,960 flops, and at the chosen depth of 38 it holds 38 × 145 = 5,510. The retired iteration counts and generation bits add 128 × (10 + 1) = 1,408. The depth is set from the placed cell count after the first synthesis, anywhere from 32 to 64. A sweep through placement put 38 entries nearest 50,000 placed cells, and the run records in ``runs/`` give the table. The queue macros have 64 rows and the queue ID has 6 bits, so neither changes with the depth.
 
 Speculative loop counts travel with the queue entries. A flush then restores them by squashing younger entries, where restoring the 128 counters in place would need a search of the queue for each counter.
+
+A flush corrects the flushed entry in X1. It sets the direction of the named slot when the flush corrects one, and clears the active flags of the slots that the branch unit leaves out, so those slots record nothing for this block and are recorded in the block that the fetch unit requests again. Training reads the active flags of the retiring entry in T1, with the correction of a flush of the same entry in the same cycle forwarded. A loop entry's generation bit is checked for saved misses as for saved hits, so a block that read an entry before it was replaced can neither train nor replace the new owner's entry, and the bit cannot return to an old owner's value while that owner's blocks are queued.
 
 ``fetch_ready`` must leave room for the requests already in the pipeline. The occupancy *O*\ (*c*) counts requests accepted up to cycle *c* - 2, and requests accepted in cycles *c* - 1, *c* and *c* + 1 are not yet counted. The queue can take all three when *O*\ (*c*) + 3 ≤ ``QUEUE_DEPTH``.
 
@@ -329,7 +333,7 @@ A channel of at least 10 µm is left in front of each macro pin edge. Placement 
      - 74
    * - south
      - retirement, flush
-     - 25
+     - 30
    * - west
      - register port with ``reg_clk`` and ``reg_rst_n``
      - 79
