@@ -20,6 +20,8 @@ module bonito_bpu #(
   input  logic [5:0]  flush_qid,
   input  logic [1:0]  flush_slot,
   input  logic        flush_taken,
+  input  logic        flush_correct,
+  input  logic [3:0]  flush_slots,
   input  logic        reg_clk,
   input  logic        reg_rst_n,
   input  logic        reg_req,
@@ -203,6 +205,7 @@ module bonito_bpu #(
   logic [5:0]      train_id;
   logic [3:0]      train_slots;
   logic [3:0]      train_taken;
+  logic [3:0]      train_active;
   logic [31:0]     train_tag;
   logic [3:0][9:0] train_history;
   logic [3:0][3:0] train_age;
@@ -244,6 +247,8 @@ module bonito_bpu #(
     .flush_qid        (flush_qid),
     .flush_slot       (flush_slot),
     .flush_taken      (flush_taken),
+    .flush_correct    (flush_correct),
+    .flush_slots      (flush_slots),
     .squash           (squash),
     .flush_now        (flush_now),
     .error_retire     (error_retire),
@@ -252,6 +257,7 @@ module bonito_bpu #(
     .train_id         (train_id),
     .train_slots      (train_slots),
     .train_taken      (train_taken),
+    .train_active     (train_active),
     .train_tag        (train_tag),
     .train_history    (train_history),
     .train_age        (train_age),
@@ -315,6 +321,7 @@ module bonito_bpu #(
     .train_id               (train_id),
     .train_slots            (train_slots),
     .train_taken            (train_taken),
+    .train_active           (train_active),
     .train_tag              (train_tag),
     .train_history          (train_history),
     .train_age              (train_age),

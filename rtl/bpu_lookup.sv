@@ -65,6 +65,10 @@ module bpu_lookup (
     saturate_increment = (value == 10'd1023) ? value : value + 10'd1;
   endfunction
 
+  function automatic logic reaches(input logic [9:0] count, input logic [9:0] trip);
+    reaches = ({1'b0, count} + 11'd1) == {1'b0, trip};
+  endfunction
+
   // request port
   logic        accepted;
   logic [31:0] request_tag;
@@ -227,7 +231,8 @@ module bpu_lookup (
   // Histories and counts that wait for a direction still in flight are kept
   // as known bits plus flags naming the request one or two ahead whose
   // direction fills them in. F3 resolves the request two ahead and F4 the one
-  // ahead, both from the F5 direction register.
+  // ahead, both from the F5 registers. A waiting count holds the count of the
+  // request ahead, which leaves 0, that count + 1 or that count unchanged.
   logic [3:0]      f5_direction;
   logic [3:0]      f5_active;
   logic [3:0]      f5_exit;
@@ -242,10 +247,10 @@ module bpu_lookup (
   logic [3:0]      f3_exit_one;
   logic [3:0]      f3_wait_two;
   logic [3:0]      f3_exit_two;
-  logic [3:0]      f3_value_two;
   logic [3:0][9:0] f3_count;
   logic [3:0]      f3_active;
   logic [3:0]      f3_exit;
+  logic [3:0][9:0] f3_trip;
 
   logic [3:0][9:0] f4_history;
   logic [3:0]      f4_bit0_one;
@@ -255,40 +260,94 @@ module bpu_lookup (
   logic [3:0]      f4_active;
   logic [3:0]      f4_exit;
 
+  // F5 path bits, taken after the registers so that the pattern loop keeps
+  // only the column select between the macro and the direction register.
+  // The F5 direction of an inactive slot is always 0, so it needs no mask.
+  logic [3:0] f5_taken_above;
+  logic [3:0] f5_on_path;
+  logic [3:0] f5_path_bit;
+
+  assign f5_taken_above = {1'b0, f5_direction[3], |f5_direction[3:2], |f5_direction[3:1]};
+  assign f5_on_path = f5_active & ~f5_taken_above;
+  assign f5_path_bit = f5_on_path & f5_direction;
+
   // F3 resolution, also used by the copy one behind
-  // The increments are taken before the direction selects, so that the F5
-  // direction only drives the last mux on its way to the F3 register.
+  // The increments and trip compares are taken before the path selects, so
+  // that the F5 registers only drive the last muxes on their way to F4.
   logic [3:0][9:0] f3_history_resolved;
-  logic [3:0]      f3_exit_taken;
+  logic [3:0]      f3_count_exit;
+  logic [3:0]      f3_count_step;
+  logic [3:0][9:0] f3_count_plus_one;
+  logic [3:0][9:0] f3_count_plus_two;
   logic [3:0][9:0] f3_count_resolved;
-  logic [3:0][9:0] f3_count_next;
+  logic [3:0]      f3_trip_one;
+  logic [3:0]      f3_trip_held;
+  logic [3:0]      f3_trip_next;
+  logic [3:0]      f3_loop_one;
+  logic [3:0]      f3_loop_held;
+  logic [3:0]      f3_loop_next;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       f3_history_resolved[k][9:2] = f3_history[k][9:2];
-      f3_history_resolved[k][1] = f3_bit1_two[k] ? f5_direction[k] : f3_history[k][1];
-      f3_history_resolved[k][0] = f3_bit0_two[k] ? f5_direction[k] : f3_history[k][0];
-      f3_exit_taken[k] = f3_wait_two[k] && (f5_direction[k] == f3_exit_two[k]);
-      f3_count_resolved[k] = f3_exit_taken[k] ? {9'd0, f3_value_two[k]} : f3_count[k];
-      f3_count_next[k] = f3_exit_taken[k] ? {8'd0, f3_value_two[k], !f3_value_two[k]} : saturate_increment(f3_count[k]);
+      f3_history_resolved[k][1] = f3_bit1_two[k] ? f5_path_bit[k] : f3_history[k][1];
+      f3_history_resolved[k][0] = f3_bit0_two[k] ? f5_path_bit[k] : f3_history[k][0];
+      f3_count_exit[k] = f3_wait_two[k] && f5_on_path[k] && (f5_direction[k] == f3_exit_two[k]);
+      f3_count_step[k] = f3_wait_two[k] && f5_on_path[k] && (f5_direction[k] != f3_exit_two[k]);
+      f3_count_plus_one[k] = saturate_increment(f3_count[k]);
+      f3_count_plus_two[k] = saturate_increment(f3_count_plus_one[k]);
+      f3_trip_one[k] = f3_trip[k] == 10'd1;
+      if (f3_count_exit[k]) begin
+        f3_count_resolved[k] = 10'd0;
+        f3_trip_held[k] = f3_trip_one[k];
+        f3_trip_next[k] = f3_trip[k] == 10'd2;
+      end else if (f3_count_step[k]) begin
+        f3_count_resolved[k] = f3_count_plus_one[k];
+        f3_trip_held[k] = reaches(f3_count_plus_one[k], f3_trip[k]);
+        f3_trip_next[k] = reaches(f3_count_plus_two[k], f3_trip[k]);
+      end else begin
+        f3_count_resolved[k] = f3_count[k];
+        f3_trip_held[k] = reaches(f3_count[k], f3_trip[k]);
+        f3_trip_next[k] = reaches(f3_count_plus_one[k], f3_trip[k]);
+      end
+      f3_loop_one[k] = f3_trip_one[k] ? f3_exit[k] : !f3_exit[k];
+      f3_loop_held[k] = f3_trip_held[k] ? f3_exit[k] : !f3_exit[k];
+      f3_loop_next[k] = f3_trip_next[k] ? f3_exit[k] : !f3_exit[k];
     end
   end
 
   // F4 resolution, also used by the copy two behind
-  logic [3:0]      f4_exit_taken;
+  logic [3:0]      f4_count_exit;
+  logic [3:0]      f4_count_step;
   logic [3:0][9:0] f4_history_final;
   logic [3:0][9:0] f4_count_final;
-  logic [3:0][9:0] f4_count_next;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      f4_exit_taken[k] = f4_wait_one[k] && (f5_direction[k] == f4_exit_one[k]);
+      f4_count_exit[k] = f4_wait_one[k] && f5_on_path[k] && (f5_direction[k] == f4_exit_one[k]);
+      f4_count_step[k] = f4_wait_one[k] && f5_on_path[k] && (f5_direction[k] != f4_exit_one[k]);
       f4_history_final[k][9:1] = f4_history[k][9:1];
-      f4_history_final[k][0] = f4_bit0_one[k] ? f5_direction[k] : f4_history[k][0];
-      f4_count_final[k] = f4_exit_taken[k] ? 10'd0 : f4_count[k];
-      f4_count_next[k] = f4_exit_taken[k] ? 10'd1 : saturate_increment(f4_count[k]);
+      f4_history_final[k][0] = f4_bit0_one[k] ? f5_path_bit[k] : f4_history[k][0];
+      if (f4_count_exit[k]) begin
+        f4_count_final[k] = 10'd0;
+      end else if (f4_count_step[k]) begin
+        f4_count_final[k] = saturate_increment(f4_count[k]);
+      end else begin
+        f4_count_final[k] = f4_count[k];
+      end
     end
   end
+
+  // path bits of the queue copy
+  logic [3:1] queue_taken;
+  logic [3:0] queue_taken_above;
+  logic [3:0] queue_on_path;
+  logic [3:0] queue_path_bit;
+
+  assign queue_taken = queue_active[3:1] & queue_direction[3:1];
+  assign queue_taken_above = {1'b0, queue_taken[3], |queue_taken[3:2], |queue_taken[3:1]};
+  assign queue_on_path = queue_active & ~queue_taken_above;
+  assign queue_path_bit = queue_on_path & queue_direction;
 
   // F2 source state by slot
   logic [3:0][9:0] source_history;
@@ -299,7 +358,6 @@ module bpu_lookup (
   logic [3:0]      source_exit_one;
   logic [3:0]      source_wait_two;
   logic [3:0]      source_exit_two;
-  logic [3:0]      source_value_two;
   logic [3:0][9:0] source_count;
 
   always_comb begin
@@ -311,50 +369,50 @@ module bpu_lookup (
       source_exit_one[k] = 1'b0;
       source_wait_two[k] = 1'b0;
       source_exit_two[k] = 1'b0;
-      source_value_two[k] = 1'b0;
       if (f2_match_one) begin
+        source_count[k] = f3_count_resolved[k];
+        source_wait_two[k] = f3_wait_one[k];
+        source_exit_two[k] = f3_exit_one[k];
         if (f3_active[k]) begin
           source_history[k] = {f3_history_resolved[k][8:0], 1'b0};
           source_bit1_two[k] = f3_bit0_one[k];
           source_bit0_one[k] = 1'b1;
           source_wait_one[k] = 1'b1;
           source_exit_one[k] = f3_exit[k];
-          source_wait_two[k] = f3_wait_one[k];
-          source_exit_two[k] = f3_exit_one[k];
-          source_value_two[k] = 1'b1;
-          source_count[k] = f3_count_next[k];
         end else begin
           source_history[k] = f3_history_resolved[k];
           source_bit0_two[k] = f3_bit0_one[k];
-          source_wait_two[k] = f3_wait_one[k];
-          source_exit_two[k] = f3_exit_one[k];
-          source_count[k] = f3_count_resolved[k];
         end
       end else if (f2_match_two) begin
+        source_count[k] = f4_count_final[k];
         if (f4_active[k]) begin
           source_history[k] = {f4_history_final[k][8:0], 1'b0};
           source_bit0_two[k] = 1'b1;
           source_wait_two[k] = 1'b1;
           source_exit_two[k] = f4_exit[k];
-          source_count[k] = f4_count_next[k];
         end else begin
           source_history[k] = f4_history_final[k];
-          source_count[k] = f4_count_final[k];
         end
       end else if (f2_match_three) begin
         if (f5_active[k]) begin
-          source_history[k] = {f5_history[k][8:0], f5_direction[k]};
-          source_count[k] = (f5_direction[k] == f5_exit[k]) ? 10'd0 : saturate_increment(f5_count[k]);
+          source_history[k] = {f5_history[k][8:0], f5_path_bit[k]};
         end else begin
           source_history[k] = f5_history[k];
+        end
+        if (f5_on_path[k]) begin
+          source_count[k] = (f5_direction[k] == f5_exit[k]) ? 10'd0 : saturate_increment(f5_count[k]);
+        end else begin
           source_count[k] = f5_count[k];
         end
       end else if (queue_hit) begin
         if (queue_active[k]) begin
-          source_history[k] = {queue_history[k][8:0], queue_direction[k]};
-          source_count[k] = (queue_direction[k] == queue_exit[k]) ? 10'd0 : saturate_increment(queue_count[k]);
+          source_history[k] = {queue_history[k][8:0], queue_path_bit[k]};
         end else begin
           source_history[k] = queue_history[k];
+        end
+        if (queue_on_path[k]) begin
+          source_count[k] = (queue_direction[k] == queue_exit[k]) ? 10'd0 : saturate_increment(queue_count[k]);
+        end else begin
           source_count[k] = queue_count[k];
         end
       end else begin
@@ -367,7 +425,6 @@ module bpu_lookup (
   // F3 register
   logic [5:0]      f3_id;
   logic [3:0]      f3_hit;
-  logic [3:0][9:0] f3_trip;
   logic [3:0][3:0] f3_confidence;
   logic [3:0][3:0] f3_age;
   logic [3:0]      f3_generation;
@@ -384,7 +441,6 @@ module bpu_lookup (
     f3_exit_one <= source_exit_one;
     f3_wait_two <= source_wait_two;
     f3_exit_two <= source_exit_two;
-    f3_value_two <= source_value_two;
     f3_count <= source_count;
     f3_hit <= loop_hit;
     f3_trip <= loop_trip;
@@ -394,17 +450,13 @@ module bpu_lookup (
     f3_generation <= retired_generation;
   end
 
-  // F3 pattern row and loop candidates
+  // F3 pattern row and loop override
   logic [3:0][6:0] f3_row;
-  logic [3:0]      f3_trip_one;
-  logic [3:0]      f3_trip_next;
   logic [3:0]      f3_decide;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       f3_row[k] = f3_history_resolved[k][7:1] ^ {f3_history_resolved[k][9:8], 5'd0} ^ f3_tag[14:8];
-      f3_trip_one[k] = f3_trip[k] == 10'd1;
-      f3_trip_next[k] = ({1'b0, f3_count_resolved[k]} + 11'd1) == {1'b0, f3_trip[k]};
       f3_decide[k] = f3_active[k] && f3_hit[k] && (f3_confidence[k] == 4'd15) && predict_enable && loop_enable;
     end
   end
@@ -415,8 +467,9 @@ module bpu_lookup (
   // F4 register
   logic [5:0]      f4_id;
   logic [3:0][6:0] f4_row;
-  logic [3:0]      f4_trip_one;
-  logic [3:0]      f4_trip_next;
+  logic [3:0]      f4_loop_one;
+  logic [3:0]      f4_loop_held;
+  logic [3:0]      f4_loop_next;
   logic [3:0]      f4_decide;
   logic [3:0]      f4_hit;
   logic [3:0][9:0] f4_trip;
@@ -434,8 +487,9 @@ module bpu_lookup (
     f4_wait_one <= f3_wait_one;
     f4_exit_one <= f3_exit_one;
     f4_count <= f3_count_resolved;
-    f4_trip_one <= f3_trip_one;
-    f4_trip_next <= f3_trip_next;
+    f4_loop_one <= f3_loop_one;
+    f4_loop_held <= f3_loop_held;
+    f4_loop_next <= f3_loop_next;
     f4_decide <= f3_decide;
     f4_hit <= f3_hit;
     f4_trip <= f3_trip;
@@ -445,11 +499,10 @@ module bpu_lookup (
     f4_generation <= f3_generation;
   end
 
-  // F4 counter select, the column low bit may be the direction one ahead
+  // F4 counter select, the column low bit may be the path bit one ahead
   logic [3:0][1:0] counter_low;
   logic [3:0][1:0] counter_high;
   logic [3:0][1:0] counter;
-  logic [3:0]      trip_reached;
   logic [3:0]      loop_direction;
   logic [3:0]      direction;
   logic [3:0]      override;
@@ -459,8 +512,13 @@ module bpu_lookup (
       counter_low[k] = pattern_data[k][{f4_tag[3:0], 2'b00}+:2];
       counter_high[k] = pattern_data[k][{f4_tag[3:0], 2'b10}+:2];
       counter[k] = f4_history_final[k][0] ? counter_high[k] : counter_low[k];
-      trip_reached[k] = f4_exit_taken[k] ? f4_trip_one[k] : f4_trip_next[k];
-      loop_direction[k] = trip_reached[k] ? f4_exit[k] : !f4_exit[k];
+      if (f4_count_exit[k]) begin
+        loop_direction[k] = f4_loop_one[k];
+      end else if (f4_count_step[k]) begin
+        loop_direction[k] = f4_loop_next[k];
+      end else begin
+        loop_direction[k] = f4_loop_held[k];
+      end
       override[k] = f4_decide[k];
       if (!predict_enable || !f4_active[k]) begin
         direction[k] = 1'b0;

@@ -36,6 +36,8 @@ module bpu_queue #(
   input  logic [5:0]       flush_qid,
   input  logic [1:0]       flush_slot,
   input  logic             flush_taken,
+  input  logic             flush_correct,
+  input  logic [3:0]       flush_slots,
 
   output logic             squash,
   output logic             flush_now,
@@ -46,6 +48,7 @@ module bpu_queue #(
   output logic [5:0]       train_id,
   output logic [3:0]       train_slots,
   output logic [3:0]       train_taken,
+  output logic [3:0]       train_active,
   output logic [31:0]      train_tag,
   output logic [3:0][9:0]  train_history,
   output logic [3:0][3:0]  train_age,
@@ -87,6 +90,8 @@ module bpu_queue #(
   logic [5:0] flush_next_id;
   logic [1:0] flush_slot_held;
   logic       flush_taken_held;
+  logic       flush_correct_held;
+  logic [3:0] flush_slots_held;
 
   assign lookup_id = tail;
   assign squash = flush_pending;
@@ -145,6 +150,8 @@ module bpu_queue #(
     flush_next_id <= next_id(flush_qid);
     flush_slot_held <= flush_slot;
     flush_taken_held <= flush_taken;
+    flush_correct_held <= flush_correct;
+    flush_slots_held <= flush_slots;
     train_id <= retire_pointer;
     train_slots <= retire_slots;
     train_taken <= retire_taken;
@@ -234,13 +241,11 @@ module bpu_queue #(
         stored_generation <= entry_generation;
       end else if (correct_here) begin
         for (int k = 0; k < 4; k++) begin
-          if (flush_slot_held == 2'(k)) begin
+          if (flush_correct_held && flush_slot_held == 2'(k)) begin
             stored_direction[k] <= flush_taken_held;
           end
-          if (flush_taken_held && flush_slot_held < 2'(k)) begin
-            stored_active[k] <= 1'b0;
-          end
         end
+        stored_active <= stored_active & flush_slots_held;
       end
     end
 
@@ -317,20 +322,28 @@ module bpu_queue #(
   end
 
   // T1 read of the retiring entry
+  logic [3:0] retiring_active;
+
   always_comb begin
     train_tag = '0;
     train_history = '0;
+    retiring_active = '0;
     train_age = '0;
     train_generation = '0;
     for (int i = 0; i < D; i++) begin
       if (train_id == 6'(i)) begin
         train_tag = tag[i];
         train_history = history[i];
+        retiring_active = active[i];
         train_age = age[i];
         train_generation = generation[i];
       end
     end
   end
+
+  // A flush of the retiring block in the retirement's own cycle lands in the
+  // entry only at the end of T1, so its slot mask is applied here as well.
+  assign train_active = (flush_pending && flush_id == train_id) ? retiring_active & flush_slots_held : retiring_active;
 
   // occupancy and flow control
   logic [6:0] allocated_count;

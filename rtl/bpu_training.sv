@@ -10,6 +10,7 @@ module bpu_training (
   input  logic [5:0]       train_id,
   input  logic [3:0]       train_slots,
   input  logic [3:0]       train_taken,
+  input  logic [3:0]       train_active,
   input  logic [31:0]      train_tag,
   input  logic [3:0][9:0]  train_history,
   input  logic [3:0][3:0]  train_age,
@@ -88,6 +89,7 @@ module bpu_training (
   logic [5:0]      t2_id;
   logic [3:0]      t2_slots;
   logic [3:0]      t2_taken;
+  logic [3:0]      t2_active;
   logic [31:0]     t2_tag;
   logic [3:0][9:0] t2_history;
   logic [3:0][3:0] t2_age;
@@ -97,20 +99,24 @@ module bpu_training (
     t2_id <= train_id;
     t2_slots <= train_slots;
     t2_taken <= train_taken;
+    t2_active <= train_active;
     t2_tag <= train_tag;
     t2_history <= train_history;
     t2_age <= train_age;
     t2_generation <= train_generation;
   end
 
-  // T2 history row
+  // T2 history row, an active slot that was not executed records 0
+  logic [3:0]  t2_executed;
   logic [63:0] history_row;
+
+  assign t2_executed = t2_active & t2_slots;
 
   always_comb begin
     history_row[63:40] = t2_tag[31:8];
     for (int k = 0; k < 4; k++) begin
-      if (t2_slots[k]) begin
-        history_row[10*k+:10] = {t2_history[k][8:0], t2_taken[k]};
+      if (t2_active[k]) begin
+        history_row[10*k+:10] = {t2_history[k][8:0], t2_executed[k] && t2_taken[k]};
       end else begin
         history_row[10*k+:10] = t2_history[k];
       end
@@ -169,7 +175,7 @@ module bpu_training (
 
   // T3 register
   logic [5:0]       t3_id;
-  logic [3:0]       t3_slots;
+  logic [3:0]       t3_executed;
   logic [3:0]       t3_taken;
   logic [63:0]      t3_history_row;
   logic [3:0][11:0] t3_pattern_index;
@@ -186,7 +192,7 @@ module bpu_training (
 
   always_ff @(posedge t3_clk) begin
     t3_id <= t2_id;
-    t3_slots <= t2_slots;
+    t3_executed <= t2_executed;
     t3_taken <= t2_taken;
     t3_tag <= t2_tag;
     t3_history_row <= history_row;
@@ -208,9 +214,10 @@ module bpu_training (
   logic [3:0] executed;
 
   assign train_now = t3_valid && train_enable;
-  assign executed = train_now ? t3_slots : 4'd0;
+  assign executed = train_now ? t3_executed : 4'd0;
   assign counter_write_row = t3_tag[4:0];
 
+  logic [3:0]       generation_match;
   logic [3:0]       same_generation;
   logic [3:0][9:0]  count_next;
   logic [3:0]       trip_reached;
@@ -220,7 +227,8 @@ module bpu_training (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      same_generation[k] = t3_hit[k] && (t3_generation[k] == current_generation[k]);
+      generation_match[k] = t3_generation[k] == current_generation[k];
+      same_generation[k] = t3_hit[k] && generation_match[k];
       count_next[k] = saturate_increment(current_count[k]);
       trip_reached[k] = ({1'b0, current_count[k]} + 11'd1) == {1'b0, t3_trip[k]};
       count_write[k] = 1'b0;
@@ -242,7 +250,7 @@ module bpu_training (
           loop_entry[k][18:9] = count_next[k];
         end
         loop_entry[k][0] = t3_exit[k];
-      end else if (t3_taken[k] != t3_presented[k]) begin
+      end else if (generation_match[k] && t3_taken[k] != t3_presented[k]) begin
         if (t3_age[k] == 4'd0) begin
           count_write[k] = executed[k];
           generation_toggle[k] = executed[k];
