@@ -93,6 +93,7 @@ package bonito_bpu_model_pkg;
     // training events, for test goals
     int replacements;
     int stale_hits;
+    int stale_misses;
     int age_writes;
     int loop_exits;
     int history_aliases;
@@ -160,6 +161,17 @@ package bonito_bpu_model_pkg;
       return {row, column};
     endfunction
 
+    // slot k of block b is on the path when no active slot above it has direction 1
+    static function bit [3:0] on_path(bonito_bpu_block block);
+      bit taken_above;
+      taken_above = 0;
+      for (int k = 3; k >= 0; k--) begin
+        on_path[k] = block.active[k] && !taken_above;
+        if (block.active[k] && block.direction[k])
+          taken_above = 1;
+      end
+    endfunction
+
     static function bit [3:0] active_slots(bit [7:0] mask);
       int branches;
       branches = $countones(mask);
@@ -186,7 +198,8 @@ package bonito_bpu_model_pkg;
     function void step(bit rst_n,
                        bit fetch_valid, bit [42:0] fetch_addr, bit [7:0] fetch_mask,
                        bit retire_valid, bit [5:0] retire_qid, bit [3:0] retire_slots, bit [3:0] retire_taken,
-                       bit flush_valid, bit [5:0] flush_qid, bit [1:0] flush_slot, bit flush_taken);
+                       bit flush_valid, bit [5:0] flush_qid, bit [1:0] flush_slot, bit flush_taken,
+                       bit flush_correct, bit [3:0] flush_slots);
       bonito_bpu_block in_range [$];
       bonito_bpu_block flushed;
       int occupied;
@@ -221,6 +234,13 @@ package bonito_bpu_model_pkg;
           error[1] = 1;
       end
 
+      // applied before the retirement, because a flush counts for a training in its own cycle
+      if (flushed != null) begin
+        if (flush_correct)
+          flushed.direction[flush_slot] = flush_taken;
+        flushed.active &= flush_slots;
+      end
+
       if (retire_valid) begin
         if (in_range.size() > 0 && in_range[0].id == retire_qid) begin
           retire_legal = 1;
@@ -250,11 +270,6 @@ package bonito_bpu_model_pkg;
         flush_legal = 1;
         flushed_block = flushed;
         flushes++;
-        flushed.direction[flush_slot] = flush_taken;
-        if (flush_taken)
-          for (int k = 0; k < 4; k++)
-            if (k > flush_slot)
-              flushed.active[k] = 0;
         position = -1;
         foreach (blocks[i])
           if (blocks[i] == flushed)
@@ -307,6 +322,7 @@ package bonito_bpu_model_pkg;
       bit [31:0] tag;
       bit [7:0] row;
       bit [4:0] loop_row;
+      bit [3:0] path;
 
       block = new();
       tag = block_tag(address);
@@ -331,6 +347,7 @@ package bonito_bpu_model_pkg;
       end
       if (source != null && source.retired >= 0 && source.retired < cycle - 2)
         source = null;
+      path = (source != null) ? on_path(source) : 4'b0;
 
       for (int k = 0; k < 4; k++) begin
         bit [9:0] history;
@@ -341,7 +358,7 @@ package bonito_bpu_model_pkg;
         bit decided;
 
         if (source != null) begin
-          if (source.active[k]) begin
+          if (path[k]) begin
             history = {source.history[k][8:0], source.direction[k]};
             if (source.direction[k] == source.exit_direction[k])
               iteration = 0;
@@ -349,6 +366,9 @@ package bonito_bpu_model_pkg;
               iteration = 10'd1023;
             else
               iteration = source.iteration[k] + 10'd1;
+          end else if (source.active[k]) begin
+            history = {source.history[k][8:0], 1'b0};
+            iteration = source.iteration[k];
           end else begin
             history = source.history[k];
             iteration = source.iteration[k];
@@ -392,9 +412,10 @@ package bonito_bpu_model_pkg;
       accepted_block = block;
     endfunction
 
-    function void train(bonito_bpu_block block, bit [3:0] executed, bit [3:0] taken);
+    function void train(bonito_bpu_block block, bit [3:0] retire_slots, bit [3:0] taken);
       bonito_bpu_training training;
       bit [4:0] row;
+      bit [3:0] executed;
 
       training = new();
       training.visible = cycle + 2;
@@ -402,6 +423,7 @@ package bonito_bpu_model_pkg;
       training.history_tag = block.tag[31:8];
       row = block.tag[4:0];
       training.loop_row = row;
+      executed = block.active & retire_slots;
 
       for (int k = 0; k < 4; k++) begin
         bit [1:0] counter;
@@ -410,7 +432,12 @@ package bonito_bpu_model_pkg;
 
         training.loop_write[k] = 0;
         training.count_write[k] = 0;
-        training.history[k] = executed[k] ? {block.history[k][8:0], taken[k]} : block.history[k];
+        if (executed[k])
+          training.history[k] = {block.history[k][8:0], taken[k]};
+        else if (block.active[k])
+          training.history[k] = {block.history[k][8:0], 1'b0};
+        else
+          training.history[k] = block.history[k];
         if (!executed[k])
           continue;
 
@@ -447,9 +474,13 @@ package bonito_bpu_model_pkg;
             count_now[k][row] = 0;
             loop_exits++;
           end
-        end else if (outcome != block.presented[k]) begin
+        end else if (block.generation[k] != generation_now[k][row]) begin
+          // read before a replacement, so it trains nothing
           if (block.hit[k])
             stale_hits++;
+          else if (outcome != block.presented[k])
+            stale_misses++;
+        end else if (outcome != block.presented[k]) begin
           if (block.age[k] == 0) begin
             loop_entry_t entry;
             entry.valid = 1;
@@ -471,8 +502,6 @@ package bonito_bpu_model_pkg;
             training.loop_entry[k].age = block.age[k] - 4'd1;
             age_writes++;
           end
-        end else if (block.hit[k]) begin
-          stale_hits++;
         end
         training.count_write[k] = 1;
         training.retired_count[k] = count_now[k][row];

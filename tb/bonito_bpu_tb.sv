@@ -27,6 +27,8 @@ module bonito_bpu_tb;
   logic [5:0]  flush_qid = 0;
   logic [1:0]  flush_slot = 0;
   logic        flush_taken = 0;
+  logic        flush_correct = 0;
+  logic [3:0]  flush_slots = 0;
   logic        reg_clk = 0;
   logic        reg_rst_n = 0;
   logic        reg_req = 0;
@@ -59,6 +61,8 @@ module bonito_bpu_tb;
     .flush_qid    (flush_qid),
     .flush_slot   (flush_slot),
     .flush_taken  (flush_taken),
+    .flush_correct(flush_correct),
+    .flush_slots  (flush_slots),
     .reg_clk      (reg_clk),
     .reg_rst_n    (reg_rst_n),
     .reg_req      (reg_req),
@@ -163,6 +167,9 @@ module bonito_bpu_tb;
   int        bu_retire_gap = 1;
   bit        bu_flush_enabled = 1;
   int        bu_illegal_percent = 0;
+  int        bu_redirect_percent = 0;
+  int        bu_near_target_percent = 25;
+  int        bu_arbitrary_percent = 0;
 
   bit        directed_retire = 0;
   bit [5:0]  directed_retire_qid = 0;
@@ -172,6 +179,8 @@ module bonito_bpu_tb;
   bit [5:0]  directed_flush_qid = 0;
   bit [1:0]  directed_flush_slot = 0;
   bit        directed_flush_taken = 0;
+  bit        directed_flush_correct = 0;
+  bit [3:0]  directed_flush_slots = 0;
 
   // simulated program and fetch unit
   bonito_bpu_program_block working_set [$];
@@ -227,13 +236,28 @@ module bonito_bpu_tb;
     return block;
   endfunction
 
+  // the rest of a block after a redirect inside it, requested until it is taken
+  bit        resume_pending = 0;
+  bit [42:0] resume_address = 0;
+  bit [7:0]  resume_mask = 0;
+  bit        resume_presented = 0;
+  int        resumed = 0;
+
   function automatic void choose_fetch();
     bit present;
+    resume_presented = 0;
     if (directed_fetch) begin
       fetch_valid = 1;
       fetch_addr = directed_address;
       fetch_mask = directed_mask;
       directed_fetch = 0;
+      return;
+    end
+    if (resume_pending && rst_n) begin
+      fetch_valid = 1;
+      fetch_addr = resume_address;
+      fetch_mask = resume_mask;
+      resume_presented = 1;
       return;
     end
     if (bypass_reader != null && rst_n && model.fetch_ready && writer_retired[1]) begin
@@ -266,12 +290,20 @@ module bonito_bpu_tb;
     bit [3:0]        executed;
     bit [3:0]        taken;
     int              wrong_slot;
+    bit              redirect;
+    bit              correct;
+    bit [1:0]        slot;
+    bit              direction;
+    bit [3:0]        keep;
+    bit              refetch;
+    bit [7:0]        refetch_mask;
     bit              flushed;
     longint          flushed_at;
     int              flush_wait;
   endclass
 
   branch_record branch_records [$];
+  branch_record refetching;
 
   function automatic void drop_records();
     for (int i = branch_records.size() - 1; i >= 0; i--)
@@ -279,6 +311,26 @@ module bonito_bpu_tb;
         branch_records.delete(i);
   endfunction
 
+  // bit position of slot k, counted downwards from bit 7
+  function automatic int slot_position(bit [7:0] mask, int slot);
+    int found;
+    found = 0;
+    for (int i = 7; i >= 0; i--)
+      if (mask[i]) begin
+        if (found == slot)
+          return i;
+        found++;
+      end
+    return -1;
+  endfunction
+
+  // the marked branches at and after a bit position
+  function automatic bit [7:0] mask_from(bit [7:0] mask, int position);
+    return (position > 7) ? 8'h00 : mask & ~8'((9'd1 << position) - 9'd1);
+  endfunction
+
+  // Slots resolve in program order, from the highest active slot down. With flushes on, the first wrong direction
+  // ends the block, and the rest is either requested again or left behind a taken branch.
   function automatic void resolve(branch_record record);
     bonito_bpu_program_block source;
     bonito_bpu_block block;
@@ -288,18 +340,60 @@ module bonito_bpu_tb;
     record.executed = 0;
     record.taken = 0;
     record.wrong_slot = -1;
-    for (int k = 0; k < 4; k++) begin
+    record.redirect = 0;
+    record.correct = 0;
+    record.slot = 0;
+    record.direction = 0;
+    record.keep = block.slots;
+    record.refetch = 0;
+    record.refetch_mask = 0;
+    for (int k = 3; k >= 0; k--) begin
       bit outcome;
       if (!block.slots[k])
-        break;
+        continue;
+
+      // exception or unpredicted jump ahead of slot k
+      if (bu_flush_enabled && random.chance(bu_redirect_percent)) begin
+        record.redirect = 1;
+        record.keep = block.slots & ~4'((5'd2 << k) - 5'd1);
+        return;
+      end
+
       outcome = source.outcome(k, random, block.presented[k]);
       record.executed[k] = 1;
       record.taken[k] = outcome;
-      if (record.wrong_slot < 0 && outcome != block.presented[k])
+      if (record.wrong_slot < 0 && outcome != block.presented[k]) begin
         record.wrong_slot = k;
+        if (bu_flush_enabled) begin
+          int position;
+          record.redirect = 1;
+          record.correct = 1;
+          record.slot = k;
+          record.direction = outcome;
+          position = slot_position(block.mask, k);
+          if (!outcome) begin
+            // fetch goes on after slot k
+            record.keep = block.slots & ~4'((5'd1 << k) - 5'd1);
+            record.refetch = 1;
+            record.refetch_mask = mask_from(block.mask, position + 1);
+          end else if (k > 0 && random.chance(bu_near_target_percent)) begin
+            int first;
+            // target inside the block: the skipped slots stay, the slots from the target on are requested again
+            first = random.below(k);
+            record.keep = block.slots & ~4'((5'd1 << first) - 5'd1);
+            record.refetch = 1;
+            record.refetch_mask = mask_from(block.mask, slot_position(block.mask, first));
+          end
+          return;
+        end
+      end
       if (outcome)
         break;
     end
+
+    // wrong target of a jump after the last slot
+    if (bu_flush_enabled && random.chance(bu_redirect_percent))
+      record.redirect = 1;
   endfunction
 
   function automatic void branch_unit();
@@ -319,7 +413,7 @@ module bonito_bpu_tb;
         break;
       if (!record.resolved)
         resolve(record);
-      if (record.wrong_slot >= 0 && !record.flushed)
+      if (record.redirect && !record.flushed)
         break;
     end
 
@@ -330,25 +424,35 @@ module bonito_bpu_tb;
         record = branch_records[i];
         if (!record.resolved)
           break;
-        if (record.wrong_slot >= 0 && !record.flushed) begin
+        if (record.redirect && !record.flushed) begin
           if (record.block.accepted + 7 + record.flush_wait <= cycle)
             flushing = record;
           break;
         end
       end
     end
+    refetching = flushing;
     if (flushing != null) begin
       flush_valid = 1;
       flush_qid = flushing.block.id;
-      flush_slot = flushing.wrong_slot;
-      flush_taken = flushing.taken[flushing.wrong_slot];
+      flush_slot = flushing.slot;
+      flush_taken = flushing.direction;
+      flush_correct = flushing.correct;
+      flush_slots = flushing.keep;
+      // every input is defined, so random runs also give values that no branch unit would
+      if (random.chance(bu_arbitrary_percent)) begin
+        flush_slots = random.next();
+        flush_correct = random.chance(50);
+        flush_slot = random.below(4);
+        flush_taken = random.chance(50);
+      end
       flushing.flushed = 1;
       flushing.flushed_at = cycle;
       if (debug)
-        $display("debug %0d flush qid %0d slot %0d taken %0d presented %04b loop %04b executed %04b outcomes %04b history %03h iteration %0d hit %0d trip %0d confidence %0d",
-                 cycle, flushing.block.id, flushing.wrong_slot, flush_taken, flushing.block.presented, flushing.block.loop_decided,
-                 flushing.executed, flushing.taken, flushing.block.history[flushing.wrong_slot], flushing.block.iteration[flushing.wrong_slot],
-                 flushing.block.hit[flushing.wrong_slot], flushing.block.trip[flushing.wrong_slot], flushing.block.confidence[flushing.wrong_slot]);
+        $display("debug %0d flush qid %0d slot %0d taken %0d correct %0d slots %04b presented %04b loop %04b executed %04b outcomes %04b history %03h iteration %0d hit %0d trip %0d confidence %0d",
+                 cycle, flushing.block.id, flush_slot, flush_taken, flush_correct, flush_slots, flushing.block.presented, flushing.block.loop_decided,
+                 flushing.executed, flushing.taken, flushing.block.history[flush_slot], flushing.block.iteration[flush_slot],
+                 flushing.block.hit[flush_slot], flushing.block.trip[flush_slot], flushing.block.confidence[flush_slot]);
     end
 
     if (branch_records.size() == 0)
@@ -356,7 +460,7 @@ module bonito_bpu_tb;
     oldest = branch_records[0];
     if (!oldest.resolved || oldest.block.accepted + 5 + bu_retire_lag > cycle)
       return;
-    wrong = oldest.wrong_slot >= 0 && bu_flush_enabled;
+    wrong = oldest.redirect;
     if (wrong && !oldest.flushed)
       return;
     if (wrong && oldest == flushing && !random.chance(bu_same_cycle_percent))
@@ -369,8 +473,15 @@ module bonito_bpu_tb;
     retire_qid = oldest.block.id;
     retire_slots = oldest.executed;
     retire_taken = oldest.taken;
-    if (oldest.block.loop_decided[0] && !oldest.block.presented[0] && oldest.wrong_slot != 0)
-      loop_exit_predictions++;
+    // bits of slots that are not active are ignored
+    if (random.chance(bu_arbitrary_percent)) begin
+      retire_slots |= ~oldest.block.active & 4'(random.next());
+      retire_taken |= ~oldest.block.active & 4'(random.next());
+    end
+    for (int k = 0; k < 4; k++)
+      if (oldest.block.loop_decided[k] && oldest.block.trip[k] > 1 && oldest.executed[k] &&
+          oldest.block.presented[k] == oldest.block.exit_direction[k] && oldest.taken[k] == oldest.block.presented[k])
+        loop_exit_predictions++;
   endfunction
 
   // illegal requests
@@ -397,6 +508,8 @@ module bonito_bpu_tb;
         flush_qid = qid;
         flush_slot = random.below(4);
         flush_taken = random.chance(50);
+        flush_correct = random.chance(50);
+        flush_slots = random.next();
       end
     end
   endfunction
@@ -430,6 +543,8 @@ module bonito_bpu_tb;
         flush_qid = qid;
         flush_slot = qid % 4;
         flush_taken = qid / 4 % 2;
+        flush_correct = qid / 8 % 2;
+        flush_slots = qid % 16;
         swept_flushes[qid] = 1;
         sweep_flush_id = (qid + 1) % 64;
       end
@@ -598,6 +713,11 @@ module bonito_bpu_tb;
     foreach (accepted_at[i])
       accepted_at[i] = 0;
 
+  // predictions seen at the port, by queue ID
+  bit [3:0] seen_taken [64];
+  bit [3:0] seen_loop [64];
+  longint   seen_at [64];
+
   function automatic void check_outputs();
     if (fetch_ready !== model.fetch_ready)
       fail($sformatf("fetch_ready expected %0b seen %b", model.fetch_ready, fetch_ready));
@@ -616,6 +736,9 @@ module bonito_bpu_tb;
 
     // queue depth seen at the port
     if (pred_valid === 1'b1 && !$isunknown(pred_qid)) begin
+      seen_taken[pred_qid] = pred_taken;
+      seen_loop[pred_qid] = pred_loop;
+      seen_at[pred_qid] = model.cycle;
       if (pred_qid >= QUEUE_DEPTH)
         fail($sformatf("pred_qid %0d beyond the queue depth %0d", pred_qid, QUEUE_DEPTH));
       if (last_qid == QUEUE_DEPTH - 1 && last_flush_cycle < last_presented_cycle) begin
@@ -649,7 +772,9 @@ module bonito_bpu_tb;
     if (!rst_n) begin
       last_qid = -1;
       branch_records.delete();
+      resume_pending = 0;
     end
+    refetching = null;
     choose_fetch();
     retire_valid = 0;
     retire_qid = 0;
@@ -659,6 +784,8 @@ module bonito_bpu_tb;
     flush_qid = 0;
     flush_slot = 0;
     flush_taken = 0;
+    flush_correct = 0;
+    flush_slots = 0;
     if (bu_enabled) begin
       branch_unit();
       illegal_request();
@@ -677,6 +804,8 @@ module bonito_bpu_tb;
       flush_qid = directed_flush_qid;
       flush_slot = directed_flush_slot;
       flush_taken = directed_flush_taken;
+      flush_correct = directed_flush_correct;
+      flush_slots = directed_flush_slots;
       directed_flush = 0;
     end
 
@@ -693,7 +822,7 @@ module bonito_bpu_tb;
 
     model.step(rst_n, fetch_valid, fetch_addr, fetch_mask,
                retire_valid, retire_qid, retire_slots, retire_taken,
-               flush_valid, flush_qid, flush_slot, flush_taken);
+               flush_valid, flush_qid, flush_slot, flush_taken, flush_correct, flush_slots);
 
     if (!rst_n)
       checking = 1;
@@ -715,8 +844,16 @@ module bonito_bpu_tb;
         tally_bypass(model.accepted_block);
         bypass_reader = null;
       end
-      if (held != null && fetch_addr == held.address)
+      if (resume_presented) begin
+        resume_pending = 0;
+        resumed++;
+      end else if (held != null && fetch_addr == held.address)
         held = null;
+    end
+    if (model.flush_legal) begin
+      resume_pending = refetching != null && model.flushed_block == refetching.block && refetching.refetch;
+      resume_address = model.flushed_block.address;
+      resume_mask = (refetching != null) ? refetching.refetch_mask : 0;
     end
     if (model.flush_legal)
       last_flush_cycle = model.cycle - 1;
@@ -959,11 +1096,13 @@ module bonito_bpu_tb;
     directed_retire_taken = taken;
   endtask
 
-  task automatic flush_now(bit [5:0] qid, bit [1:0] slot = 0, bit taken = 0);
+  task automatic flush_now(bit [5:0] qid, bit [1:0] slot = 0, bit taken = 0, bit correct = 1, bit [3:0] slots = 4'hf);
     directed_flush = 1;
     directed_flush_qid = qid;
     directed_flush_slot = slot;
     directed_flush_taken = taken;
+    directed_flush_correct = correct;
+    directed_flush_slots = slots;
   endtask
 
   task automatic expect_error(bit [1:0] expected, string context_text);
@@ -997,6 +1136,14 @@ module bonito_bpu_tb;
     while (model.lookups < target)
       wait_cycles(1);
   endtask
+
+  // age of a loop entry once the trainings in flight are written, so that fetch can stop before a lookup reads it
+  function automatic int coming_age(int slot, int row);
+    coming_age = model.loop_table[slot][row].age;
+    foreach (model.pending[i])
+      if (model.pending[i].loop_row == row && model.pending[i].loop_write[slot] != 0)
+        coming_age = model.pending[i].loop_entry[slot].age;
+  endfunction
 
   // every slot's loop entry held by the block at confidence 15, with a retired count below the limit
   function automatic bit learned(bonito_bpu_program_block blocks [$], int count_limit = 1024, bit [3:0] slots = 4'hf);
@@ -1032,41 +1179,42 @@ module bonito_bpu_tb;
     block = add_block(32'h0badc0de, 8'h11);
     block.set(0, LOOP, 6);
     block = add_block(32'h7700_0a42, 8'h0F);
-    block.set(1, RANDOM, 30);
-    block.set(3, ALWAYS);
+    block.set(2, RANDOM, 30);
+    block.set(0, ALWAYS);
     block = add_block(32'h3141_5926, 8'hFF);
-    block.set(0, PERIODIC, 4, 16'b1011);
-    block.set(1, LOOP, 3);
-    block.set(2, ALWAYS);
+    block.set(3, PERIODIC, 4, 16'b1011);
+    block.set(2, LOOP, 3);
+    block.set(1, ALWAYS);
     block = add_block(32'h2718_2818, 8'h00);
     block = add_block(32'h5a5a_1203, 8'h24);
-    block.set(0, LOOP, 20);
-    block.set(1, RANDOM, 50);
+    block.set(1, LOOP, 20);
+    block.set(0, RANDOM, 50);
     block = add_block(32'h1111_2204, 8'h81);
-    block.set(0, PERIODIC, 2, 16'b10);
-    block.set(1, ALWAYS);
+    block.set(1, PERIODIC, 2, 16'b10);
+    block.set(0, ALWAYS);
     block = add_block(32'h6000_0005, 8'h07);
-    block.set(2, LOOP, 12);
+    block.set(0, LOOP, 12);
     // shared rows
     block = add_block(32'h8000_0001, 8'h03);
-    block.set(0, RANDOM, 20);
-    block.set(1, ALWAYS);
+    block.set(1, RANDOM, 20);
+    block.set(0, ALWAYS);
     block = add_block(32'h9234_5601, 8'h01);
     block.set(0, RANDOM, 70);
     block = add_block(32'h4abc_de03, 8'h30);
-    block.set(0, ALWAYS);
+    block.set(1, ALWAYS);
     block = add_block(32'h0000_7e42, 8'hC0, 11'h5a3);
-    block.set(0, LOOP, 9);
-    block.set(1, RANDOM, 40);
+    block.set(1, LOOP, 9);
+    block.set(0, RANDOM, 40);
     block = add_block(32'hfedc_ba98, 8'h3C);
-    block.set(0, NEVER);
-    block.set(1, PERIODIC, 3, 16'b100);
-    block.set(2, RANDOM, 10);
-    block.set(3, ALWAYS);
+    block.set(3, NEVER);
+    block.set(2, PERIODIC, 3, 16'b100);
+    block.set(1, RANDOM, 10);
+    block.set(0, ALWAYS);
 
     fetch_mode = 1;
     bu_enabled = 1;
     bu_same_cycle_percent = 50;
+    bu_redirect_percent = 2;
     measuring = 1;
     wait_cycles(20000);
     measuring = 0;
@@ -1091,12 +1239,12 @@ module bonito_bpu_tb;
     bonito_bpu_program_block block;
     start_bench();
     block = add_block(32'h0000_1101, 8'h03);
-    block.set(0, RANDOM, 50);
-    block.set(1, ALWAYS);
+    block.set(1, RANDOM, 50);
+    block.set(0, ALWAYS);
     block = add_block(32'h0000_2202, 8'h01);
     block.set(0, ALWAYS);
     block = add_block(32'h0000_3303, 8'h0F);
-    block.set(2, LOOP, 4);
+    block.set(1, LOOP, 4);
 
     fetch_mode = 1;
     bu_enabled = 1;
@@ -1164,6 +1312,8 @@ module bonito_bpu_tb;
     retire_all();
     expect_register(10'h003, 2);
     expect_register(10'h005, model.flushes);
+    redirect_without_correction();
+    block_entered_again();
   endtask
 
   // loop of fixed trip count, learned and then predicted by the loop predictor
@@ -1217,8 +1367,8 @@ module bonito_bpu_tb;
     real lookups_rate;
     real trainings_rate;
     start_bench();
-    // Only the last slot is ever taken. Active slots behind a taken one still advance their speculative state, which
-    // training does not follow.
+    // Slot 3, the first branch, is always taken, so the slots behind it are never executed. Their speculative history
+    // and count must follow what training records for them, a 0 and a held count.
     block = add_block(32'h0c0f_fee5, 8'h0F);
     block.set(0, NEVER);
     block.set(1, NEVER);
@@ -1246,6 +1396,7 @@ module bonito_bpu_tb;
     goal(model.overrides > 0, "loop overrides of the one-block loop");
     retire_all();
     expect_register(10'h007, model.trainings);
+    behind_taken_slot();
   endtask
 
   // two blocks that share a loop row, with the old owner's copies in flight
@@ -1274,7 +1425,7 @@ module bonito_bpu_tb;
     intruder.set(0, CONTRARY);
     fetch_mode = 1;
     waited = 0;
-    while (model.loop_table[0][12].age != 0 && waited < 2000) begin
+    while (coming_age(0, 12) != 0 && waited < 2000) begin
       wait_cycles(1);
       waited++;
     end
@@ -1283,7 +1434,7 @@ module bonito_bpu_tb;
     goal(model.loop_table[0][12].valid && model.loop_table[0][12].tag == owner.address[31:6] &&
          model.loop_table[0][12].age == 0, "owner's entry aged to 0");
 
-    // The replacing miss retires late, so the owner's copies behind it read the old entry and generation.
+    // The replacing miss retires late, so the owner's copies fetched after its flush read the old entry and generation.
     working_set.delete();
     recent.delete();
     held = null;
@@ -1291,6 +1442,7 @@ module bonito_bpu_tb;
     for (int i = 0; i < 7; i++)
       working_set.push_back(owner);
     ordered = 1;
+    refetch = 1;
     bu_retire_gap = 6;
     bu_same_cycle_percent = 0;
     replacements_before = model.replacements;
@@ -1310,6 +1462,7 @@ module bonito_bpu_tb;
 
     // both blocks, then owner alone
     ordered = 0;
+    refetch = 0;
     bu_retire_gap = 1;
     bu_same_cycle_percent = 50;
     repeat_percent = 30;
@@ -1317,6 +1470,7 @@ module bonito_bpu_tb;
     wait_cycles(300);
     retire_all();
     expect_register(10'h006, model.overrides);
+    stale_generation_miss();
   endtask
 
   // retirement and flush of one block, back-to-back retirements, consecutive flushes
@@ -1327,8 +1481,8 @@ module bonito_bpu_tb;
     int waited;
     start_bench();
     block = add_block(32'h00aa_bb01, 8'h03);
-    block.set(0, RANDOM, 50);
-    block.set(1, ALWAYS);
+    block.set(1, RANDOM, 50);
+    block.set(0, ALWAYS);
     block = add_block(32'h00cc_dd02, 8'h01);
     block.set(0, LOOP, 5);
 
@@ -1353,8 +1507,8 @@ module bonito_bpu_tb;
 
     // same block, same cycle
     live_blocks(live);
-    retire_now(live[0].id, 1, 1);
-    flush_now(live[0].id, 0, 1);
+    retire_now(live[0].id, 3, 1);
+    flush_now(live[0].id, 1, 0, 1, 4'b0010);
     wait_cycles(1);
 
     // different blocks, same cycle
@@ -1408,6 +1562,7 @@ module bonito_bpu_tb;
     fetch_mode = 1;
     bu_enabled = 1;
     bu_same_cycle_percent = 50;
+    bu_redirect_percent = 2;
     wait_cycles(400);
     fetch_mode = 0;
     wait_idle();
@@ -1448,6 +1603,7 @@ module bonito_bpu_tb;
     expect_error(3, "illegal flushes and retirements of every queue ID");
     expect_register(10'h005, model.flushes);
     expect_register(10'h007, model.trainings);
+    consecutive_flushes();
   endtask
 
   // rst_n in mid-traffic, and retirements and flushes during reset and clear
@@ -1456,12 +1612,12 @@ module bonito_bpu_tb;
     int lengths [4] = '{3, 5, 4, 12};
     start_bench();
     block = add_block(32'h00ab_cd01, 8'h03);
-    block.set(0, RANDOM, 40);
-    block.set(1, ALWAYS);
+    block.set(1, RANDOM, 40);
+    block.set(0, ALWAYS);
     block = add_block(32'h00ef_0102, 8'h01);
     block.set(0, LOOP, 7);
     block = add_block(32'h0345_6789, 8'h0F);
-    block.set(1, RANDOM, 50);
+    block.set(2, RANDOM, 50);
     fetch_mode = 1;
     bu_enabled = 1;
     check_first_prediction = 1;
@@ -1530,8 +1686,8 @@ module bonito_bpu_tb;
     bit [2:0] written;
     start_bench();
     block = add_block(32'h0101_0101, 8'h03);
-    block.set(0, RANDOM, 30);
-    block.set(1, LOOP, 5);
+    block.set(1, RANDOM, 30);
+    block.set(0, LOOP, 5);
     block = add_block(32'h0202_0202, 8'h01);
     block.set(0, ALWAYS);
     fetch_mode = 1;
@@ -1625,6 +1781,7 @@ module bonito_bpu_tb;
     retire_all();
     expect_register(10'h004, model.lookups);
     expect_register(10'h007, model.trainings);
+    reset_between_reads();
   endtask
 
   // register map and the enables of CTRL
@@ -1668,8 +1825,8 @@ module bonito_bpu_tb;
     expect_register(10'h001, 7);
 
     always_taken = add_block(32'h0055_aa01, 8'h03);
-    always_taken.set(0, NEVER);
-    always_taken.set(1, ALWAYS);
+    always_taken.set(1, NEVER);
+    always_taken.set(0, ALWAYS);
     block = add_block(32'h0066_bb02, 8'h01);
     block.set(0, LOOP, 4);
 
@@ -1771,13 +1928,15 @@ module bonito_bpu_tb;
       tag[7:0] = 8'(row);
       block = add_block(tag, masks[row % 4], (row % 3 == 0) ? 11'(random.next()) : 11'd0);
       for (int k = 0; k < 4; k++)
-        block.set(k, EXIT_TAKEN, 5 + 6 * row - k);
+        block.set(k, EXIT_TAKEN, 2 + 6 * row + k);
       owners.push_back(block);
     end
 
     // Learned four blocks at a time. Mispredictions are retired without a flush, because squashed requests would
-    // cost a third of the cycles.
+    // cost a third of the cycles. Taken branches leave the block, so that every slot of an intruder below sees exactly
+    // eight misses in a pass.
     bu_enabled = 1;
+    bu_near_target_percent = 0;
     bu_flush_enabled = 0;
     fetch_mode = 1;
     for (first = 0; first < 32; first += 4) begin
@@ -1818,7 +1977,7 @@ module bonito_bpu_tb;
     rotate(group);
     for (int pass = 0; pass <= 4; pass++) begin
       for (int k = 0; k < 4; k++)
-        owners[0].set(k, EXIT_TAKEN, 5 - k);
+        owners[0].set(k, EXIT_TAKEN, 2 + k);
       waited = 0;
       while (!learned(group, 16) && waited < 4000) begin
         wait_cycles(4);
@@ -1842,10 +2001,10 @@ module bonito_bpu_tb;
       tag = random.next();
       tag[7:0] = {3'b111, 5'(row)};
       block = add_block(tag, 8'h0f);
-      block.set(0, PERIODIC, 4, 16'b0001);
-      block.set(1, PERIODIC, 3, 16'b001);
-      block.set(2, PERIODIC, 2, 16'b01);
-      block.set(3, ALWAYS);
+      block.set(3, PERIODIC, 4, 16'b0001);
+      block.set(2, PERIODIC, 3, 16'b001);
+      block.set(1, PERIODIC, 2, 16'b01);
+      block.set(0, ALWAYS);
       intruders.push_back(block);
     end
     replacements_before = model.replacements;
@@ -1859,8 +2018,8 @@ module bonito_bpu_tb;
       refetch = 1;
       rotate(intruders);
       fetch_mode = 1;
-      resolved = intruders[31].count[0] + 32;
-      while (intruders[31].count[0] < resolved)
+      resolved = intruders[31].count[3] + 32;
+      while (intruders[31].count[3] < resolved)
         wait_cycles(1);
       fetch_mode = 0;
       wait_idle();
@@ -1966,6 +2125,478 @@ module bonito_bpu_tb;
     expect_register(10'h003, 0);
   endtask
 
+  // directed requests, taken at the next falling edge of clk
+  task automatic apply_directed();
+    wait (!directed_fetch && !directed_retire && !directed_flush);
+    @(posedge clk);
+  endtask
+
+  task automatic fetch_block(bit [42:0] address, bit [7:0] mask, output bonito_bpu_block block);
+    int waited;
+    waited = 0;
+    while (!model.fetch_ready && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    directed_fetch = 1;
+    directed_address = address;
+    directed_mask = mask;
+    apply_directed();
+    block = model.accepted_block;
+    if (block == null)
+      fail($sformatf("directed request of 0x%011h not accepted", address));
+  endtask
+
+  task automatic wait_prediction(bonito_bpu_block block);
+    while (model.cycle <= block.accepted + 5)
+      wait_cycles(1);
+  endtask
+
+  task automatic retire_block(bonito_bpu_block block, bit [3:0] slots, bit [3:0] taken);
+    wait_prediction(block);
+    retire_now(block.id, slots, taken);
+    apply_directed();
+    if (model.retired_block != block)
+      fail($sformatf("directed retirement of qid %0d not legal", block.id));
+  endtask
+
+  // pattern direction of a slot of a block for a given history, from the counters as they stand
+  function automatic bit counter_direction(bonito_bpu_block block, int slot, bit [9:0] history);
+    bit [1:0] counter;
+    counter = model.pattern[slot][bonito_bpu_model::pattern_index(block.tag, history)];
+    return counter[1];
+  endfunction
+
+  // The expected history must select a direction that the history of the fault would not, or the check proves nothing.
+  task automatic expect_direction(bonito_bpu_block block, int slot, bit [9:0] history, bit [9:0] wrong_history, string text);
+    bit expected;
+    expected = counter_direction(block, slot, history);
+    if (expected == counter_direction(block, slot, wrong_history))
+      fail($sformatf("%s: histories %03h and %03h select one direction", text, history, wrong_history));
+    wait_prediction(block);
+    if (seen_taken[block.id][slot] !== expected)
+      fail($sformatf("%s: slot %0d of qid %0d predicted %0d, expected %0d from history %03h (%03h gives %0d)",
+                     text, slot, block.id, seen_taken[block.id][slot], expected, history, wrong_history, !expected));
+  endtask
+
+  // copies fetched and retired one at a time, with outcome bit w of each slot's pattern in copy w
+  task automatic warm(bit [42:0] address, bit [7:0] mask, int count, bit [3:0] slots, bit [15:0] outcomes [4]);
+    for (int w = 0; w < count; w++) begin
+      bonito_bpu_block block;
+      bit [3:0] taken;
+      for (int k = 0; k < 4; k++)
+        taken[k] = outcomes[k][w % 16];
+      fetch_block(address, mask, block);
+      retire_block(block, slots, taken);
+      wait_cycles(4);
+    end
+  endtask
+
+  function automatic int next_id();
+    return (model.last_id < 0) ? 0 : (model.last_id + 1) % QUEUE_DEPTH;
+  endfunction
+
+  task automatic advance_to(int id);
+    bonito_bpu_block block;
+    while (next_id() != id) begin
+      fetch_block(address_for(32'h0077_8803), 8'h00, block);
+      retire_block(block, 0, 0);
+    end
+  endtask
+
+  task automatic directed_start(bit [2:0] control);
+    fetch_mode = 0;
+    bu_enabled = 1;
+    wait_idle();
+    bu_enabled = 0;
+    register_write(10'h003, 3);
+    register_write(10'h001, control);
+  endtask
+
+  // slot 0 behind slot 1 predicted and resolved taken, in a copy from the queue and in the trained row
+  task automatic behind_taken_slot();
+    bit [42:0] address;
+    bonito_bpu_block first, second, later;
+    directed_start(3'b101);
+    address = address_for(32'h0012_3401);
+    warm(address, 8'h11, 14, 4'b0011, '{16'hffff, 16'hffff, 16'h0, 16'h0});
+    if (model.history_table[8'h01][0] != 10'h3ff || model.history_table[8'h01][1] != 10'h3ff)
+      fail("slot behind a taken slot: histories not all ones after the warm-up");
+    fetch_block(address, 8'h11, first);
+    fetch_block(address, 8'h11, second);
+    expect_direction(second, 0, 10'h3fe, 10'h3ff, "copy behind a taken slot");
+    if (seen_taken[first.id] !== 4'b0011)
+      fail($sformatf("slot behind a taken slot: first copy predicted %04b, expected 0011", seen_taken[first.id]));
+    retire_block(first, 4'b0010, 4'b0010);
+    retire_block(second, 4'b0010, 4'b0010);
+    wait_cycles(6);
+    fetch_block(address, 8'h11, later);
+    expect_direction(later, 0, 10'h3fc, 10'h3ff, "trained row behind a taken slot");
+    retire_block(later, 4'b0010, 4'b0010);
+
+    // The loop of slot 0 exits every fourth time, and learns with prediction off so that its first exit misses.
+    // Two more iterations leave the retired count at 2, one short of the exit, so that a count stepped behind the
+    // corrected slot 1 would predict the exit.
+    register_write(10'h001, 3'b110);
+    address = address_for(32'h0033_4409);
+    warm(address, 8'h11, 68, 4'b0011, '{16'h8888, 16'h0, 16'h0, 16'h0});
+    register_write(10'h001, 3'b111);
+    warm(address, 8'h11, 2, 4'b0011, '{16'h0, 16'h0, 16'h0, 16'h0});
+    if (!model.loop_table[0][9].valid || model.loop_table[0][9].confidence != 15 || model.loop_table[0][9].trip != 4 ||
+        model.count_now[0][9] != 2)
+      fail("count behind a taken slot: loop of slot 0 not confident with a trip count of 4");
+    fetch_block(address, 8'h11, first);
+    wait_prediction(first);
+    wait_cycles(1);
+    flush_now(first.id, 1, 1, 1, 4'b0011);
+    apply_directed();
+    fetch_block(address, 8'h11, second);
+    wait_prediction(second);
+    if (seen_loop[second.id][0] !== 1'b1 || seen_taken[second.id][0] !== 1'b0)
+      fail($sformatf("count behind a taken slot: slot 0 of qid %0d predicted %0d (loop %0d), expected 0 from the held count 2",
+                     second.id, seen_taken[second.id][0], seen_loop[second.id][0]));
+    retire_block(first, 4'b0010, 4'b0010);
+    retire_block(second, 4'b0011, 4'b0000);
+    wait_idle();
+    register_write(10'h001, 3'b111);
+    expect_error(0, "copies behind a taken slot");
+  endtask
+
+  // block 20 redirected after its last slot with blocks 21 to 25 in flight: the queue fills until it is flushed
+  task automatic redirect_without_correction();
+    bit [42:0] address;
+    bonito_bpu_block redirected, copy;
+    bonito_bpu_program_block filler [$];
+    int low;
+    directed_start(3'b101);
+    address = address_for(32'h0055_6602);
+    warm(address, 8'h11, 20, 4'b0011, '{16'hffff, 16'haaaa, 16'h0, 16'h0});
+    advance_to(20);
+    fetch_block(address, 8'h11, redirected);
+    filler.push_back(program_of(address_for(32'h0077_8803), 8'h00));
+    rotate(filler);
+    fetch_mode = 1;
+    wait_cycles(100);
+    low = 0;
+    for (int i = 0; i < 200; i++) begin
+      wait_cycles(1);
+      if (fetch_ready === 1'b0)
+        low++;
+    end
+    if (low != 200)
+      fail($sformatf("redirect without a flush: fetch_ready high in %0d of 200 cycles with the queue full", 200 - low));
+    fetch_mode = 0;
+    ordered = 0;
+    wait_cycles(1);
+    if (seen_taken[redirected.id] !== 4'b0001)
+      fail($sformatf("redirected block predicted %04b, expected 0001", seen_taken[redirected.id]));
+
+    // names slot 0 not taken, but corrects no direction
+    flush_now(redirected.id, 0, 0, 0, 4'b0011);
+    apply_directed();
+    if (!model.flush_legal)
+      fail("redirect of block 20 not legal");
+    fetch_block(address, 8'h11, copy);
+    if (copy.id != 21)
+      fail($sformatf("request after the redirect of block 20 got qid %0d", copy.id));
+    expect_direction(copy, 0, 10'h3ff, 10'h3fe, "copy after a redirect that corrects no direction");
+    expect_direction(copy, 1, 10'h2aa, 10'h155, "copy after a redirect that corrects no direction");
+    retire_block(redirected, 4'b0011, 4'b0001);
+    retire_block(copy, 4'b0011, 4'b0001);
+    wait_cycles(6);
+    if (fetch_ready !== 1'b1)
+      fail("fetch_ready low after the redirect was flushed");
+
+    // Every queue ID: a flush that corrects the block behind, then redirects that correct nothing, naming each slot.
+    // The source predicts 0 in every slot from history 155, so a direction set by any of these flushes shows as a 1
+    // in the copy's history.
+    // The source is then flushed to no slot and retired, which leaves its history row as it was.
+    address = address_for(32'h00a5_0f07);
+    warm(address, 8'h0f, 20, 4'hf, '{16'haaaa, 16'haaaa, 16'haaaa, 16'haaaa});
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      bonito_bpu_block behind;
+      fetch_block(address, 8'h0f, redirected);
+      fetch_block(address_for(32'h0077_8803), 8'h00, behind);
+      wait_prediction(behind);
+      flush_now(behind.id, i % 4, 1, 1, 4'b0000);
+      apply_directed();
+      for (int slot = 0; slot < 4; slot++) begin
+        flush_now(redirected.id, slot, 1, 0, 4'hf);
+        apply_directed();
+      end
+      fetch_block(address, 8'h0f, copy);
+      for (int k = 0; k < 4; k++)
+        expect_direction(copy, k, 10'h2aa, 10'h2ab, $sformatf("copy of qid %0d after flushes that correct no direction of it", redirected.id));
+      flush_now(redirected.id, 0, 0, 0, 4'b0000);
+      apply_directed();
+      retire_block(redirected, 4'hf, 4'h0);
+      wait_cycles(4);
+    end
+    if (model.history_table[8'h07][0] != 10'h155)
+      fail("history row of the flush sweep changed");
+
+    register_write(10'h001, 3'b111);
+    expect_error(0, "a redirect that corrects no direction");
+  endtask
+
+  // branch 1 mispredicted taken, the block fetched again from instruction 2 with only branch 4
+  task automatic block_entered_again();
+    bit [42:0] address;
+    bonito_bpu_block block, again, later;
+    directed_start(3'b101);
+
+    // slot 1 (instruction 1) always taken, slot 0 (instruction 4) alternating and last not taken
+    address = address_for(32'h00bb_cc05);
+    warm(address, 8'h12, 20, 4'b0011, '{16'h5555, 16'hffff, 16'h0, 16'h0});
+    fetch_block(address, 8'h12, block);
+    wait_prediction(block);
+    if (seen_taken[block.id] !== 4'b0011)
+      fail($sformatf("block entered again: first prediction %04b, expected 0011", seen_taken[block.id]));
+    wait_cycles(1);
+    flush_now(block.id, 1, 0, 1, 4'b0010);
+    apply_directed();
+    fetch_block(address, 8'h10, again);
+    expect_direction(again, 0, 10'h2aa, 10'h155, "branch 4 fetched again");
+    retire_block(block, 4'b0011, 4'b0000);
+    retire_block(again, 4'b0001, 4'b0000);
+    wait_cycles(6);
+    fetch_block(address, 8'h12, later);
+    expect_direction(later, 0, 10'h154, 10'h2aa, "branch 4 recorded once");
+    retire_block(later, 4'b0011, 4'b0011);
+
+    // the flush and the retirement in one cycle, with the executed bit of the dropped slot set
+    address = address_for(32'h00bd_ce06);
+    warm(address, 8'h12, 20, 4'b0011, '{16'h5555, 16'hffff, 16'h0, 16'h0});
+    fetch_block(address, 8'h12, block);
+    wait_prediction(block);
+    wait_cycles(1);
+    flush_now(block.id, 1, 0, 1, 4'b0010);
+    retire_now(block.id, 4'b0011, 4'b0001);
+    apply_directed();
+    if (model.retired_block != block || !model.flush_legal)
+      fail("flush and retirement of one block in one cycle not both legal");
+    wait_cycles(6);
+    fetch_block(address, 8'h12, later);
+    expect_direction(later, 0, 10'h2aa, 10'h155, "slot dropped by a flush in the cycle of the retirement");
+    retire_block(later, 4'b0011, 4'b0011);
+    wait_idle();
+    register_write(10'h001, 3'b111);
+    expect_error(0, "a block entered again");
+  endtask
+
+  // retire pointer 8 and tail 20: flushes of blocks 10 and 15 in consecutive cycles, in both orders
+  task automatic consecutive_flushes();
+    bit [42:0] address;
+    bonito_bpu_block blocks [$];
+    bonito_bpu_block block;
+    bit [31:0] flushes;
+    directed_start(3'b111);
+    address = address_for(32'h0099_aa04);
+    advance_to(8);
+    for (int order = 0; order < 2; order++) begin
+      int pointer;
+      blocks.delete();
+      for (int i = 0; i < 13; i++) begin
+        fetch_block(address, 8'h01, block);
+        blocks.push_back(block);
+      end
+      pointer = blocks[0].id;
+      wait_prediction(blocks[12]);
+      wait_cycles(1);
+      flushes = model.flushes;
+      flush_now(blocks[order == 0 ? 2 : 7].id);
+      apply_directed();
+      flush_now(blocks[order == 0 ? 7 : 2].id);
+      apply_directed();
+      fetch_block(address, 8'h01, block);
+      if (block.id != (pointer + 3) % QUEUE_DEPTH)
+        fail($sformatf("request after flushes of qid %0d and %0d got qid %0d", blocks[2].id, blocks[7].id, block.id));
+      wait_prediction(block);
+      if (seen_at[block.id] != block.accepted + 5)
+        fail($sformatf("qid %0d not presented after the flushes", block.id));
+      if (model.flushes - flushes != ((order == 0) ? 1 : 2))
+        fail("legal flushes in consecutive cycles miscounted by the model");
+      expect_error((order == 0) ? 2 : 0, $sformatf("flushes of qid %0d and %0d in consecutive cycles",
+                                                 blocks[order == 0 ? 2 : 7].id, blocks[order == 0 ? 7 : 2].id));
+      expect_register(10'h005, model.flushes);
+      for (int i = 0; i < 3; i++)
+        retire_block(blocks[i], 1, 1);
+      retire_block(block, 1, 1);
+      wait_cycles(5);
+      expect_error(0, "retirements after consecutive flushes");
+      expect_register(10'h007, model.trainings);
+    end
+  endtask
+
+  // one read driven at the falling edges of reg_clk
+  task automatic hand_read(bit [9:0] address, output bit [31:0] value, output bit acked);
+    int waited;
+    reg_addr = address;
+    reg_write = 0;
+    reg_wdata = 0;
+    reg_req = 1;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 64);
+    acked = reg_ack === 1'b1;
+    value = reg_rdata;
+    reg_req = 0;
+  endtask
+
+  function automatic bit [31:0] hand_value(bit [9:0] address);
+    return (address == 0) ? BLOCK_ID : (address == 1) ? {29'b0, model.control} : 0;
+  endfunction
+
+  task automatic wait_ack_low();
+    int waited;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < 64) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b0)
+      fail("reg_ack did not fall");
+  endtask
+
+  // reg_rst_n of one to three cycles at each point of a read, with a new read raised as it rises. The points are 1
+  // to 3 cycles into the read, 4 as reg_ack rises, 5 as reg_req falls, and 0 and 6 after reg_ack falls.
+  task automatic reset_between_reads();
+    bit [9:0] addresses [3] = '{10'h000, 10'h001, 10'h3ff};
+    bit [31:0] value;
+    bit acked;
+    for (int length = 1; length <= 3; length++)
+      for (int point = 0; point < 7; point++) begin
+        bit [9:0] first;
+        bit [9:0] second;
+        first = addresses[(length + point) % 3];
+        second = addresses[(length + point + 1) % 3];
+        @(negedge reg_clk);
+        if (point >= 1 && point <= 3) begin
+          reg_addr = first;
+          reg_req = 1;
+          repeat (point) @(negedge reg_clk);
+          if (reg_ack !== 1'b0)
+            fail($sformatf("reg_ack %0d cycles into a read", point));
+        end else begin
+          hand_read(first, value, acked);
+          if (!acked || value !== hand_value(first))
+            fail($sformatf("read of 0x%03h: acknowledged %0d with 0x%08h", first, acked, value));
+          if (point == 4)
+            reg_req = 1;
+          else if (point == 5)
+            @(negedge reg_clk);
+          else begin
+            wait_ack_low();
+            if (point == 6)
+              @(negedge reg_clk);
+          end
+        end
+        reg_req = 0;
+        reg_rst_n = 0;
+        repeat (length) @(negedge reg_clk);
+        reg_rst_n = 1;
+        hand_read(second, value, acked);
+        if (!acked || value !== hand_value(second))
+          fail($sformatf("read of 0x%03h raised as a %0d-cycle reg_rst_n at point %0d ends: acknowledged %0d with 0x%08h, expected 0x%08h",
+                         second, length, point, acked, value, hand_value(second)));
+        wait_ack_low();
+        repeat (4) @(negedge reg_clk);
+      end
+    expect_register(10'h000, BLOCK_ID);
+  endtask
+
+  // In every slot and row, B and C miss and A hits in the entry of A at age 0, all with one generation. B retires
+  // first and replaces the entry, so C's miss and A's hit are stale and must train nothing.
+  function automatic bit [42:0] role_address(int role, int row);
+    return address_for({24'h5a3c96, 2'(role), 1'b0, 5'(row)});
+  endfunction
+
+  task automatic stale_generation_miss();
+    bonito_bpu_block block;
+    bonito_bpu_block group [$];
+    bit [3:0] missing;
+    bit [42:0] owner;
+    int stale_misses;
+    int stale_hits;
+
+    // Prediction is off until the last lookups, so that every taken outcome of a block without an entry misses. The
+    // rows share pattern counters, which would otherwise predict those outcomes.
+    directed_start(3'b110);
+    rst_n_next = 0;
+    wait_cycles(4);
+    rst_n_next = 1;
+    wait_clear();
+    register_write(10'h001, 3'b110);
+
+    // A (role 0) confident with a trip count of 1 in every slot, then aged to 0 by misses of X (role 1)
+    for (int round = 0; round < 18; round++)
+      for (int first = 0; first < 32; first += 16) begin
+        group.delete();
+        for (int row = first; row < first + 16; row++) begin
+          fetch_block(role_address(0, row), 8'h0f, block);
+          group.push_back(block);
+        end
+        foreach (group[i])
+          retire_block(group[i], 4'hf, 4'hf);
+        wait_cycles(4);
+      end
+    for (int round = 0; round < 15; round++)
+      for (int first = 0; first < 32; first += 16) begin
+        group.delete();
+        for (int row = first; row < first + 16; row++) begin
+          fetch_block(role_address(1, row), 8'h0f, block);
+          group.push_back(block);
+        end
+        foreach (group[i])
+          retire_block(group[i], 4'hf, ~group[i].presented);
+        wait_cycles(4);
+      end
+    missing = 0;
+    for (int row = 0; row < 32; row++) begin
+      owner = role_address(0, row);
+      for (int k = 0; k < 4; k++)
+        if (!model.loop_table[k][row].valid || model.loop_table[k][row].confidence != 15 || model.loop_table[k][row].age != 0 ||
+            model.loop_table[k][row].tag != owner[31:6] || model.loop_table[k][row].trip != 1)
+          missing[k] = 1;
+    end
+    if (missing != 0)
+      fail($sformatf("stale generation: entries of A not confident at age 0 in slots %04b", missing));
+
+    // B (role 2), C (role 3) and A in flight, eight rows at a time
+    stale_misses = model.stale_misses;
+    stale_hits = model.stale_hits;
+    for (int first = 0; first < 32; first += 8) begin
+      group.delete();
+      for (int role = 2; role <= 4; role++)
+        for (int row = first; row < first + 8; row++) begin
+          fetch_block(role_address(role % 4, row), 8'h0f, block);
+          group.push_back(block);
+          if (block.hit != ((role == 4) ? 4'hf : 4'h0) || block.generation != group[row - first].generation)
+            fail($sformatf("stale generation: row %0d role %0d read hits %04b generations %04b", row, role % 4, block.hit, block.generation));
+        end
+      foreach (group[i])
+        retire_block(group[i], 4'hf, (i < 16) ? ~group[i].presented : 4'hf);
+    end
+    wait_cycles(6);
+    if (model.stale_misses - stale_misses != 128 || model.stale_hits - stale_hits != 128)
+      fail($sformatf("stale generation: %0d stale misses and %0d stale hits, expected 128 each",
+                     model.stale_misses - stale_misses, model.stale_hits - stale_hits));
+
+    // A must miss in the entry that B now holds
+    register_write(10'h001, 3'b111);
+    for (int row = 0; row < 32; row++) begin
+      fetch_block(role_address(0, row), 8'h0f, block);
+      wait_prediction(block);
+      if (seen_loop[block.id] !== 4'b0000)
+        fail($sformatf("A of row %0d looked up after B replaced its entries: pred_loop %04b, expected 0000", row, seen_loop[block.id]));
+      retire_block(block, 4'hf, 4'hf);
+    end
+    wait_idle();
+    expect_error(0, "stale generations");
+  endtask
+
   // random mixes
   task automatic test_random();
     int phases;
@@ -2010,6 +2641,8 @@ module bonito_bpu_tb;
     bu_enabled = 1;
     bu_flush_wait = 4;
     bu_illegal_percent = 1;
+    bu_redirect_percent = 3;
+    bu_arbitrary_percent = 10;
     fork
       begin
         bonito_bpu_program_block contrary;
@@ -2047,16 +2680,18 @@ module bonito_bpu_tb;
       end
     join
     bu_illegal_percent = 0;
+    bu_arbitrary_percent = 0;
     bu_retire_percent = 100;
     retire_all();
     for (int a = 0; a < 8; a++)
       expect_register(a, model.read_register(a));
-    $display("random: fetch_ready low %0d cycles, %0d flushes near full, %0d zero masks, %0d wide masks, %0d high addresses, %0d history aliases, %0d loop aliases",
-             ready_low_cycles, flushes_while_full, zero_masks, wide_masks, high_addresses, model.history_aliases, model.loop_aliases);
+    $display("random: fetch_ready low %0d cycles, %0d flushes near full, %0d zero masks, %0d wide masks, %0d high addresses, %0d history aliases, %0d loop aliases, %0d blocks requested again",
+             ready_low_cycles, flushes_while_full, zero_masks, wide_masks, high_addresses, model.history_aliases, model.loop_aliases, resumed);
     goal(ready_low_cycles > 50, "queue full with fetch_ready low");
     goal(flushes_while_full > 0, "flushes with the queue nearly full");
     goal(zero_masks > 0 && wide_masks > 0, "masks with no branch and with more than four");
     goal(high_addresses > 0, "addresses above bit 31");
+    goal(resumed > 0, "blocks requested again after a redirect inside them");
     goal(model.history_aliases > 0 && model.loop_aliases > 0, "history and loop rows shared by other tags");
   endtask
 
