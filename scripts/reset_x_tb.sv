@@ -29,6 +29,8 @@ module reset_x_tb;
   logic [5:0]  flush_qid = 0;
   logic [1:0]  flush_slot = 0;
   logic        flush_taken = 0;
+  logic        flush_correct = 0;
+  logic [3:0]  flush_slots = 0;
   logic        reg_rst_n = 0;
   logic        reg_req = 0;
   logic        reg_write = 0;
