@@ -6,8 +6,10 @@ placement (the record depth.rst): 38 entries placed 48,559 cells, with a
 WNS of +31.7 ps at SS under ideal clocks, a TNS of 0, hold +35.6 ps and no
 global-route overflow.
 
-Every run below starts from the RTL of commit 4d4834d (``QUEUE_DEPTH`` 38)
-and goes through the flow's own stages with eight threads. Timing is in ps.
+Runs a0-r1 to a0-r8 and b0-r1 to b0-r2 start from the RTL of commit 4d4834d
+(``QUEUE_DEPTH`` 38), and a0-r9 and b0-r3 from the RTL of commit ff83c3c,
+which holds the fixes of the second design review. Every run goes through the
+flow's own stages with eight threads. Timing is in ps.
 WNS and TNS are setup at SS, hold WNS is given at SS and FF. Figures marked
 GR are taken on global routes after repair, the others on the routed layout
 with extracted parasitics. DRC is the router's own count of violations.
@@ -117,6 +119,17 @@ decided something has a record of the same name in this folder.
      - 55,986
      - 7,884.8
      - 53.6%
+   * - a0-r9
+     - RTL of the second review, flow unchanged
+     - full sign-off, PASS
+     - +39.3
+     - 0
+     - +18.8 / +5.8
+     - 0
+     - 0
+     - 55,824
+     - 7,895.7
+     - 53.7%
    * - b0-r1
      - B0 ECO on the a0-r7 layout
      - quick sign-off (slack, electrical, frozen)
@@ -138,4 +151,15 @@ decided something has a record of the same name in this folder.
      - 0
      - 56,887
      - 7,950.5
+     - 54.0%
+   * - b0-r3
+     - B0 ECO on the frozen a0-r9 layout
+     - full sign-off, PASS
+     - +41.3
+     - 0
+     - +16.9 / +5.0
+     - n/a
+     - 0
+     - 56,758
+     - 7,963.8
      - 54.0%
