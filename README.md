@@ -82,4 +82,4 @@ The project needs the installed synthesis, layout, simulation and equivalence to
 
     make test THREADS=8
 
-It runs the bench, coverage and mutants through the sign-off command, synthesis and the flow through placement, equivalence of the placed netlist with the RTL, the floorplan and scan check with its bad input, and the early sign-off run on the placed DEF. `make checks` runs the project's own scripts for the targets that the sign-off command does not measure, each beside a bad input that must fail it. `make signoff` rebuilds the block from the RTL to GDS, makes the B0 ECO, runs the whole sign-off of both revisions and then `make checks`. Run from a clean checkout of commit 2de6dc6 with eight threads, it took 42 minutes and ended in SIGNOFF PASS for `bonito_bpu-a0` and `bonito_bpu-b0`, with every own check passing and every bad input failing its check. It runs outside CI.
+It runs the bench, coverage and mutants through the sign-off command, synthesis and the flow through placement, equivalence of the placed netlist with the RTL, the floorplan and scan check with its bad input, and the early sign-off run on the placed DEF. `make checks` runs the project's own scripts for the targets that the sign-off command does not measure, each beside a bad input that must fail it. `make signoff` rebuilds the block from the RTL to GDS, makes the B0 ECO, runs the whole sign-off of both revisions and then `make checks`. Run from a clean checkout of commit 0ff8090 with eight threads, it took 41 minutes and ended in SIGNOFF PASS for `bonito_bpu-a0` and `bonito_bpu-b0` (the A0 run also compared its figures with runs/signoff.csv), with every own check passing and every bad input failing its check. It runs outside CI. The CI command ran on a clean checkout of the same commit, with an empty HOME, in 15 minutes.
