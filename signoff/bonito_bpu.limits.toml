@@ -97,3 +97,7 @@ min = 1.0
 [[goal]]
 figure = "bench_direction_latency"  # worst request to direction, in cycles
 max = 6
+
+[[goal]]
+figure = "die_area_um2"             # outline frozen at RTL freeze: 182.736 x 114.48 um at 53% utilization
+max = 20920
