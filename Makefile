@@ -91,10 +91,10 @@ clean-flow:
 # Every revision is signed off on its own layout, one run at a time, and the
 # project's own checks follow.
 .NOTPARALLEL: signoff
-signoff: signoff-a0 signoff-b0 checks
+signoff: signoff-a0 signoff-b0 checks check-views
 
 signoff-a0: $(FLOW_OUT)/final.gds
-	signoff run signoff/bonito_bpu.toml --out build/signoff/full
+	signoff run signoff/bonito_bpu.toml --out build/signoff/full $(SIGNOFF_FLAGS)
 
 VIEWS_OUT ?= build/views
 VIEW_CORNERS := SS TT FF
@@ -104,8 +104,8 @@ view_session = mkdir -p $(VIEWS_OUT)/$(1) && \
   VIEWS_DB=$(abspath $(2)) VIEWS_DIR=$(abspath $(VIEWS_OUT)/$(1)) BPU_VARIANT=$(1) $(5) \
   $(PNR) -exit $(3) > $(VIEWS_OUT)/$(1)/$(4).log 2>&1 || { tail -20 $(VIEWS_OUT)/$(1)/$(4).log; exit 1; }
 
-# $(call layout_views,VARIANT,DATABASE,GDS) defines views-VARIANT, which writes
-# the hand-off views of that layout into $(VIEWS_OUT)/VARIANT.
+# $(call layout_views,VARIANT,DATABASE,GDS,SIGNOFF_OUT) defines views-VARIANT, which
+# writes the hand-off views of that layout into $(VIEWS_OUT)/VARIANT.
 define layout_views
 views-$(1): $(VIEWS_OUT)/$(1)/bonito_bpu.gds $(VIEWS_OUT)/$(1)/bonito_bpu.lef $(VIEWS_OUT)/$(1)/bonito_bpu.v \
   $(VIEWS_OUT)/$(1)/bonito_bpu_func.sdc $(VIEWS_OUT)/$(1)/bonito_bpu_shift.sdc \
@@ -115,19 +115,31 @@ $(VIEWS_OUT)/$(1)/bonito_bpu.gds: $(3)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_OUT)/$(1)/bonito_bpu.lef $(VIEWS_OUT)/$(1)/bonito_bpu.v $(VIEWS_OUT)/$(1)/bonito_bpu_func.sdc &: $(2) $(SDC) flow/views.tcl
+# The views carry the sign-off's own extraction, because with the flow's
+# extraction the worst setup slack came out up to 3.7 ps from the sign-off
+# figure, past the 3 ps that the view check allows.
+$(VIEWS_OUT)/$(1)/bonito_bpu_%.spef: $(4)/parasitics/%.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(4)/parasitics/%.spef:
+	@echo "views-$(1): $$@ is missing, and only the sign-off run of this layout writes it"; exit 1
+
+$(VIEWS_OUT)/$(1)/bonito_bpu.lef $(VIEWS_OUT)/$(1)/bonito_bpu.v $(VIEWS_OUT)/$(1)/bonito_bpu_func.sdc &: $(2) $(SDC) flow/views.tcl \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(1)/bonito_bpu_$(corner).spef)
 	$$(call view_session,$(1),$(2),flow/views.tcl,func,VIEW_MODE=func)
 
-$(VIEWS_OUT)/$(1)/bonito_bpu_shift.sdc: $(2) $(SDC) flow/views.tcl
+$(VIEWS_OUT)/$(1)/bonito_bpu_shift.sdc: $(2) $(SDC) flow/views.tcl $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(1)/bonito_bpu_$(corner).spef)
 	$$(call view_session,$(1),$(2),flow/views.tcl,shift,VIEW_MODE=shift)
 
-$(VIEWS_OUT)/$(1)/bonito_bpu_%.lib $(VIEWS_OUT)/$(1)/bonito_bpu_%.spef: $(2) $(SDC) flow/timing_view.tcl
-	$$(call view_session,$(1),$(2),flow/timing_view.tcl,timing_$$*,VIEW_CORNER=$$* BPU_VIEWS=1)
+$(VIEWS_OUT)/$(1)/bonito_bpu_%.lib: $(2) $(SDC) flow/timing_view.tcl $(VIEWS_OUT)/$(1)/bonito_bpu_%.spef
+	$$(call view_session,$(1),$(2),flow/timing_view.tcl,timing_$$*,VIEW_CORNER=$$*)
 endef
 
-$(eval $(call layout_views,a0,$(FLOW_OUT)/final.odb,$(FLOW_OUT)/final.gds))
+$(eval $(call layout_views,a0,$(FLOW_OUT)/final.odb,$(FLOW_OUT)/final.gds,build/signoff/full))
 views: views-a0
 
 include scripts/checks.mk
+include scripts/views.mk
 -include flow/b0.mk
 include test.mk

@@ -22,8 +22,9 @@ $(B0_OUT)/final.gds: $(B0_OUT)/final.odb flow/gds.py
 signoff-b0: $(B0_OUT)/final.gds
 	signoff run signoff/bonito_bpu.toml -D variant=b0 --out build/signoff/full-b0 $(SIGNOFF_FLAGS)
 
-$(eval $(call layout_views,b0,$(B0_OUT)/final.odb,$(B0_OUT)/final.gds))
+$(eval $(call layout_views,b0,$(B0_OUT)/final.odb,$(B0_OUT)/final.gds,build/signoff/full-b0))
 views: views-b0
+$(eval $(call view_checks,b0,$(B0_OUT)/final.def,build/signoff/full-b0/report.json))
 
 # A hold margin that needs more cells than the budget allows must stop the ECO
 # before it routes.

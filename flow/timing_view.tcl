@@ -8,20 +8,16 @@ foreach file [liberty_files $view_corner] {
   read_liberty $file
 }
 read_db $::env(VIEWS_DB)
+read_spef $view_dir/${design}_$view_corner.spef
 
-# The views switch leaves the input drivers out of the constraints.
+# functional constraints without the input drivers
+set ::SIGNOFF_MODE func
 set ::BPU_VIEWS 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-
-# parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $view_dir/${design}_$view_corner.spef
-read_spef $view_dir/${design}_$view_corner.spef
 
 # timing model
-report_checks -path_delay min_max -format end > $view_dir/${design}_$view_corner.rpt
 write_timing_model -library_name ${design}_$view_corner -cell_name $design $view_dir/${design}_$view_corner.lib
-puts "views: $view_corner Liberty and SPEF written to $view_dir"
+puts [format "views: %s Liberty written, without input drivers setup WNS %.1f ps, hold WNS %.1f ps" $view_corner \
+  [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]

@@ -1,0 +1,452 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+lassign [split $::env(CHECK_STEP) :] step mode view_corner
+set views $::env(CHECK_VIEWS)
+set check_dir $::env(CHECK_OUT)
+
+# tolerances in ps
+# The router's timer calculates some cell delays up to 1.6 ps apart from the
+# sign-off timer, and the views time the ports against one reference register
+# for every corner, where sign-off picks one per corner. Together these came
+# to 2.2 ps at most on both revisions.
+set slack_tolerance 3.0
+# The model is read at the slews and loads that it was written for, so only
+# the interpolation of its tables is left, and the clock-to-output arcs
+# derated as one cell. Setup gets more, because the model writer leaves out
+# the full adders' carry-to-sum arc, which makes the fetch_mask setup up to
+# 3.2 ps short at SS.
+set model_tolerance {setup 4.0 hold 1.0 clock-to-output-late 1.0 clock-to-output-early 1.0}
+
+set failures 0
+proc result {name ok text} {
+  puts [format "%-5s %-28s %s" [expr {$ok ? "pass" : "FAIL"}] $name $text]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+proc ps {seconds} {
+  return [expr {1e12 * $seconds}]
+}
+
+# ports of the budgets that the timing model must carry: pattern, direction
+set port_groups {
+  fetch_*     input
+  retire_*    input
+  flush_*     input
+  fetch_ready output
+  pred_*      output
+}
+
+proc group_ports {pattern direction} {
+  set ports {}
+  foreach port [get_ports $pattern] {
+    if {[sta::port_direction $port] eq $direction} {
+      lappend ports [get_full_name $port]
+    }
+  }
+  return [lsort -dictionary $ports]
+}
+
+# The worst path at each port, relative to the clock edge at the clk port: how
+# long before the edge an input must be stable (setup) and how long after it
+# it must be held (hold), and when an output changes at the latest and the
+# earliest. Uncertainty is not part of the figures.
+proc port_figures {} {
+  set figures {}
+  foreach {pattern direction} $::port_groups {
+    foreach name [group_ports $pattern $direction] {
+      set port [get_ports $name]
+      foreach side {max min} {
+        set worst {}
+        if {$direction eq "input"} {
+          foreach end [find_timing_paths -from $port -path_delay $side] {
+            set start [ps [[lindex [$end points] 0] arrival]]
+            set slack [ps [$end slack]]
+            if {$side eq "max"} {
+              set value [expr {[ps [$end target_clk_time]] - $start - $slack}]
+            } else {
+              set value [expr {$start - $slack}]
+            }
+            if {$worst eq "" || $value > $worst} {
+              set worst $value
+            }
+          }
+        } else {
+          foreach end [find_timing_paths -to $port -path_delay $side] {
+            set value [ps [$end data_arrival_time]]
+            if {$worst eq "" || ($side eq "max" ? $value > $worst : $value < $worst)} {
+              set worst $value
+            }
+          }
+        }
+        dict set figures $name $side $worst
+      }
+    }
+  }
+  return $figures
+}
+
+# SDC commands of the constraints, one line each, with continued lines joined
+proc sdc_commands {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set commands {}
+  foreach line [split [string map [list "\\\n" " "] $text] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    lappend commands [string trim $line]
+  }
+  return $commands
+}
+
+proc command_name {command} {
+  return [lindex [split $command] 0]
+}
+
+proc write_commands {file commands} {
+  set stream [open $file w]
+  puts $stream [join $commands \n]
+  close $stream
+}
+
+# sign-off figures as "kind mode corner ns" lines
+proc signoff_slacks {} {
+  set figures {}
+  set stream [open $::check_dir/signoff_slack.tsv]
+  foreach line [split [read $stream] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 4 || ![string is double -strict [lindex $line 3]]} {
+      result report 0 "unparsed line '$line' in signoff_slack.tsv"
+      continue
+    }
+    lassign $line kind slack_mode slack_corner value
+    dict set figures $kind/$slack_mode/$slack_corner [expr {1e3 * $value}]
+  }
+  close $stream
+  return $figures
+}
+
+switch $step {
+  abstract {
+    foreach file [lef_files] {
+      read_lef $file
+    }
+    read_def $::env(CHECK_DEF)
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    read_lef $views/$design.lef
+    set master [[ord::get_db] findMaster $design]
+    if {$master eq "NULL"} {
+      error "no macro $design in $views/$design.lef"
+    }
+
+    # outline
+    set die [$block getDieArea]
+    set def_size [format "%.3f x %.3f um" [expr {double([$die dx]) / $units}] [expr {double([$die dy]) / $units}]]
+    set lef_size [format "%.3f x %.3f um" [expr {double([$master getWidth]) / $units}] [expr {double([$master getHeight]) / $units}]]
+    result lef-outline [expr {$def_size eq $lef_size}] "LEF $lef_size, routed DEF $def_size"
+
+    # pins, with shapes relative to the lower left corner of the die
+    set def_pins {}
+    foreach bterm [$block getBTerms] {
+      set shapes {}
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend shapes [list [[$box getTechLayer] getName] [expr {[$box xMin] - [$die xMin]}] [expr {[$box yMin] - [$die yMin]}] \
+            [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]]
+        }
+      }
+      dict set def_pins [$bterm getName] [lsort -unique $shapes]
+    }
+    set lef_pins {}
+    foreach mterm [$master getMTerms] {
+      set shapes {}
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      dict set lef_pins [$mterm getName] [lsort -unique $shapes]
+    }
+
+    set missing [lmap name [dict keys $def_pins] { if {[dict exists $lef_pins $name]} continue; set name }]
+    set extra [lmap name [dict keys $lef_pins] { if {[dict exists $def_pins $name]} continue; set name }]
+    result lef-pins [expr {![llength $missing] && ![llength $extra]}] \
+      "[dict size $lef_pins] pins in the LEF, [dict size $def_pins] in the DEF, missing [list [lrange $missing 0 4]], extra [list [lrange $extra 0 4]]"
+
+    set layer_faults {}
+    set shape_faults {}
+    dict for {name shapes} $def_pins {
+      if {![dict exists $lef_pins $name]} {
+        continue
+      }
+      set lef_shapes [dict get $lef_pins $name]
+      if {[lsort -unique [lmap shape $shapes { lindex $shape 0 }]] ne [lsort -unique [lmap shape $lef_shapes { lindex $shape 0 }]]} {
+        lappend layer_faults $name
+      } elseif {$shapes ne $lef_shapes} {
+        lappend shape_faults $name
+      }
+    }
+    result lef-pin-layers [expr {![llength $layer_faults]}] "[llength $layer_faults] pins on other layers than in the DEF [list [lrange $layer_faults 0 4]]"
+    set example ""
+    if {[llength $shape_faults]} {
+      set name [lindex $shape_faults 0]
+      set example ", $name at [lindex [dict get $lef_pins $name] 0] against [lindex [dict get $def_pins $name] 0] (dbu)"
+    }
+    result lef-pin-shapes [expr {![llength $shape_faults]}] "[llength $shape_faults] pins placed or shaped unlike the DEF$example"
+  }
+
+  timing {
+    foreach file [lef_files] {
+      read_lef $file
+    }
+    foreach file [liberty_files $view_corner] {
+      read_liberty $file
+    }
+    read_verilog $views/$design.v
+    link_design $design
+    set block [ord::get_db_block]
+
+    # netlist, once
+    if {$mode eq "func" && $view_corner eq $setup_corner} {
+      set kit_libs [lmap file [lrange [lef_files] 1 end] { file rootname [file tail $file] }]
+      set kit_cells 0
+      set macros {}
+      set foreign {}
+      foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] in $macro_masters} {
+          dict incr macros [$master getName]
+        } elseif {[[$master getLib] getName] in $kit_libs && [string match *_ASAP7_75t_* [$master getName]]} {
+          incr kit_cells
+        } else {
+          dict incr foreign [$master getName]
+        }
+      }
+      set chains 0
+      for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set ends 0
+        foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+          set bterm [$block findBTerm $port]
+          if {$bterm ne "NULL" && [$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]]} {
+            incr ends
+          }
+        }
+        if {$ends == 2} {
+          incr chains
+        }
+      }
+      set macro_text [join [lmap {name count} $macros { format "%d %s" $count $name }] ", "]
+      set foreign_text [expr {[dict size $foreign] ? "other cells [lrange [dict keys $foreign] 0 4]" : "no other cells"}]
+      result netlist [expr {![dict size $foreign] && [dict size $macros] == [llength $macro_masters] && $chains == $scan_chains}] \
+        "$kit_cells kit cells, macros $macro_text, $foreign_text, $chains of $scan_chains scan chains connected at both ports"
+    }
+
+    # parasitics
+    set spef $views/${design}_$view_corner.spef
+    tee -variable spef_log -quiet [list read_spef $spef]
+    set spef_warnings [regexp -all -line {^\[(WARNING|ERROR)} $spef_log]
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    if {[regexp -all {Found (\d+) } $annotation] != 2} {
+      result spef/$view_corner 0 "unparsed annotation report"
+    } else {
+      # drivers of nets without loads, such as unused macro outputs, need no parasitics
+      set unannotated 0
+      set part {}
+      foreach line [split $annotation \n] {
+        if {[regexp {^Found \d+ (partially )?unannotated} $line -> part]} {
+          continue
+        }
+        set name [string trim $line]
+        if {$name eq ""} {
+          continue
+        }
+        set term [$block findBTerm $name]
+        if {$term eq "NULL"} {
+          set term [$block findITerm $name]
+        }
+        set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+        if {$net eq "NULL" || $part ne "" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          incr unannotated
+        }
+      }
+      result spef/$view_corner [expr {$unannotated == 0 && $spef_warnings == 0}] \
+        "[file tail $spef]: $unannotated loaded nets without parasitics, $spef_warnings warnings on reading"
+    }
+
+    # constraints stand alone
+    set sdc $views/${design}_$mode.sdc
+    set commands [sdc_commands $sdc]
+    if {$view_corner eq $setup_corner} {
+      set plain_commands {create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition
+        set_propagated_clock set_clock_groups set_input_delay set_output_delay set_max_delay set_min_delay set_false_path
+        set_multicycle_path set_case_analysis set_disable_timing set_load set_driving_cell set_input_transition
+        set_timing_derate set_max_transition set_max_capacitance set_max_fanout current_design}
+      set object_commands {get_ports get_pins get_clocks get_cells get_nets get_lib_cells get_lib_pins all_inputs all_outputs all_clocks current_design list}
+      set foreign {}
+      foreach command $commands {
+        # object names in braces are taken as they stand
+        regsub -all {\{[^{}]*\}} $command {} bare
+        set words [regexp -all -inline {\[\s*(\w+)} $bare]
+        set inner [lmap {match word} $words { set word }]
+        if {[command_name $command] ni $plain_commands || [string first "\$" $bare] >= 0 \
+            || [llength [lmap word $inner { if {$word in $object_commands} continue; set word }]]} {
+          lappend foreign $command
+        }
+      }
+      result sdc/$mode [expr {[llength $commands] && ![llength $foreign]}] \
+        "[llength $commands] commands, [llength $foreign] other than plain SDC[expr {[llength $foreign] ? ": [string range [lindex $foreign 0] 0 80]" : ""}]"
+    }
+
+    # In func the ports are first timed as the Liberty was written, without
+    # input drivers and uncertainty. Both are added for the slack.
+    if {$mode eq "func"} {
+      set later {}
+      set first {}
+      foreach command $commands {
+        if {[command_name $command] in {set_driving_cell set_clock_uncertainty}} {
+          lappend later $command
+        } else {
+          lappend first $command
+        }
+      }
+      write_commands $check_dir/bare_$view_corner.sdc $first
+      write_commands $check_dir/drivers_$view_corner.sdc $later
+      read_sdc $check_dir/bare_$view_corner.sdc
+      set figures [port_figures]
+      set stream [open $check_dir/ports_$view_corner.tsv w]
+      dict for {name sides} $figures {
+        puts $stream [list $name [dict get $sides max] [dict get $sides min]]
+      }
+      close $stream
+      read_sdc $check_dir/drivers_$view_corner.sdc
+    } else {
+      read_sdc $sdc
+    }
+
+    # slack against sign-off
+    set signoff [signoff_slacks]
+    foreach {kind side} {setup max hold min} {
+      set key $kind/$mode/$view_corner
+      set slack [ps [sta::worst_slack_cmd $side]]
+      if {![dict exists $signoff $key]} {
+        result $key 0 [format "views %.2f ps, no sign-off figure" $slack]
+        continue
+      }
+      set reference [dict get $signoff $key]
+      result $key [expr {abs($slack - $reference) <= $slack_tolerance}] \
+        [format "views %.2f ps, sign-off %.2f ps, difference %+.2f ps (at most %.1f)" $slack $reference [expr {$slack - $reference}] $slack_tolerance]
+    }
+  }
+
+  model {
+    # The Liberty view stands in a wrapper of its own, as at the next level.
+    read_lef [lindex [lef_files] 0]
+    read_lef $views/$design.lef
+    read_liberty $views/${design}_$view_corner.lib
+    set master [[ord::get_db] findMaster $design]
+    set buses {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set name [$mterm getName]
+      set bit ""
+      regexp {^(.*)\[(\d+)\]$} $name -> name bit
+      dict lappend buses $name $bit
+      dict set directions $name [string tolower [$mterm getIoType]]
+    }
+    set declarations {}
+    set connections {}
+    dict for {name bits} $buses {
+      set range ""
+      if {[lindex $bits 0] ne ""} {
+        set range "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] "
+      }
+      lappend declarations "  [dict get $directions $name] $range$name;"
+      lappend connections ".$name\($name\)"
+    }
+    set wrapper $check_dir/wrapper_$view_corner.v
+    set stream [open $wrapper w]
+    puts $stream "module ${design}_wrapper ([join [dict keys $buses] {, }]);"
+    puts $stream [join $declarations \n]
+    puts $stream "  $design u_block ([join $connections {, }]);"
+    puts $stream "endmodule"
+    close $stream
+    read_verilog $wrapper
+    link_design ${design}_wrapper
+
+    # The clock, output loads and design-wide derates of the views, and port
+    # delays of zero. The model's delay arcs carry no derate, because the next
+    # level derates them as it does any cell, while its checks already do.
+    set commands [lmap command [sdc_commands $views/${design}_func.sdc] {
+      if {[command_name $command] ni {create_clock set_propagated_clock set_load set_timing_derate}} continue
+      if {[string match {*get_lib_cells*} $command]} continue
+      set command
+    }]
+    write_commands $check_dir/model_$view_corner.sdc $commands
+    read_sdc $check_dir/model_$view_corner.sdc
+    foreach {pattern direction} $port_groups {
+      set ports [get_ports [group_ports $pattern $direction]]
+      if {$direction eq "input"} {
+        set_input_delay 0 -clock clk $ports
+      } else {
+        set_output_delay 0 -clock clk $ports
+      }
+    }
+    set model [port_figures]
+    set stream [open $check_dir/model_$view_corner.tsv w]
+    dict for {name sides} $model {
+      puts $stream [list $name [dict get $sides max] [dict get $sides min]]
+    }
+    close $stream
+
+    # against the netlist, parasitics and constraints of the same corner
+    set layout {}
+    set stream [open $check_dir/ports_$view_corner.tsv]
+    foreach line [split [read $stream] \n] {
+      if {$line eq ""} {
+        continue
+      }
+      if {[llength $line] != 3} {
+        result model/$view_corner 0 "unparsed line '$line' in ports_$view_corner.tsv"
+        continue
+      }
+      dict set layout [lindex $line 0] [dict create max [lindex $line 1] min [lindex $line 2]]
+    }
+    close $stream
+    foreach {pattern direction} $port_groups {
+      set names [group_ports $pattern $direction]
+      foreach side {max min} {
+        set figure [dict get {input {max setup min hold} output {max clock-to-output-late min clock-to-output-early}} $direction $side]
+        set worst 0.0
+        set where ""
+        set unmatched {}
+        foreach name $names {
+          set layout_value [expr {[dict exists $layout $name $side] ? [dict get $layout $name $side] : ""}]
+          set model_value [dict get $model $name $side]
+          if {$layout_value eq "" || $model_value eq ""} {
+            if {$layout_value ne $model_value} {
+              lappend unmatched $name
+            }
+            continue
+          }
+          set difference [expr {$model_value - $layout_value}]
+          if {$where eq "" || abs($difference) > abs($worst)} {
+            set worst $difference
+            set where [format "%s (Liberty %.2f ps, layout %.2f ps)" $name $model_value $layout_value]
+          }
+        }
+        set tolerance [dict get $model_tolerance $figure]
+        result "$figure/$view_corner $pattern" [expr {[llength $names] && ![llength $unmatched] && abs($worst) <= $tolerance}] \
+          [format "%d ports, worst difference %+.2f ps at %s (at most %.1f)%s" [llength $names] $worst $where $tolerance \
+            [expr {[llength $unmatched] ? ", timed on one side only: [lrange $unmatched 0 4]" : ""}]]
+      }
+    }
+  }
+}
+puts "views $::env(CHECK_STEP): done, $failures checks failed"

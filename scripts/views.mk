@@ -1,0 +1,71 @@
+VIEWS_CHECK_OUT ?= $(CHECKS_OUT)/views
+VIEWS_CASE_OUT ?= $(CHECKS_OUT)/views-case
+VIEW_CHECK_CORNERS := SS FF
+VIEW_CHECK_STEPS := abstract $(foreach corner,$(VIEW_CHECK_CORNERS),timing:func:$(corner) model:func:$(corner) timing:shift:$(corner))
+
+.PHONY: check-views check-views-case
+
+# $(call view_check,VIEWS,DEF,REPORT,OUT,STEPS) runs the named sessions of the
+# view check and counts their failures. A session that stops before its last
+# line counts as one.
+define view_check
+test -n "$(PNR)" || { echo "FAIL  PNR is not set"; exit 1; }; \
+mkdir -p $(4) && rm -f $(4)/*.log $(4)/*.tsv && \
+{ python3 scripts/signoff_slack.py $(3) $(4)/signoff_slack.tsv; \
+  for step in $(5); do \
+    log=$(4)/$$(echo $$step | tr : -).log; \
+    CHECK_STEP=$$step CHECK_VIEWS=$(abspath $(1)) CHECK_DEF=$(abspath $(2)) CHECK_OUT=$(abspath $(4)) \
+      $(PNR) -exit scripts/check_views.tcl > $$log 2>&1; \
+    grep -E '^(pass|FAIL)  ' $$log; \
+    grep -q "^views $$step: done" $$log || echo "FAIL  $$step: the session stopped early, see $$log"; \
+  done; } | tee $(4)/results.txt; \
+failed=$$(grep -c '^FAIL' $(4)/results.txt); \
+echo "$$failed checks failed"; \
+test $$failed -eq 0
+endef
+
+# $(call view_checks,VARIANT,DEF,REPORT) defines check-views-VARIANT, which
+# holds the views of one revision to its routed layout and its sign-off run.
+define view_checks
+.PHONY: check-views-$(1)
+check-views-$(1): views-$(1)
+	@$$(call view_check,$(VIEWS_OUT)/$(1),$(2),$(3),$(VIEWS_CHECK_OUT)/$(1),$(VIEW_CHECK_STEPS))
+
+check-views: check-views-$(1)
+endef
+
+$(eval $(call view_checks,a0,$(FLOW_OUT)/final.def,build/signoff/full/report.json))
+check-views: check-views-case
+
+# $(call view_case_views,NAME,VIEW) links the A0 views into a case folder, all
+# but the one named, which the case then writes.
+define view_case_views
+rm -rf $(VIEWS_CASE_OUT)/$(1) && mkdir -p $(VIEWS_CASE_OUT)/$(1)/views && \
+for file in $(abspath $(VIEWS_OUT)/a0)/bonito_bpu*; do ln -s $$file $(VIEWS_CASE_OUT)/$(1)/views/; done && \
+rm $(VIEWS_CASE_OUT)/$(1)/views/$(2)
+endef
+
+# $(call view_case_check,NAME,STEPS,EXPECTED_LINE,INPUT)
+define view_case_check
+$(call expect_failure,check-views-case,$(call view_check,$(VIEWS_CASE_OUT)/$(1)/views,$(FLOW_OUT)/final.def,build/signoff/full/report.json,$(VIEWS_CASE_OUT)/$(1),$(2)),$(VIEWS_CASE_OUT)/$(1).log,$(3),$(4))
+endef
+
+# $(call view_case,NAME,VIEW,SCRIPT,STEPS,EXPECTED_LINE) rewrites one view with
+# an awk script from tests/cases.
+define view_case
+$(call view_case_views,$(1),$(2)) && \
+awk -f $(3) $(VIEWS_OUT)/a0/$(2) > $(VIEWS_CASE_OUT)/$(1)/views/$(2) || exit 1; \
+if cmp -s $(VIEWS_OUT)/a0/$(2) $(VIEWS_CASE_OUT)/$(1)/views/$(2); then \
+  echo "FAIL  check-views-case: $(3) did not change $(2)"; exit 1; \
+fi; \
+$(call view_case_check,$(1),$(4),$(5),$(3))
+endef
+
+# Each part of the check must fail on its own bad input. The parasitics of B0
+# read against the A0 netlist are the stale view that a wrong copy would give.
+check-views-case: views-a0 views-b0
+	@$(call view_case,pin,bonito_bpu.lef,tests/cases/views_pin_moved.awk,abstract,^FAIL  lef-pin-shapes)
+	@$(call view_case,heavy-net,bonito_bpu_SS.spef,tests/cases/views_heavy_net.awk,timing:func:SS,^FAIL  setup/func/SS)
+	@$(call view_case_views,stale,bonito_bpu_SS.spef) && ln -s $(abspath $(VIEWS_OUT)/b0)/bonito_bpu_SS.spef $(VIEWS_CASE_OUT)/stale/views/ || exit 1; \
+	  $(call view_case_check,stale,timing:func:SS,^FAIL  spef/SS,the B0 parasitics)
+	@$(call view_case,late-setup,bonito_bpu_SS.lib,tests/cases/views_late_setup.awk,timing:func:SS model:func:SS,^FAIL  setup/SS fetch_)
