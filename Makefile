@@ -15,7 +15,7 @@ export FLOW_THREADS := $(THREADS)
 
 STAGES := setup floorplan power place cts route final
 
-.PHONY: all place floorplan cts route final gds routed-picture check check-floorplan check-floorplan-case picture clean-flow \
+.PHONY: all place floorplan cts route final gds routed-picture check check-floorplan check-floorplan-case picture clean-flow cell-counts \
   signoff signoff-a0 views views-a0 FORCE
 .PRECIOUS: $(FLOW_OUT)/%.sum $(FLOW_OUT)/%.odb
 all: place
@@ -143,3 +143,11 @@ include scripts/checks.mk
 include scripts/views.mk
 -include flow/b0.mk
 include test.mk
+
+# cells of each stage by origin, for the planned size in the plan
+CELL_COUNTS := setup place cts route
+cell-counts: $(foreach stage,$(CELL_COUNTS),$(FLOW_OUT)/$(stage).odb) $(B0_OUT)/final.odb scripts/cell_counts.tcl
+	@for database in $(foreach stage,$(CELL_COUNTS),$(FLOW_OUT)/$(stage).odb) $(B0_OUT)/final.odb; do \
+	  COUNT_DB=$$database COUNT_STAGE=$$database $(PNR) -exit scripts/cell_counts.tcl 2>&1 | grep '^cells:' \
+	    || { echo "FAIL  cell-counts: no count from $$database"; exit 1; }; \
+	done
