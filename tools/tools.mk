@@ -16,7 +16,7 @@ RTL_FILES ?= $(filter-out rtl/macros/%,$(if $(wildcard $(DESIGN_JSON)),$(shell p
 # the flow writes this netlist after global placement
 PLACED_NETLIST ?= build/flow/place.v
 
-.PHONY: synth equiv equiv-placed equiv-selftest
+.PHONY: synth equiv equiv-placed equiv-final equiv-selftest
 
 synth: $(SYNTH_OUT)/bonito_bpu.v
 
@@ -33,6 +33,12 @@ equiv: $(SYNTH_OUT)/bonito_bpu.v
 
 equiv-placed: $(PLACED_NETLIST)
 	tools/equiv.sh placed $< $(EQUIV_OUT)/placed $(QUEUE_DEPTH) $(THREADS) $(RTL_FILES)
+
+# the routed netlists of both revisions, which the sign-off's RTL comparison
+# leaves partly to random cycles
+equiv-final: build/flow/final.v build/b0/final.v
+	tools/equiv.sh placed build/flow/final.v $(EQUIV_OUT)/final-a0 $(QUEUE_DEPTH) $(THREADS) $(RTL_FILES)
+	tools/equiv.sh placed build/b0/final.v $(EQUIV_OUT)/final-b0 $(QUEUE_DEPTH) $(THREADS) $(RTL_FILES)
 
 # The equivalence job must reject a netlist with one AND gate turned into an OR.
 equiv-selftest: $(SYNTH_OUT)/bonito_bpu.v
