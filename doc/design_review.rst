@@ -59,7 +59,7 @@ Findings
      - If A0 closes only to 100 ps transition and 5 ps hold uncertainty, B0 does not fit in 4% of instances. Small RVT gates on common nets pass 100 ps and fail 75 ps, repaired hold endpoints sit within one buffer of zero, and the early clock of the macros shrinks to about 29 ps at FF.
      - serious
      - A0 closes with repair margins on transition and hold. The nets over 75 ps and the hold endpoints short of 10 ps are counted on the routed A0 before freeze and must stay well under 4% of instances. The macro clock pins are clocked at least 35 ps early at FF.
-     - headroom count of ``make check-targets`` on the routed A0 (runs a0-r7 and later), macro clock lead in the clock stage's report, and the B0 ECO runs with their change counts (runs b0-*)
+     - headroom count of ``make check-targets`` on the routed A0 (runs a0-r7 and later), macro clock lead in the clock stage's report, and the B0 ECO runs with their change counts (runs b0-r1 and later)
    * - R10
      - A clock gate whose enable is low during reset stops a synchronous reset, so the valid bits behind it stay random after power-up or scan.
      - minor
@@ -122,6 +122,40 @@ The plan and the interface specification were reviewed a second time by working 
      - serious
      - The generation check applies to saved misses as to saved hits, so a stale miss neither replaces the entry nor writes its age. Because training is in order, every block that read the old generation retires before a second replacement is possible.
      - bench run ``test=loop_replace``, blocks B, C and A on every loop entry of every slot
+
+Hand-off reading
+----------------
+
+Before the hand-off, the README, the run records, the documents and the scripts of the closed design were read for what an integrator or a later team would miss. Nothing was run for the reading itself. Each finding is answered below by a run, a fix or a written reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 40 20
+
+   * - ID
+     - finding
+     - answer
+     - where
+   * - H1
+     - The sign-off's comparison of the routed netlist with the RTL leaves 6 of 31,062 compare points to 20,000 random cycles, and no document names them or says why.
+     - The six points are ``u_queue.occupancy[5:0]``, the queue occupancy of the STATUS register, a count of the 38 allocation bits. The RTL adds the bits one at a time, and synthesis builds the count as a tree of adders, so the two forms share no inner points and the sign-off's proof leaves the low six bits undecided. A synthesis with the option that leaves out the rewrites hardest to prove was placed and compared the same way and left the same six points, so the cause lies in the form of the count in the design, not in a setting, the flow or the constraints. The design is left as it is. The project's own equivalence job, guided by the synthesis stages, proves the routed netlists of A0 and B0 equal to the RTL in full, and ``make signoff`` runs it (``equiv-final``).
+     - run record release-1.0, README, tools/README.rst
+   * - H2
+     - Neither the README nor the integration notes give the block's power, which core integration needs for its supply grid.
+     - The sign-off's power run gives 82.4 mW for A0 and for B0 on the sustained workload at TT, of which 74.2 mW are the macros and 8.3 mW the standard cells. The macro figure rests on their typical-only Liberty and on the powers that the limits state for them, so the total is an estimate.
+     - integration notes (Power), README
+   * - H3
+     - The README gives 55,824 cells against about 50,000 planned, which reads as a 12% miss.
+     - The estimate counted placed cells, and the queue depth was chosen on 48,559 placed cells at an earlier RTL. The frozen RTL places 52,320 cells and routes 55,824 after the tree and hold cells. The plan now gives each stage's count and the planned routed size of about 56,000. No depth or function was changed.
+     - plan (Cells), README
+   * - H4
+     - The routed picture shows one layer's wires over everything, so macros, clock trunk, straps and pins cannot be seen.
+     - The picture now draws the macros, the clock trunk from the mid-north pin and the M5 to M7 straps over pale signal wiring, and the README keeps one small picture at its top.
+     - ``doc/images/routed.png``, ``flow/routed_picture.py``
+   * - H5
+     - The worst setup path, from ``flush_qid`` to the prediction registers, is not described, so a faster speed grade would have to find it again.
+     - The plan gives the path's parts, positions and delays, and the order in which it would be shortened: the capture clock of the prediction registers, then the range check ahead of the clear, then the external budget of the flush inputs.
+     - plan (Worst path)
 
 Checked without a finding
 -------------------------

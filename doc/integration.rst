@@ -6,28 +6,63 @@ Bonito-BPU (``bonito_bpu``) is delivered to core integration as a hard block on 
 Hand-off views
 --------------
 
-Each view is written by make from the committed RTL, constraints and flow scripts, for A0 and for B0. No view is committed.
+Each view is written by make from the committed RTL, constraints and flow scripts, for A0 into ``build/views/a0`` and for B0 into ``build/views/b0``. No view is committed. ``make signoff`` builds both layouts, signs them off and then builds and checks the views, and ``make views`` alone rebuilds them once the sign-off runs have written their parasitics.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 12 28 60
 
    * - view
-     - contents
+     - file
+     - contents and origin
    * - GDS
-     - layout of the block without the register-file macros, whose layout is added at integration
+     - ``bonito_bpu.gds``
+     - the routed layout merged with the kit's cell layouts, without the register-file macros (see below); copied from ``build/flow/final.gds`` or ``build/b0/final.gds``
    * - LEF
-     - abstract with the outline, signal pins, M7 supply pins and routing obstructions
+     - ``bonito_bpu.lef``
+     - abstract with the outline, signal pins, M7 supply pins and routing obstructions, written from the routed database
    * - Liberty
-     - timing model of the block, one file for each corner (SS, TT and FF)
+     - ``bonito_bpu_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model in functional mode, one session for each corner, read with that corner's SPEF and with constraints that leave out the input drivers
    * - netlist
-     - Verilog netlist of the routed block, with scan chains stitched
+     - ``bonito_bpu.v``
+     - routed netlist with the scan chains stitched; it names only kit cells and the three register-file macros
    * - SPEF
-     - parasitics extracted from the routed layout
+     - ``bonito_bpu_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the sign-off run of that revision, copied from its ``parasitics`` folder
    * - SDC
-     - constraints for the functional and shift modes
+     - ``bonito_bpu_func.sdc``, ``bonito_bpu_shift.sdc``
+     - constraints of each mode with the port delays resolved to numbers; they read no other file
 
-The macros have a typical-only Liberty model, so block timing through a macro is an estimate.
+The SPEF of the sign-off run is handed off because the flow's own extraction moved the worst setup slack by up to 3.7 ps against it. The Liberty models carry the block's on-chip variation in their setup and hold arcs, but not in their clock-to-output arcs, so the core applies its own 5% late derate to the block as to any cell.
+
+``make check-views`` holds each revision's views to its routed layout and its sign-off run, and each part fails on a bad input in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - part
+     - compared
+     - tolerance
+   * - LEF against the routed DEF
+     - outline, pin names, layers and shapes
+     - exact
+   * - netlist, SPEF and SDC in a fresh timing session at SS and FF
+     - worst setup and hold slack of ``func`` and ``shift`` against the sign-off report
+     - 3 ps
+   * - Liberty at SS and FF against the routed port paths
+     - setup and hold of the fetch, retirement and flush inputs, clock-to-output of ``fetch_ready`` and the predictions
+     - 4 ps setup, 1 ps hold and clock-to-output
+
+The slack tolerance covers two effects of up to 2.2 ps together. The view session's timer computes some cell delays up to 1.6 ps apart from the sign-off's, and the SDC views time every corner's ports from one reference register, where the sign-off picks one per corner. The setup tolerance is wider because the model leaves out the carry-to-sum arc of a full adder on the ``fetch_mask`` inputs, which makes their setup up to 3.2 ps short at SS. The TT views and the shift mode of the Liberty are not checked, and the Liberty has no shift-mode arcs.
+
+What the views leave out or estimate:
+
+- The register-file macros have no layout in the kit. The GDS leaves their cells empty, and their layout is merged at integration from the memory supplier's views.
+- The macros have a typical-only Liberty, so every path, power and drop figure that runs through them is an estimate, at every corner.
+- The sign-off ran the kit's DRC deck on a sample of 46 of the 228 windows of the die. The rest of the die was not checked by the deck.
+- ASAP7 has no antenna rules, and its LVS compares metal and vias against the cells' pins, with no devices extracted.
 
 Pins
 ----
@@ -98,6 +133,33 @@ Clocks
 
 ``clk`` runs at 937.5 MHz (1,066.67 ps) and enters at the middle of the north edge, where no macro is placed, so that the root buffer stands close to the pin. Its insertion delay is at most 350 ps at all flop and macro clock pins at SS, which matches the fetch and decode blocks. The net from the core's driver to the pin must meet the 60 ps clock transition limit.
 
+The tree of the core balances its sinks against the mean clock arrival at the block's port registers, which the sign-off gives at each corner. The arrival at every flop and macro clock pin lies within the range below. ``make check-clock`` holds it to 350 ps with wires estimated from placement, which gives 109 to 316 ps at SS. The macros are clocked early by design, at least 35 ps ahead of the flops that drive them at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - clock
+     - SS
+     - TT
+     - FF
+     - source
+   * - ``clk``, mean at port registers
+     - 265 ps
+     - 198 ps
+     - 160 ps
+     - sign-off clocks, release-1.0
+   * - ``reg_clk``, mean at port registers
+     - 300 ps
+     - 218 ps
+     - 169 ps
+     - sign-off clocks, release-1.0
+   * - ``clk``, all flop and macro pins
+     - 104 to 290 ps
+     -
+     -
+     - ``make check-clock CHECK_SPEF=build/signoff/full/parasitics/SS.spef``, release-1.0
+
 ``reg_clk`` runs at 200 MHz and is asynchronous to ``clk``. It enters on the west edge and clocks only the register port flops there. All crossings between the two clocks are inside the block.
 
 In shift mode both clocks run at 100 MHz.
@@ -133,7 +195,37 @@ Power
 
 The supply pins are the VDD and VSS straps on M7, which is also the top signal layer of the block. The core grid must connect to them from the layer above. Inside the block the straps continue on M6 and M5 down to the M1 and M2 rails, and the macros' M4 supply pins are fed from the M5 straps over them.
 
-The block is held to a static IR drop of 3% per rail, measured from its M7 pins. This is the block's own share, so the drop in the core grid above the pins adds to it and must be budgeted at the core level. The macros are counted at 1.2 mW for each ``fakeregfile_128x64`` and 0.8 mW for each other macro.
+The sign-off's power run gives the block's power on the sustained workload of the testbench (``test=workload``, 21.7 µs at the signed-off periods), with the activity of a simulation without cell delays, at TT in functional mode. It is an estimate, because the macros' share rests on their typical-only Liberty and on the macro powers that the limits state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - power at TT (mW)
+     - A0
+     - B0
+   * - total
+     - 82.4
+     - 82.4
+   * - register-file macros
+     - 74.2
+     - 74.2
+   * - standard cells (clock 2.8, flops 3.4, logic 2.1)
+     - 8.3
+     - 8.3
+   * - internal
+     - 65.6
+     - 65.6
+   * - switching
+     - 3.2
+     - 3.2
+   * - leakage
+     - 1.6
+     - 1.6
+
+Internal, switching and leakage power add up to 70.4 mW. The other 12.0 mW are the macro powers that the limits state (1.2 mW for each ``fakeregfile_128x64``, 0.8 mW for each other macro), which the report does not split. Leakage at SS is several times that at TT. Glitch power is left out.
+
+The block is held to a static IR drop of 3% per rail, measured from its M7 pins. This is the block's own share, so the drop in the core grid above the pins adds to it and must be budgeted at the core level. At the workload's power the drop is 1.49% on VDD and 1.58% on VSS, worst at the loop macros on the east edge.
 
 Register-file macros
 --------------------
@@ -143,4 +235,25 @@ The block contains twelve register-file macros: six ``fakeregfile_128x64``, two 
 Test
 ----
 
-``scan_en`` must be held at 0 in functional operation. It drives the scan enable of the flops and the test enable of the clock gates. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 7 starts with the ``reg_clk`` flops, followed by a lockup latch, so ``scan_in[7]`` is timed against ``reg_clk`` and the rest of the chain against ``clk``.
+``scan_en`` must be held at 0 in functional operation. It drives the scan enable of the flops and the test enable of the clock gates. The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and are shifted with ``scan_en`` at 1 and both clocks at 100 MHz, with 3.0 ns input and output delays. The chains are the same in A0 and B0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chain
+     - flops
+     - order
+   * - 0 to 6
+     - 1,226 each
+     - ``clk`` flops, stitched by location
+   * - 7
+     - 1,225
+     - the 53 ``reg_clk`` flops of the register port, then the lockup latch ``scan_lockup``, then 1,172 ``clk`` flops
+
+The lockup latch is open while ``reg_clk`` is low, so ``scan_in[7]`` is timed against ``reg_clk`` and the rest of chain 7 against ``clk``. The scan flops have an inverted output only, so each chain inverts or not according to the number of inversions along it: chain 7 delivers the complement of the bits shifted in, and chains 0 to 6 deliver them unchanged. ``make check-scan`` shifts a pattern through all eight chains of the routed netlist.
+
+B0 revision
+-----------
+
+B0 is an ECO of the routed A0 that adds 934 buffers (930 for hold and 4 for transition) and changes nothing else: no cell is moved, resized or removed, and the outline, pins, supply grid, clock tree, macros and scan chains are those of A0. The LEF of A0 therefore serves B0 unchanged. The netlist, the SPEF, the Liberty at each corner and the GDS must be taken again for B0, and the SDC views carry B0's constraints (10 ps hold uncertainty and 75 ps transition). The power and the clock arrivals above are the same for both revisions within 0.1%.

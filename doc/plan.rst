@@ -1,7 +1,7 @@
 Bonito-BPU implementation plan
 ==============================
 
-Bonito-BPU is the local-history and loop direction predictor of one performance core. It takes one 32-byte fetch block per cycle, predicts up to four conditional branches in the block, and presents their directions five cycles after the request. Retirement trains its tables in order, and the branch unit repairs it after a misprediction. The block is implemented flat as ``bonito_bpu`` in ASAP7 at 937.5 MHz, with twelve register-file macros and about 50,000 standard cells. Its ports, registers and cycle behaviour are defined in the interface specification, which this plan does not repeat.
+Bonito-BPU is the local-history and loop direction predictor of one performance core. It takes one 32-byte fetch block per cycle, predicts up to four conditional branches in the block, and presents their directions five cycles after the request. Retirement trains its tables in order, and the branch unit repairs it after a misprediction. The block is implemented flat as ``bonito_bpu`` in ASAP7 at 937.5 MHz, with twelve register-file macros and about 56,000 standard cells as routed (40,000 synthesized). Its ports, registers and cycle behaviour are defined in the interface specification, which this plan does not repeat.
 
 Function
 --------
@@ -272,6 +272,44 @@ Three paths inside the block must close in one cycle. Their first estimates at S
      - about 780 ps
      - about 255 ps
 
+Worst path
+~~~~~~~~~~
+
+The worst setup path of both revisions at SS (+84.5 ps in run a0-r9, +85.1 ps in b0-r3) starts at a flush input and ends at the prediction output registers. No register stands between them. ``flush_qid`` arrives at the south edge 580 ps after the mean clock edge and selects its entry's bit of the in-range vector, masked by the squash of the pending flush, in the X0 range check. The result (``flush_now``) clears ``pred_valid`` and the other 18 prediction registers, so that a block is not presented in the cycle of a flush that drops it. The table gives the path in the routed A0 (positions in µm from the south-west corner of the die).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 16 16
+
+   * - part
+     - position
+     - delay (ps)
+     - arrival (ps)
+   * - external delay from the mean clock edge, ``flush_qid[1]`` pin
+     - (57, 0)
+     - 580 + 3
+     - 875
+   * - port buffer and inverter
+     - (57, 2) to (59, 29)
+     - 45
+     - 920
+   * - 38-way select of the in-range vector by ``flush_qid``
+     - (58, 29) to (61, 32)
+     - 153
+     - 1,073
+   * - buffer and wire to the clear gate of the prediction registers
+     - (61, 32) to (101, 44)
+     - 60
+     - 1,132
+   * - data gate of ``pred_slots[2]``
+     - (103, 60)
+     - 29
+     - 1,161
+
+The capture edge is at 1,306 ps, and uncertainty (32 ps) and setup (29 ps) leave 1,246 ps. The capture register is clocked 51 ps before the mean arrival that the port delays count from, which is partly the 5% OCV derate on its clock path and partly a shorter branch of the tree. The prediction registers were drawn by placement from their pins on the north edge to the middle of the block, 54 µm from their pins, and their output paths have at least 202 ps to spare (``pred_qid[4]``). The path runs 107 µm, south edge to the middle.
+
+If the period shrank, the first to move is the capture clock. Delaying the prediction registers' leaf clock to the mean arrival, with a buffer on their leaf net after the tree is built, gains about 40 ps and is paid from the output paths' spare time. The next is the select. Out-of-range flushes are ignored by the specification, so ``flush_now`` needs the range check, but the prediction could be cleared by ``flush_valid`` alone, since fetch is redirected after every flush. That would take the 153 ps select off the path, and it changes the outputs only for a flush outside the queue, which the interface specification must then allow. Beyond that, the 580 ps external budget of the flush inputs, the largest of the block, is what a faster speed grade must renegotiate with the branch unit.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -360,9 +398,36 @@ Cells
 
 Flops and clock buffers use LVT. Logic uses RVT where slack allows and SLVT on critical paths, with SLVT held to at most 25% of cells. Hold buffers must stay under 8% of cell area, about 540 µm² at the first estimate.
 
+The first estimate of about 50,000 standard cells was a count at placement, and the queue depth of 38 was chosen on it, from a sweep at an earlier RTL that placed 48,559 cells (the depth record in ``runs/``). Each later step adds cells, so the planned size of the routed block is about 56,000. The table follows one rebuild of the frozen RTL through the flow (run a0-r9, counted by ``make cell-counts``). Taps, fill and macros are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - stage
+     - cells
+     - change
+   * - synthesis
+     - 40,172
+     -
+   * - placement
+     - 52,320
+     - 12,358 buffers and inverters from repair, 352 gates restructured for setup, 161 port buffers and the lockup latch; 724 synthesized cells removed or rebuilt
+   * - clock tree
+     - 55,057
+     - 812 clock buffers, 2,147 hold buffers, 430 more restructured gates; 652 earlier cells removed or rebuilt by repair
+   * - routing (A0)
+     - 55,824
+     - 767 hold buffers
+   * - B0 ECO
+     - 56,758
+     - 930 hold buffers and 4 transition buffers
+
+The placed count of the frozen RTL is 52,320, 3,761 more than at the sweep. Most of the difference is repair, which varies by a few thousand cells between neighbouring runs (see the depth record), and the rest comes from the port buffers and the logic of the second review. The depth stays at 38. No depth or function is changed to meet a cell count.
+
 B0 revision
 -----------
 
-A0 tapes out at the base limits. B0 tightens hold uncertainty to 10 ps and signal transition to 75 ps. It is built by an ECO script on the routed A0 database with the clock tree, macros and placement frozen. The script may add or resize up to 4% of instances and move up to 2%, about 2,000 and 1,000 at 50,000 cells. Setup must still close. The B0 netlist is proved equivalent to the unchanged RTL and signed off again under the same locked limits, tightened to the B0 figures.
+A0 tapes out at the base limits. B0 tightens hold uncertainty to 10 ps and signal transition to 75 ps. It is built by an ECO script on the routed A0 database with the clock tree, macros and placement frozen. The script may add or resize up to 4% of instances and move up to 2%, about 2,200 and 1,100 at the 55,800 cells of the routed A0. Setup must still close. The B0 netlist is proved equivalent to the unchanged RTL and signed off again under the same locked limits, tightened to the B0 figures.
 
 A0 is closed with repair margins so that B0 fits. Before A0 is frozen, the nets over 75 ps and the hold endpoints short of a 10 ps uncertainty are counted on the routed database, and that count must stay well under 4% of the instances. The early macro clock of at least 35 ps at FF is part of that margin.
