@@ -163,3 +163,25 @@ decided something has a record of the same name in this folder.
      - 56,758
      - 7,963.8
      - 54.0%
+   * - release-1.0
+     - A0 of a0-r9 rebuilt from a clean checkout of commit ee0615d
+     - full sign-off at the release bars, PASS
+     - +39.3
+     - 0
+     - +18.8 / +5.8
+     - 0
+     - 0
+     - 55,824
+     - 7,895.7
+     - 53.7%
+   * - release-1.0
+     - B0 of b0-r3 rebuilt from the same checkout
+     - full sign-off at the release bars, PASS
+     - +41.3
+     - 0
+     - +16.9 / +5.0
+     - n/a
+     - 0
+     - 56,758
+     - 7,963.8
+     - 54.0%

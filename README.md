@@ -2,52 +2,55 @@
 
 Bonito-BPU is the local-history and loop direction predictor of one performance core. Each cycle it takes one 32-byte fetch block, looks up the local history of up to four conditional branches and their pattern and loop tables, and presents their directions five cycles later, ahead of the fetch unit's own predictor. Retirement trains it in order, the branch unit repairs it by queue ID after every redirect of the fetch path, and a register port on its own 200 MHz clock gives control, status and event counts. The block is implemented flat as `bonito_bpu` in ASAP7 at 937.5 MHz, with twelve register-file macros.
 
-![placed layout](doc/images/placed.png)
+<img src="doc/images/routed.png" width="480" alt="routed layout of A0">
 
-The picture shows the placed design: register-file macros in brown, scan flops in blue, logic in grey, buffers in green and clock gates in yellow.
+The routed A0 of release 1.0: signal wiring in pale grey, the twelve register-file macros in brown, the VDD and VSS straps on M5 to M7 in red and blue, the `clk` trunk from the mid-north pin in green and the edge pins in black (`make routed-picture`).
 
 ## Status
 
-Run a0-r9 is signed off: `signoff run signoff/bonito_bpu.toml` ended in SIGNOFF PASS for `bonito_bpu-a0`, on the RTL of commit ff83c3c (the fixes of the second review, R13 to R18) and the flow of commit 5f522a4, unchanged since. Its figures are in [runs/signoff.csv](runs/signoff.csv) and [runs/a0-r9.rst](runs/a0-r9.rst). B0 is reported below. The RTL is frozen (see below).
+Release 1.0 is signed off. From a clean checkout of commit ee0615d, with the locked limits compared, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS for `bonito_bpu-a0` and `bonito_bpu-b0` at the release bars, and the project's own checks, the view check and the equivalence of both routed netlists passed ([runs/release-1.0.rst](runs/release-1.0.rst)). The layouts are those of runs a0-r9 and b0-r3, rebuilt from the RTL frozen at commit ff83c3c, and their figures are recorded in [runs/signoff.csv](runs/signoff.csv). Every figure below comes from the release-1.0 run unless its source says otherwise.
 
 | target (specification) | measured on A0 | source |
 |---|---|---|
-| core clock 937.5 MHz, setup at SS with 5% OCV and 32 ps uncertainty | +84.5 ps worst setup slack, func at SS | sign-off, a0-r9 |
-| hold at SS and FF, 5 ps uncertainty | +15.7 ps at SS, +5.2 ps at FF (func and shift) | sign-off, a0-r9 |
-| register clock 200 MHz, scan shift 100 MHz | met: reg_clk paths and shift setup +4.56 ns | sign-off, a0-r9 |
-| signal transition at most 100 ps, clock 60 ps | no violation, worst signal pin 76.2 ps; clock pins at most 43 ps | sign-off electrical and clocks, a0-r9 |
-| insertion at most 350 ps at every flop and macro clock pin | 108.6 to 315.6 ps at SS, skew at the flops 26 ps | `make check-clock`, a0-r9 |
-| macro clock pins at least 35 ps ahead at FF (R9) | 45.4 ps least | final stage report, a0-r9 |
-| port budgets (fetch 430, predictions 480, retire and flush 580, register 2.0 ns) | held | sign-off sdc and clocks, a0-r9 |
-| outline about 1.6:1 | die 182.74 x 114.48 um (20,920 um2), 1.596:1 | `make check-targets`, a0-r9 |
-| utilization 53% (cells and macros over core) | 53.7% of the 19,654 um2 core | `make check-targets`, a0-r9 |
-| layers M1 to M7 | signals M2 to M7, supply pins on M7 | sign-off routing, a0-r9 |
-| SLVT at most 25% of cells | 6.3% | `make check-targets`, a0-r9 |
-| static IR drop at most 3% per rail | 1.49% VDD, 1.58% VSS | sign-off ir, a0-r9 (macro powers 1.2 and 0.8 mW added, typical-only views: an estimate) |
-| hold buffers under 8% of cell area | 2.82% (2,914 cells) | `make check-targets`, a0-r9 |
-| B0 headroom well under 4% of instances (R9) | 825 items, 1.48% | `make check-targets`, a0-r9 |
-| about 50,000 standard cells | 55,824 placed cells (40,172 synthesized), queue depth 38 | sign-off placement, a0-r9; [runs/depth.rst](runs/depth.rst) |
+| core clock 937.5 MHz, setup at SS with 5% OCV and 32 ps uncertainty | +84.5 ps worst setup slack, func at SS | sign-off slack |
+| hold at SS and FF, 5 ps uncertainty | +15.7 ps at SS, +5.2 ps at FF (func and shift) | sign-off slack |
+| register clock 200 MHz, scan shift 100 MHz | met: reg_clk paths and shift setup +4.56 ns | sign-off slack |
+| signal transition at most 100 ps, clock 60 ps | no violation, worst signal pin 76.2 ps; clock pins at most 31 ps at TT | sign-off electrical and clocks |
+| insertion at most 350 ps at every flop and macro clock pin | 108.6 to 315.6 ps at SS with wires estimated from placement (103.8 to 289.5 ps with the sign-off's extraction), skew at the port registers 12.5 ps | `make check-clock`, sign-off clocks |
+| macro clock pins at least 35 ps ahead at FF (R9) | 45.4 ps least | final stage report |
+| port budgets (fetch 430, predictions 480, retire and flush 580, register 2.0 ns) | held | sign-off sdc and clocks |
+| outline about 1.6:1, frozen at 20,920 µm² | die 182.74 x 114.48 um (20,920 um2), 1.596:1 | sign-off goals, `make check-targets` |
+| utilization 53% (cells and macros over core) | 53.7% of the 19,654 um2 core | `make check-targets` |
+| layers M1 to M7 | signals M2 to M7, supply pins on M7 | sign-off routing |
+| SLVT at most 25% of cells | 6.3% | `make check-targets` |
+| static IR drop at most 3% per rail | 1.49% VDD, 1.58% VSS | sign-off ir (macro powers from the limits, typical-only views: an estimate) |
+| hold buffers under 8% of cell area | 2.82% (2,914 cells) | `make check-targets` |
+| B0 headroom well under 4% of instances (R9) | 825 items, 1.48% | `make check-targets` |
+| about 50,000 standard cells, counted at placement | 52,320 placed, 55,824 routed with the tree, repair and hold cells (40,172 synthesized); queue depth 38, chosen at 48,559 placed cells on an earlier RTL | `make cell-counts`; plan, Cells; [runs/depth.rst](runs/depth.rst) |
 | one lookup per cycle sustained | 1.0 lookups per cycle | bench `test=workload` |
 | directions within six cycles | 5 cycles | bench `test=workload` |
 | testbench, coverage and mutants | 12 runs pass, 100% of lines and 99.5% of branches, 30 of 30 mutants and 19 of 20 control mutants caught | sign-off bench, coverage, mutants |
-| DRC and LVS | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean | sign-off, a0-r9 |
+| equivalent to the RTL | proved against the synthesized netlist by the sign-off; 6 of 31,062 RTL compare points (`u_queue.occupancy[5:0]`) rest on random cycles there, and the project's equivalence job proves the routed netlist in full | sign-off equiv and rtl, `make equiv-final` |
+| DRC and LVS | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean | sign-off drc and lvs |
+| power (no target; for the core's grid) | 82.4 mW at TT on the workload: 74.2 mW macros (an estimate on typical-only views and the limits' macro powers), 8.3 mW standard cells; leakage 1.6 mW | sign-off power |
 
-The block is flat, so its flat timing is the sign-off command's own. The register-file macros have typical-only Liberty, so every path, power and drop figure that runs through them is an estimate. ASAP7 has no antenna rules. The kit's DRC deck was run by the sign-off command on a sample of 46 of the 228 windows of the die. The routed layout (run a0-r9):
+The block is flat, so its flat timing is the sign-off command's own. The register-file macros have typical-only Liberty, so every path, power and drop figure that runs through them is an estimate. ASAP7 has no antenna rules. The kit's DRC deck was run by the sign-off command on a sample of 46 of the 228 windows of the die.
 
-![routed layout](doc/images/routed.png)
+The six occupancy bits are the STATUS register's count of the 38 allocation bits. The RTL adds them one at a time and synthesis builds a tree of adders, so the sign-off's proof finds no common inner points and leaves them to random cycles. The synthesis option that leaves out the rewrites hardest to prove gave the same six points, so the cause is the form of the count in the design, which is left as it is (H1 in the design review; the trial is described in tools/README.rst).
 
 ### B0
 
-The B0 stepping tightens hold uncertainty to 10 ps and signal transition to 75 ps. It is an ECO script (`make b0`, flow/eco_b0.tcl) on the routed A0 database of run a0-r9, with the clock tree, macros and placement frozen, and it is signed off as variant b0 of the same configuration (`signoff run signoff/bonito_bpu.toml -D variant=b0`). Run b0-r3 ended in SIGNOFF PASS for `bonito_bpu-b0`, with the flow of commit ec1185f ([runs/b0-r3.rst](runs/b0-r3.rst)).
+The B0 stepping tightens hold uncertainty to 10 ps and signal transition to 75 ps. It is an ECO script (`make b0`, flow/eco_b0.tcl) on the routed A0 database, with the clock tree, macros and placement frozen, and it is signed off as variant b0 of the same configuration (`signoff run signoff/bonito_bpu.toml -D variant=b0`).
 
 | target (late change) | measured on B0 | source |
 |---|---|---|
-| hold at SS and FF with 10 ps uncertainty | +15.9 ps at SS, +5.1 ps at FF | sign-off, b0-r3 |
-| setup still closed | +85.1 ps at SS | sign-off, b0-r3 |
-| transition at most 75 ps | 67.7 ps worst | sign-off electrical, b0-r3 |
-| at most 4% of instances added or resized, 2% moved | 934 buffers added (1.67%), none resized or moved | sign-off goals and frozen, b0-r3 |
-| clock tree, macros and placement frozen | ports, logic, tree, placement, pins and outline unchanged | sign-off frozen, b0-r3 |
-| equivalent to the unchanged RTL | proved against the synthesized netlist; 6 of 31,062 RTL compare points rest on random cycles | sign-off equiv and rtl, b0-r3 |
+| hold at SS and FF with 10 ps uncertainty | +15.9 ps at SS, +5.1 ps at FF | sign-off slack |
+| setup still closed | +85.1 ps at SS | sign-off slack |
+| transition at most 75 ps | 67.7 ps worst | sign-off electrical |
+| at most 4% of instances added or resized, 2% moved | 934 buffers added (1.67%), none resized or moved | sign-off goals and frozen |
+| clock tree, macros and placement frozen | ports, logic, tree, placement, pins and outline unchanged | sign-off frozen |
+| equivalent to the unchanged RTL | as A0: proved against the synthesized netlist; the same 6 RTL compare points rest on random cycles in the sign-off and are proved by `make equiv-final` | sign-off equiv and rtl |
+| power | 82.4 mW at TT, as A0 within 0.1% | sign-off power |
 
 The B0 limits reach the timing checks through the constraints' b0 variant (`BPU_VARIANT`). The locked limits bind the A0 figures, and a clock entry after a locked one does not bind, so the sign-off's own check of the constraints holds them to 5 ps and 100 ps. Most of the 934 buffers are hold margin: A0 already met both B0 limits but for three nets just over 75 ps.
 
@@ -57,11 +60,32 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 
 ### Open items and known weaknesses
 
-`signoff/pending` lists every open sign-off item; it is empty for A0. Known weaknesses, none of which fails a check:
+`signoff/pending` lists every open sign-off item; it is empty, and the release runs allowed none. Known weaknesses, none of which fails a check:
 
 - One drawn control mutant survives: the correction condition of queue entry 16 held at 1. It acts only when the entry's clock runs without a write or a flush of that entry, which happens only in reset, and every entry is written when it is allocated, before it is read, so it cannot be seen at the ports. The sign-off command did not prove this. A mutant on the forwarded history bits of the history table's wrapper would survive too, because a block with the writer's tag always takes its history from the queue. One branch of the loop counters is not reached (a clock pulse that toggles the generation bit without writing the count, which training never makes).
+- The sign-off's RTL comparison leaves six compare points to random cycles (above); only the project's own equivalence job proves them.
+- Timing, power and IR drop through the macros rest on their typical-only views and are estimates. The DRC deck sampled 46 of the 228 windows.
 - The handshake of the register port needs `rst_n` held for three cycles, both clocks running during `reg_rst_n` (one cycle is enough) and a core clock at least twice the register clock.
+- The Liberty views leave the clock-to-output arcs without the 5% derate, and the carry-to-sum arc of a full adder on the `fetch_mask` inputs (up to 3.2 ps of setup at SS); the integration notes give the tolerances of the view check.
 
+## Release 1.0
+
+Release 1.0 is commit ee0615d. Both revisions ended in SIGNOFF PASS under `signoff run --release`, with the lock compared, on layouts rebuilt from a clean checkout, and their views passed `make check-views` ([runs/release-1.0.rst](runs/release-1.0.rst)).
+
+| revision | verdict | views |
+|---|---|---|
+| A0 | SIGNOFF PASS bonito_bpu-a0 (29 passed, release bars) | `build/views/a0` |
+| B0 | SIGNOFF PASS bonito_bpu-b0 (30 passed, release bars) | `build/views/b0` |
+
+Closed: every check of the sign-off command for both revisions, the project's own checks (scan shift through all eight chains, four-state reset, clock insertion, outline, utilization, SLVT, hold buffers and B0 headroom), the view check and the equivalence of both routed netlists. Open: nothing in `signoff/pending`; the weaknesses listed above stand, among them the surviving mutant, the six compare points that only the own equivalence job proves, and the estimates that rest on the macros' typical-only views.
+
+The views of each revision are built by make from a clean clone with the installed tools alone:
+
+    make signoff THREADS=8                       # both layouts, their sign-off, own checks, views and view check
+    make views                                   # the views again, once the sign-off runs have written their parasitics
+    make check-views                             # the views against the layouts and the sign-off reports
+
+`make views` writes the GDS, LEF, netlist, the SDC of `func` and `shift`, and Liberty and SPEF at SS, TT and FF for each revision; the integration notes list the files and what they leave out.
 
 ## Documents
 
@@ -82,4 +106,4 @@ The project needs the installed synthesis, layout, simulation and equivalence to
 
     make test THREADS=8
 
-It runs the bench, coverage and mutants through the sign-off command, synthesis and the flow through placement, equivalence of the placed netlist with the RTL, the floorplan and scan check with its bad input, and the early sign-off run on the placed DEF. `make checks` runs the project's own scripts for the targets that the sign-off command does not measure, each beside a bad input that must fail it. `make signoff` rebuilds the block from the RTL to GDS, makes the B0 ECO, runs the whole sign-off of both revisions and then `make checks`. Run from a clean checkout of commit 0ff8090 with eight threads, it took 41 minutes and ended in SIGNOFF PASS for `bonito_bpu-a0` and `bonito_bpu-b0` (the A0 run also compared its figures with runs/signoff.csv), with every own check passing and every bad input failing its check. It runs outside CI. The CI command ran on a clean checkout of the same commit, with an empty HOME, in 15 minutes.
+It runs the bench, coverage and mutants through the sign-off command, synthesis and the flow through placement, equivalence of the placed netlist with the RTL, the floorplan and scan check with its bad input, and the early sign-off run on the placed DEF. `make checks` runs the project's own scripts for the targets that the sign-off command does not measure, each beside a bad input that must fail it. `make signoff` rebuilds the block from the RTL to GDS, makes the B0 ECO, runs the whole sign-off of both revisions, then `make checks`, builds and checks the views (`make check-views`) and proves both routed netlists equal to the RTL (`make equiv-final`). `SIGNOFF_FLAGS=--release` runs the sign-off at the release bars. It runs outside CI, and its record for release 1.0 gives its time.
