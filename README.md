@@ -72,10 +72,10 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 
 Release 1.0 is commit ee0615d. Both revisions ended in SIGNOFF PASS under `signoff run --release`, with the lock compared, on layouts rebuilt from a clean checkout, and their views passed `make check-views` ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
-| revision | verdict | views |
-|---|---|---|
-| A0 | SIGNOFF PASS bonito_bpu-a0 (29 passed, release bars) | `build/views/a0` |
-| B0 | SIGNOFF PASS bonito_bpu-b0 (30 passed, release bars) | `build/views/b0` |
+| revision | verdict | view check | views | run, commit |
+|---|---|---|---|---|
+| A0 | SIGNOFF PASS bonito_bpu-a0 (29 passed, release bars) | 0 checks failed; worst setup within 0.19 ps of the sign-off at SS | `build/views/a0` | release-1.0, ee0615d |
+| B0 | SIGNOFF PASS bonito_bpu-b0 (30 passed, release bars) | 0 checks failed; worst setup within 1.18 ps of the sign-off at SS | `build/views/b0` | release-1.0, ee0615d |
 
 Closed: every check of the sign-off command for both revisions, the project's own checks (scan shift through all eight chains, four-state reset, clock insertion, outline, utilization, SLVT, hold buffers and B0 headroom), the view check and the equivalence of both routed netlists. Open: nothing in `signoff/pending`; the weaknesses listed above stand, among them the surviving mutant, the six compare points that only the own equivalence job proves, and the estimates that rest on the macros' typical-only views.
 
