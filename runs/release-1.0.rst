@@ -109,8 +109,10 @@ the synthesis settings are left as they are. The project's equivalence job,
 which the synthesis stages guide, proves those registers, and ``make signoff``
 now runs it on both routed netlists.
 
-Not run
--------
+CI and what was not checked
+---------------------------
 
-CI's command was not run on the release commit here; it runs on landing. The
-TT views and the shift mode of the Liberty are not part of the view check.
+The CI command (``.ci/run``, which calls ``make test``) ran afterwards on a
+clean clone of commit 4f89b10, whose build inputs equal the release's, with an
+empty environment and a new HOME, and passed in 9 minutes. The TT views and
+the shift mode of the Liberty are not part of the view check.
