@@ -62,7 +62,7 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 
 `signoff/pending` lists every open sign-off item; it is empty, and the release runs allowed none. Known weaknesses, none of which fails a check:
 
-- One drawn control mutant survives: the correction condition of queue entry 16 held at 1. It acts only when the entry's clock runs without a write or a flush of that entry, which happens only in reset, and every entry is written when it is allocated, before it is read, so it cannot be seen at the ports. The sign-off command did not prove this. A mutant on the forwarded history bits of the history table's wrapper would survive too, because a block with the writer's tag always takes its history from the queue. One branch of the loop counters is not reached (a clock pulse that toggles the generation bit without writing the count, which training never makes).
+- One drawn control mutant survives: the correction condition of queue entry 16 held at 1. It acts only when the entry's clock runs without a write or a flush of that entry, which happens only in reset, and every entry is written when it is allocated, before it is read, so it cannot be seen at the ports. The sign-off command did not prove this, and the equivalence tool, asked to compare the mutated RTL's netlist with the RTL from reset, ended undecided after 38 minutes. A mutant on the forwarded history bits of the history table's wrapper would survive too, because a block with the writer's tag always takes its history from the queue. One branch of the loop counters is not reached (a clock pulse that toggles the generation bit without writing the count, which training never makes).
 - The sign-off's RTL comparison leaves six compare points to random cycles (above); only the project's own equivalence job proves them.
 - Timing, power and IR drop through the macros rest on their typical-only views and are estimates. The DRC deck sampled 46 of the 228 windows.
 - The handshake of the register port needs `rst_n` held for three cycles, both clocks running during `reg_rst_n` (one cycle is enough) and a core clock at least twice the register clock.
