@@ -12,6 +12,9 @@ export FLOW_OUT := $(abspath $(FLOW_OUT))
 export FLOW_NETLIST := $(abspath $(NETLIST))
 export FLOW_SDC := $(abspath $(SDC))
 export FLOW_THREADS := $(THREADS)
+GRADE_SETTINGS ?=
+GRADE_PIN_SOURCE ?=
+export FLOW_GRADE_SETTINGS := $(if $(GRADE_SETTINGS),$(abspath $(GRADE_SETTINGS)))
 
 STAGES := setup floorplan power place cts route final
 
@@ -29,13 +32,13 @@ gds: $(FLOW_OUT)/final.gds
 
 # A stage runs again only when the checksum of its inputs changes, so
 # touching a file without editing it costs nothing.
-INPUTS_setup := $(NETLIST) $(SDC) flow/common.tcl flow/setup.tcl flow/settings/setup.tcl
-INPUTS_floorplan := $(FLOW_OUT)/setup.odb flow/floorplan.tcl flow/scan_swap.tcl flow/settings/floorplan.tcl
-INPUTS_power := $(FLOW_OUT)/floorplan.odb flow/power.tcl flow/settings/power.tcl
-INPUTS_place := $(FLOW_OUT)/power.odb $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/settings/place.tcl
-INPUTS_cts := $(FLOW_OUT)/place.odb $(SDC) flow/common.tcl flow/cts.tcl flow/clock_tree.tcl flow/settings/cts.tcl
-INPUTS_route := $(FLOW_OUT)/cts.odb $(SDC) flow/common.tcl flow/route.tcl flow/settings/route.tcl
-INPUTS_final := $(FLOW_OUT)/route.odb $(SDC) flow/final.tcl flow/clock_tree.tcl flow/settings/final.tcl
+INPUTS_setup := $(NETLIST) $(SDC) flow/common.tcl flow/setup.tcl flow/settings/setup.tcl $(wildcard $(GRADE_SETTINGS)/setup.tcl)
+INPUTS_floorplan := $(FLOW_OUT)/setup.odb flow/floorplan.tcl flow/scan_swap.tcl flow/settings/floorplan.tcl $(wildcard $(GRADE_SETTINGS)/floorplan.tcl) $(GRADE_PIN_SOURCE)
+INPUTS_power := $(FLOW_OUT)/floorplan.odb flow/power.tcl flow/settings/power.tcl $(wildcard $(GRADE_SETTINGS)/power.tcl)
+INPUTS_place := $(FLOW_OUT)/power.odb $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/settings/place.tcl $(wildcard $(GRADE_SETTINGS)/place.tcl)
+INPUTS_cts := $(FLOW_OUT)/place.odb $(SDC) flow/common.tcl flow/cts.tcl flow/clock_tree.tcl flow/settings/cts.tcl $(wildcard $(GRADE_SETTINGS)/cts.tcl)
+INPUTS_route := $(FLOW_OUT)/cts.odb $(SDC) flow/common.tcl flow/route.tcl flow/settings/route.tcl $(wildcard $(GRADE_SETTINGS)/route.tcl)
+INPUTS_final := $(FLOW_OUT)/route.odb $(SDC) flow/final.tcl flow/clock_tree.tcl flow/settings/final.tcl $(wildcard $(GRADE_SETTINGS)/final.tcl)
 
 $(FLOW_OUT)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -105,8 +108,11 @@ view_session = mkdir -p $(VIEWS_OUT)/$(1) && \
   $(PNR) -exit $(3) > $(VIEWS_OUT)/$(1)/$(4).log 2>&1 || { tail -20 $(VIEWS_OUT)/$(1)/$(4).log; exit 1; }
 
 # $(call layout_views,VARIANT,DATABASE,GDS,SIGNOFF_OUT) defines views-VARIANT, which
-# writes the hand-off views of that layout into $(VIEWS_OUT)/VARIANT.
+# writes the hand-off views of that layout into $(VIEWS_OUT)/VARIANT. The view
+# sessions read the constraints of BPU_VARIANT=VARIANT.
 define layout_views
+.PHONY: views-$(1)
+views: views-$(1)
 views-$(1): $(VIEWS_OUT)/$(1)/bonito_bpu.gds $(VIEWS_OUT)/$(1)/bonito_bpu.lef $(VIEWS_OUT)/$(1)/bonito_bpu.v \
   $(VIEWS_OUT)/$(1)/bonito_bpu_func.sdc $(VIEWS_OUT)/$(1)/bonito_bpu_shift.sdc \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(1)/bonito_bpu_$(corner).lib $(VIEWS_OUT)/$(1)/bonito_bpu_$(corner).spef)
@@ -137,11 +143,11 @@ $(VIEWS_OUT)/$(1)/bonito_bpu_%.lib: $(2) $(SDC) flow/timing_view.tcl $(VIEWS_OUT
 endef
 
 $(eval $(call layout_views,a0,$(FLOW_OUT)/final.odb,$(FLOW_OUT)/final.gds,build/signoff/full))
-views: views-a0
 
 include scripts/checks.mk
 include scripts/views.mk
 -include flow/b0.mk
+include flow/grade.mk
 include test.mk
 
 # cells of each stage by origin, for the planned size in the plan

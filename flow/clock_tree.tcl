@@ -304,3 +304,63 @@ proc delay_clock_root {port reference lag} {
   puts [format "cts: %s delayed by %d buffers from %.1f to %.1f ps at FF, against %.1f ps of %s and %.1f ps of lag" \
     $port $count $before $now [expr {$target - $lag}] $reference $lag]
 }
+
+# Flops that capture a long path from a port are clocked later than the rest.
+# Buffers go in front of their clock pins, one leaf net at a time, until the
+# group's mean arrival at the slow corner is the given lag past the mean of
+# all flops, within half a buffer delay.
+proc delay_clock_sinks {pattern lag} {
+  global block clock_delay_buffer setup_corner
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      error "cts: $pattern matches [$inst getName], which has no clock pin"
+    }
+    dict lappend groups [[$clock_pin getNet] getName] [string map {[ \\[ ] \\]} [$inst getName]]/CLK
+  }
+  if {[dict size $groups] == 0} {
+    error "cts: $pattern matches no flop"
+  }
+  set pins [concat {*}[dict values $groups]]
+
+  set target [expr {[mean_flop_arrival clk $setup_corner] + $lag}]
+  set before [mean_pin_arrival $pins $setup_corner]
+  set now $before
+  set step 0.0
+  set count 0
+  while {$target - $now > $step / 2 && $count < 10} {
+    set index 0
+    dict for {net group} $groups {
+      set x 0.0
+      set y 0.0
+      foreach pin $group {
+        lassign [pin_centre [$block findITerm [string map {\\[ [ \\] ]} $pin]]] pin_x pin_y
+        set x [expr {$x + [microns $pin_x] / [llength $group]}]
+        set y [expr {$y + [microns $pin_y] / [llength $group]}]
+      }
+      set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $group] \
+        -location [list $x $y] -buffer_name late_capture_${count}_$index -net_name late_capture_${count}_$index]
+      set_dont_touch $buffer
+      incr index
+    }
+    estimate_parasitics -placement
+    set later [mean_pin_arrival $pins $setup_corner]
+    set step [expr {$later - $now}]
+    set now $later
+    incr count
+  }
+  puts [format "cts: %d flops of %s delayed by %d buffers on %d nets from %.1f to %.1f ps at %s, against %.1f ps of lag" \
+    [llength $pins] $pattern $count [dict size $groups] $before $now $setup_corner $lag]
+}
+
+proc mean_pin_arrival {pins corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival [get_pins $pin] $corner]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}

@@ -1,6 +1,13 @@
 foreach settings [lsort [glob [file join [file dirname [info script]] settings *.tcl]]] {
   source $settings
 }
+
+# a speed grade's own settings, over the revisions' ones
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  foreach settings [lsort [glob -directory $::env(FLOW_GRADE_SETTINGS) *.tcl]] {
+    source $settings
+  }
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(FLOW_OUT)
 set_thread_count $::env(FLOW_THREADS)

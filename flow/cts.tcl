@@ -53,6 +53,13 @@ foreach inst $macros {
   report_macro_lead cts $inst
 }
 
+# late capture of the paths from a port that the budget leaves short
+if {[info exists late_capture]} {
+  foreach {pattern lag} $late_capture {
+    delay_clock_sinks $pattern $lag
+  }
+}
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

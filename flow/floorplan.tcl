@@ -141,20 +141,50 @@ foreach {name anchor dx dy orient side} $macro_places {
 }
 
 # pins
-set_io_pin_constraint -region top:[expr {$core_middle_x - $clock_pin_window}]-[expr {$core_middle_x + $clock_pin_window}] -pin_names clk
-foreach {edge names from to} $pin_groups {
-  set ports {}
-  foreach pattern $names {
-    foreach port [get_ports $pattern] {
-      lappend ports [get_full_name $port]
-    }
+# A speed grade takes its pins from the layout whose place it takes, so that it
+# fits the same place in the core.
+if {[info exists pin_source] && $pin_source ne ""} {
+  set source_def [open $pin_source]
+  set text [read $source_def]
+  close $source_def
+  if {![regexp {\nPINS (\d+) ;(.*?)\nEND PINS} $text -> pin_count pin_text]} {
+    error "floorplan: no PINS section in $pin_source"
   }
-  set length [expr {$edge in {north south} ? $die_width : $die_height}]
-  set side [dict get {north top south bottom east right west left} $edge]
-  set_io_pin_constraint -region $side:[expr {$from * $length}]-[expr {$to * $length}] -pin_names $ports
-  set_io_pin_constraint -group -order -pin_names $ports
+  set copied 0
+  foreach entry [split $pin_text ";"] {
+    if {![regexp {^\s*- (\S+)} $entry -> name]} {
+      continue
+    }
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} $entry -> layer x1 y1 x2 y2 x y]} {
+      error "floorplan: unread pin $name in $pin_source"
+    }
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "floorplan: pin $name of $pin_source is not a port of this design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [microns [expr {$x + ($x1 + $x2) / 2}]] [microns [expr {$y + ($y1 + $y2) / 2}]]] \
+      -pin_size [list [microns [expr {$x2 - $x1}]] [microns [expr {$y2 - $y1}]]]
+    incr copied
+  }
+  if {$copied != $pin_count || $copied != [llength [$block getBTerms]]} {
+    error "floorplan: $copied pins copied, $pin_count in $pin_source, [llength [$block getBTerms]] ports"
+  }
+  puts "floorplan: $copied pins copied from $pin_source"
+} else {
+  set_io_pin_constraint -region top:[expr {$core_middle_x - $clock_pin_window}]-[expr {$core_middle_x + $clock_pin_window}] -pin_names clk
+  foreach {edge names from to} $pin_groups {
+    set ports {}
+    foreach pattern $names {
+      foreach port [get_ports $pattern] {
+        lappend ports [get_full_name $port]
+      }
+    }
+    set length [expr {$edge in {north south} ? $die_width : $die_height}]
+    set side [dict get {north top south bottom east right west left} $edge]
+    set_io_pin_constraint -region $side:[expr {$from * $length}]-[expr {$to * $length}] -pin_names $ports
+    set_io_pin_constraint -group -order -pin_names $ports
+  }
+  place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
 }
-place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
 
 # rows and taps
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -164,6 +194,18 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 
 # scan flops
 source [file join [file dirname [info script]] scan_swap.tcl]
+
+# clock gate flavour
+if {[info exists clock_gate_flavour]} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size vt] && $vt ne $clock_gate_flavour} {
+      $inst swapMaster [$db findMaster ${size}_ASAP7_75t_$clock_gate_flavour]
+      incr swapped
+    }
+  }
+  puts "floorplan: $swapped clock gates swapped to ${size}_ASAP7_75t_$clock_gate_flavour"
+}
 
 global_connect
 save_stage floorplan

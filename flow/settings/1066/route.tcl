@@ -1,0 +1,1 @@
+set route_hold_margin 3
