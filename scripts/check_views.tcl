@@ -9,12 +9,17 @@ set check_dir $::env(CHECK_OUT)
 # for every corner, where sign-off picks one per corner. Together these came
 # to 2.2 ps at most on both revisions.
 set slack_tolerance 3.0
-# The model is read at the slews and loads that it was written for, so only
-# the interpolation of its tables is left, and the clock-to-output arcs
-# derated as one cell. Setup gets more, because the model writer leaves out
-# the full adders' carry-to-sum arc, which makes the fetch_mask setup up to
-# 3.2 ps short at SS.
-set model_tolerance {setup 4.0 hold 1.0 clock-to-output-late 1.0 clock-to-output-early 1.0}
+
+# The model is compared with the layout one way. It is optimistic where it
+# would hide a miss at the next level: a setup or hold shorter than the
+# layout's, a late clock-to-output earlier, an early one later. That is held to
+# 1 ps, what the interpolation of its tables and the clock-to-output arcs
+# derated as one cell can explain. Pessimism only costs the core margin, but a
+# large one means a wrong model, so it is held to the 3 ps by which the view
+# sessions may differ from the sign-off.
+set model_optimism 1.0
+set model_pessimism 3.0
+set optimism_sign {setup 1 hold 1 clock-to-output-late 1 clock-to-output-early -1}
 
 set failures 0
 proc result {name ok text} {
@@ -423,8 +428,9 @@ switch $step {
       set names [group_ports $pattern $direction]
       foreach side {max min} {
         set figure [dict get {input {max setup min hold} output {max clock-to-output-late min clock-to-output-early}} $direction $side]
-        set worst 0.0
-        set where ""
+        set sign [dict get $optimism_sign $figure]
+        set optimism ""
+        set pessimism ""
         set unmatched {}
         foreach name $names {
           set layout_value [expr {[dict exists $layout $name $side] ? [dict get $layout $name $side] : ""}]
@@ -435,17 +441,105 @@ switch $step {
             }
             continue
           }
-          set difference [expr {$model_value - $layout_value}]
-          if {$where eq "" || abs($difference) > abs($worst)} {
-            set worst $difference
-            set where [format "%s (Liberty %.2f ps, layout %.2f ps)" $name $model_value $layout_value]
+          set ahead [expr {$sign * ($layout_value - $model_value)}]
+          if {$optimism eq "" || $ahead > [lindex $optimism 0]} {
+            set optimism [list $ahead $name $model_value $layout_value]
+          }
+          if {$pessimism eq "" || -$ahead > [lindex $pessimism 0]} {
+            set pessimism [list [expr {-$ahead}] $name]
           }
         }
-        set tolerance [dict get $model_tolerance $figure]
-        result "$figure/$view_corner $pattern" [expr {[llength $names] && ![llength $unmatched] && abs($worst) <= $tolerance}] \
-          [format "%d ports, worst difference %+.2f ps at %s (at most %.1f)%s" [llength $names] $worst $where $tolerance \
-            [expr {[llength $unmatched] ? ", timed on one side only: [lrange $unmatched 0 4]" : ""}]]
+        set ok [expr {[llength $names] && ![llength $unmatched] && $optimism ne ""}]
+        set text "[llength $names] ports"
+        if {$optimism ne ""} {
+          set ok [expr {$ok && [lindex $optimism 0] <= $model_optimism && [lindex $pessimism 0] <= $model_pessimism}]
+          append text [format ", optimism at most %+.2f ps at %s (Liberty %.2f ps, layout %.2f ps), pessimism at most %+.2f ps at %s (limits %.1f and %.1f)" \
+            {*}$optimism {*}$pessimism $model_optimism $model_pessimism]
+        }
+        if {[llength $unmatched]} {
+          append text ", timed on one side only: [lrange $unmatched 0 4]"
+        }
+        result "$figure/$view_corner $pattern" $ok $text
       }
+    }
+  }
+
+  match {
+    # The reference is read through a link of another name, so that its macro
+    # lands in a library of its own beside the one under test.
+    set reference $::env(CHECK_REFERENCE)
+    set reference_lef $check_dir/reference_$design.lef
+    file delete $reference_lef
+    file link -symbolic $reference_lef $reference/$design.lef
+    read_lef [lindex [lef_files] 0]
+    read_lef $views/$design.lef
+    read_lef $reference_lef
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set masters {}
+    foreach file [list $views/$design.lef $reference_lef] {
+      set library [[ord::get_db] findLib [file rootname [file tail $file]]]
+      set master [expr {$library eq "NULL" ? "NULL" : [$library findMaster $design]}]
+      if {$master eq "NULL"} {
+        error "no macro $design in $file"
+      }
+      lappend masters $master
+    }
+    set name_of_reference [file tail $reference]
+
+    # outline
+    set sizes [lmap master $masters {
+      format "%.3f x %.3f um at (%.3f, %.3f)" [expr {double([$master getWidth]) / $units}] [expr {double([$master getHeight]) / $units}] \
+        {*}[lmap value [$master getOrigin] { expr {double($value) / $units} }]
+    }]
+    result match-outline [expr {[lindex $sizes 0] eq [lindex $sizes 1]}] "LEF [lindex $sizes 0], $name_of_reference [lindex $sizes 1]"
+
+    # Signal pins are compared on every layer and supply pins on M7, where the
+    # core grid meets them.
+    set pins {}
+    foreach master $masters side {test reference} {
+      foreach mterm [$master getMTerms] {
+        set supply [expr {[$mterm getSigType] in {POWER GROUND}}]
+        set shapes {}
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            set layer [[$box getTechLayer] getName]
+            if {!$supply || $layer eq "M7"} {
+              lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+          }
+        }
+        dict set pins [expr {$supply ? "supply" : "signal"}] $side [$mterm getName] [lsort -unique $shapes]
+      }
+    }
+    foreach kind {signal supply} {
+      set test [dict get $pins $kind test]
+      set golden [dict get $pins $kind reference]
+      set missing [lmap name [dict keys $golden] { if {[dict exists $test $name]} continue; set name }]
+      set extra [lmap name [dict keys $test] { if {[dict exists $golden $name]} continue; set name }]
+      set layer_faults {}
+      set shape_faults {}
+      dict for {name shapes} $golden {
+        if {![dict exists $test $name]} {
+          continue
+        }
+        set test_shapes [dict get $test $name]
+        if {[lsort -unique [lmap shape $shapes { lindex $shape 0 }]] ne [lsort -unique [lmap shape $test_shapes { lindex $shape 0 }]]} {
+          lappend layer_faults $name
+        } elseif {$shapes ne $test_shapes} {
+          lappend shape_faults $name
+        }
+      }
+      set example ""
+      if {[llength $shape_faults]} {
+        set name [lindex $shape_faults 0]
+        set only [lmap shape [dict get $test $name] { if {$shape in [dict get $golden $name]} continue; set shape }]
+        set example ", $name with [llength $only] of [llength [dict get $test $name]] shapes not in $name_of_reference, such as [list [lindex $only 0]] (dbu)"
+      }
+      set shape_count [tcl::mathop::+ 0 {*}[lmap shapes [dict values $golden] { llength $shapes }]]
+      result match-$kind-pins [expr {[dict size $golden] && ![llength $missing] && ![llength $extra] && ![llength $layer_faults] && ![llength $shape_faults]}] \
+        [format "%d pins and %d shapes in %s, missing %s, extra %s, %d on other layers, %d placed or shaped otherwise%s" \
+          [dict size $golden] $shape_count $name_of_reference [list [lrange $missing 0 4]] [list [lrange $extra 0 4]] \
+          [llength $layer_faults] [llength $shape_faults] $example]
     }
   }
 }
