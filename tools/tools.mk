@@ -34,11 +34,12 @@ equiv: $(SYNTH_OUT)/bonito_bpu.v
 equiv-placed: $(PLACED_NETLIST)
 	tools/equiv.sh placed $< $(EQUIV_OUT)/placed $(QUEUE_DEPTH) $(THREADS) $(RTL_FILES)
 
-# the routed netlists of both revisions, which the sign-off's RTL comparison
-# leaves partly to random cycles
-equiv-final: build/flow/final.v build/b0/final.v
+# the routed netlists of both revisions and the speed grade, which the
+# sign-off's RTL comparison leaves partly to random cycles
+equiv-final: build/flow/final.v build/b0/final.v build/g1066/final.v
 	tools/equiv.sh placed build/flow/final.v $(EQUIV_OUT)/final-a0 $(QUEUE_DEPTH) $(THREADS) $(RTL_FILES)
 	tools/equiv.sh placed build/b0/final.v $(EQUIV_OUT)/final-b0 $(QUEUE_DEPTH) $(THREADS) $(RTL_FILES)
+	tools/equiv.sh placed build/g1066/final.v $(EQUIV_OUT)/final-1066 $(QUEUE_DEPTH) $(THREADS) $(RTL_FILES)
 
 # The equivalence job must reject a netlist with one AND gate turned into an OR.
 equiv-selftest: $(SYNTH_OUT)/bonito_bpu.v
