@@ -94,7 +94,7 @@ clean-flow:
 # Every revision is signed off on its own layout, one run at a time, and the
 # project's own checks follow.
 .NOTPARALLEL: signoff
-signoff: signoff-a0 signoff-b0 checks check-views equiv-final
+signoff: signoff-a0 signoff-b0 signoff-1066 checks checks-1066 check-views equiv-final
 
 signoff-a0: $(FLOW_OUT)/final.gds
 	signoff run signoff/bonito_bpu.toml --out build/signoff/full $(SIGNOFF_FLAGS)

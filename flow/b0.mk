@@ -24,7 +24,7 @@ signoff-b0: $(B0_OUT)/final.gds
 
 $(eval $(call layout_views,b0,$(B0_OUT)/final.odb,$(B0_OUT)/final.gds,build/signoff/full-b0))
 views: views-b0
-$(eval $(call view_checks,b0,$(B0_OUT)/final.def,build/signoff/full-b0/report.json))
+$(eval $(call view_checks,b0,$(B0_OUT)/final.def,build/signoff/full-b0/report.json,a0))
 
 # A hold margin that needs more cells than the budget allows must stop the ECO
 # before it routes.

@@ -2,11 +2,12 @@
 # its own constraints, in A0's outline and pins.
 GRADE_OUT ?= build/g1066
 GRADE_SYNTH_OUT ?= build/g1066-synth
+GRADE_SIGNOFF_OUT ?= build/signoff/g1066
 GRADE_MAKE = BPU_VARIANT=1066 $(MAKE) --no-print-directory FLOW_OUT=$(GRADE_OUT) SYNTH_OUT=$(GRADE_SYNTH_OUT) \
   NETLIST=$(GRADE_SYNTH_OUT)/bonito_bpu.v PLACED_NETLIST=$(GRADE_OUT)/place.v \
   GRADE_SETTINGS=flow/settings/1066 GRADE_PIN_SOURCE=$(FLOW_OUT)/floorplan.def
 
-.PHONY: grade grade-synth grade-place grade-cts grade-route grade-final signoff-1066
+.PHONY: grade grade-synth grade-place grade-cts grade-route grade-final signoff-1066 checks-1066
 
 grade: $(FLOW_OUT)/floorplan.odb
 	$(GRADE_MAKE) gds
@@ -17,5 +18,16 @@ grade-synth:
 grade-place grade-cts grade-route grade-final: grade-%: $(FLOW_OUT)/floorplan.odb
 	$(GRADE_MAKE) $*
 
-signoff-1066: grade
-	signoff run signoff/bonito_bpu_1066.toml --out build/signoff/g1066 $(SIGNOFF_FLAGS)
+# The grade's frozen table compares it with A0's routed layout.
+signoff-1066: grade $(FLOW_OUT)/final.gds
+	signoff run signoff/bonito_bpu_1066.toml --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# the own layout checks on the grade's layout
+checks-1066: grade
+	BPU_VARIANT=1066 $(MAKE) --no-print-directory CHECK_FLOW=$(GRADE_OUT) CHECKS_OUT=build/checks/1066 \
+	  check-scan check-clock check-targets
+
+$(GRADE_OUT)/final.odb $(GRADE_OUT)/final.def $(GRADE_OUT)/final.gds: grade ;
+
+$(eval $(call layout_views,1066,$(GRADE_OUT)/final.odb,$(GRADE_OUT)/final.gds,$(GRADE_SIGNOFF_OUT)))
+$(eval $(call view_checks,1066,$(GRADE_OUT)/final.def,$(GRADE_SIGNOFF_OUT)/report.json,a0))

@@ -58,9 +58,16 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
 set utilization [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-result utilization [expr {$utilization >= 50 && $utilization <= 56}] \
-  [format "%.1f%% of %.0f um2 core (cells %.0f, taps %.0f, macros %.0f um2, window 50 to 56%%)" \
-    $utilization $core_area $cell_area $tap_area $macro_area]
+# The speed grade keeps A0's outline, so its utilization is reported and has no window.
+set variant [expr {[info exists ::env(BPU_VARIANT)] ? $::env(BPU_VARIANT) : "a0"}]
+if {$variant eq "1066"} {
+  puts [format "note  %-14s %.1f%% of %.0f um2 core (cells %.0f, taps %.0f, macros %.0f um2), A0's outline, no window" \
+    utilization $utilization $core_area $cell_area $tap_area $macro_area]
+} else {
+  result utilization [expr {$utilization >= 50 && $utilization <= 56}] \
+    [format "%.1f%% of %.0f um2 core (cells %.0f, taps %.0f, macros %.0f um2, window 50 to 56%%)" \
+      $utilization $core_area $cell_area $tap_area $macro_area]
+}
 
 # threshold voltage mix
 set slvt_share [expr {$cells > 0 ? 100.0 * $slvt / $cells : 0}]
@@ -72,6 +79,8 @@ result hold-buffers [expr {$hold_share < 8}] \
   [format "%d buffers named hold<N>, %.1f um2, %.2f%% of %.0f um2 cell area (under 8%%)" $hold_buffers $hold_area $hold_share $cell_area]
 
 # B0 headroom
+# The speed grade is laid out at the B0 limits from the start, so it has no
+# headroom to keep and the count is only reported.
 # A hold endpoint counts when its slack at SS or FF is under 10 ps, which covers the 5 ps that
 # B0 adds to the uncertainty with as much again to spare. A fix can take more than one cell, so
 # the sum is held to half of the 4% of instances that B0 may change.
@@ -104,10 +113,15 @@ foreach check_corner $check_corners {
 set headroom [expr {[dict size $slow_nets] + [dict size $short_endpoints]}]
 set budget [expr {0.04 * $instances}]
 set routed [expr {$routed_nets > 0.9 * [llength [$block getNets]]}]
-result b0-headroom [expr {$routed && $headroom <= $budget / 2}] \
-  [format "%d nets over %.0f ps and %d hold endpoints under %.0f ps, %d in all, %.2f%% of %d instances (at most half of the B0 budget of 4%%)%s" \
-    [dict size $slow_nets] $b0_slew [dict size $short_endpoints] $b0_hold_slack $headroom [expr {100.0 * $headroom / $instances}] $instances \
-    [expr {$routed ? "" : ", not a routed database"}]]
+if {$variant eq "1066"} {
+  puts [format "note  %-14s %d nets over %.0f ps and %d hold endpoints under %.0f ps, not applicable to the grade" \
+    b0-headroom [dict size $slow_nets] $b0_slew [dict size $short_endpoints] $b0_hold_slack]
+} else {
+  result b0-headroom [expr {$routed && $headroom <= $budget / 2}] \
+    [format "%d nets over %.0f ps and %d hold endpoints under %.0f ps, %d in all, %.2f%% of %d instances (at most half of the B0 budget of 4%%)%s" \
+      [dict size $slow_nets] $b0_slew [dict size $short_endpoints] $b0_hold_slack $headroom [expr {100.0 * $headroom / $instances}] $instances \
+      [expr {$routed ? "" : ", not a routed database"}]]
+}
 
 puts [format "FIGURE outline_aspect %.3f" $aspect]
 puts [format "FIGURE utilization_pct %.1f" $utilization]
