@@ -27,7 +27,6 @@ checks-1066: grade
 	BPU_VARIANT=1066 $(MAKE) --no-print-directory CHECK_FLOW=$(GRADE_OUT) CHECKS_OUT=build/checks/1066 \
 	  check-scan check-clock check-targets
 
-$(GRADE_OUT)/final.odb $(GRADE_OUT)/final.def $(GRADE_OUT)/final.gds: grade ;
 
 $(eval $(call layout_views,1066,$(GRADE_OUT)/final.odb,$(GRADE_OUT)/final.gds,$(GRADE_SIGNOFF_OUT)))
 $(eval $(call view_checks,1066,$(GRADE_OUT)/final.def,$(GRADE_SIGNOFF_OUT)/report.json,a0))
