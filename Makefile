@@ -146,6 +146,7 @@ $(eval $(call layout_views,a0,$(FLOW_OUT)/final.odb,$(FLOW_OUT)/final.gds,build/
 
 include scripts/checks.mk
 include scripts/views.mk
+include scripts/buffers.mk
 -include flow/b0.mk
 include flow/grade.mk
 include test.mk

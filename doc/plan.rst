@@ -396,7 +396,7 @@ All flops are plain rising-edge flops with a synchronous reset or none, and each
 Cells
 -----
 
-Flops and clock buffers use LVT. Logic uses RVT where slack allows and SLVT on critical paths, with SLVT held to at most 25% of cells. Hold buffers must stay under 8% of cell area, about 540 µm² at the first estimate.
+Synthesis maps flops to LVT, and clock buffers are LVT. The placer's timing-driven repair then moves most flops to RVT where setup allows (9,663 of the 9,807 flops of the routed A0 are RVT, 115 LVT and 29 SLVT). Logic uses RVT where slack allows and SLVT on critical paths, with SLVT held to at most 25% of cells. Hold buffers must stay under 8% of cell area, about 540 µm² at the first estimate.
 
 The first estimate of about 50,000 standard cells was a count at placement, and the queue depth of 38 was chosen on it, from a sweep at an earlier RTL that placed 48,559 cells (the depth record in ``runs/``). Each later step adds cells, so the planned size of the routed block is about 56,000. The table follows one rebuild of the frozen RTL through the flow (run a0-r9, counted by ``make cell-counts``). Taps, fill and macros are not counted.
 
@@ -424,6 +424,42 @@ The first estimate of about 50,000 standard cells was a count at placement, and 
      - 930 hold buffers and 4 transition buffers
 
 The placed count of the frozen RTL is 52,320, 3,761 more than at the sweep. Most of the difference is repair, which varies by a few thousand cells between neighbouring runs (see the depth record), and the rest comes from the port buffers and the logic of the second review. The depth stays at 38. No depth or function is changed to meet a cell count.
+
+Repair cells
+~~~~~~~~~~~~
+
+``make buffer-origins`` counts the buffers and inverters that each step adds to a layout. It dates each cell by the first stage database that holds it and names the step from the name the step gives the cell. The placer's timing-driven passes and setup repair both name their cells ``rebuffer<N>`` in one sequence with the port buffers, so a number below the first port buffer belongs to the placer. Synthesis leaves the logic flat, so each cell is put in the block and signal of the nearest named registers, macros or ports that it feeds. The figures below are for the placed A0 of release 1.0 in functional mode at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 14
+
+   * - step at placement
+     - buffers
+     - inverters
+     - area (µm²)
+   * - timing-driven global placement
+     - 5,521
+     - 2,767
+     - 716.2
+   * - limit repair
+     - 121
+     - 0
+     - 11.2
+   * - setup repair
+     - 790
+     - 3,159
+     - 221.9
+   * - total
+     - 6,432
+     - 5,926
+     - 949.3
+
+The 949 µm² are 12.6% of the placed cell area. The constraints set no fanout limit and the flow no wire-length limit, so every cell serves the transition limit (100 ps for A0), a capacitance limit or setup. The placer repairs all three together inside global placement and keeps its cells, and its log gives only their area. A placement trial with those netlist changes turned off needed 5,479 buffers for 2,316 transition violations on 2,376 nets, so about 5,000 of the placer's 8,288 cells serve transition on wide nets and the rest setup. The trial was one placement and is not a project run. Limit repair after the placer found only 77 transition violations. Eight inputs (``fetch_valid``, ``flush_valid``, ``flush_qid[0]``, ``[2]`` and ``[4]``, ``retire_valid``, ``retire_qid[0]`` and ``rst_n``) already drive one of the placer's buffers when ports are buffered, and that buffer serves as their port buffer.
+
+Most of the placer's cells drive wide nets: the decoded queue IDs of the F5 write (``f5_id``, 79 nets with 11,322 loads, 1,644 cells) and of training (``train_id``, 624 cells), ``scan_en`` (one net with 9,981 loads, 1,142 cells) and the F5 data and F1 tag that reach all 38 entries. Setup repair put about one cell on each output net of the entry and loop counter registers (992 cells on 1,169 nets of entry histories, 849 on 886 nets of stored counts). The flush logic, both resets and the table clear took 570 cells together. Few of the cells lie on the critical paths. In the routed A0, timed with estimated wires, the data paths to the 100 worst setup endpoints (81.1 to 137.2 ps) pass 28 of the placer's cells, 15 from setup repair and 13 from limit repair.
+
+The speed grade adds more, because its setup repair works against 129 ps less period. Its placed layout has 11,315 of the placer's buffers and inverters, 191 from limit repair and 7,830 from setup repair, and the routed grade 25,848 added buffers and inverters in all (counted on ``build/g1066``). The data paths to its 100 worst setup endpoints (10.2 to 37.8 ps with estimated wires) pass 121 of the placer's cells, 90 from setup repair, 41 restructured gates and 12 cells of limit repair, so on the grade the repair cells are part of the critical paths.
 
 B0 revision
 -----------
