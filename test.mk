@@ -2,9 +2,9 @@
 SIGNOFF_CONFIG := signoff/bonito_bpu.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test test-function test-flow test-early
+.PHONY: test test-function test-flow test-early test-grade
 
-test: test-function test-flow test-early
+test: test-function test-flow test-early test-grade
 
 # bench on the RTL, coverage and mutants
 test-function:
@@ -16,3 +16,8 @@ test-flow: place equiv-placed equiv-selftest check
 # constraints and taps of the placed design
 test-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/place.def --out $(SIGNOFF_OUT)/test-early
+
+# the speed grade through placement, and its constraints and taps
+test-grade: place
+	$(MAKE) --no-print-directory grade-place
+	signoff run signoff/bonito_bpu_1066.toml --early build/g1066/place.def --out $(SIGNOFF_OUT)/test-early-1066
