@@ -467,3 +467,73 @@ B0 revision
 A0 tapes out at the base limits. B0 tightens hold uncertainty to 10 ps and signal transition to 75 ps. It is built by an ECO script on the routed A0 database with the clock tree, macros and placement frozen. The script may add or resize up to 4% of instances and move up to 2%, about 2,200 and 1,100 at the 55,800 cells of the routed A0. Setup must still close. The B0 netlist is proved equivalent to the unchanged RTL and signed off again under the same locked limits, tightened to the B0 figures.
 
 A0 is closed with repair margins so that B0 fits. Before A0 is frozen, the nets over 75 ps and the hold endpoints short of a 10 ps uncertainty are counted on the routed database, and that count must stay well under 4% of the instances. The early macro clock of at least 35 ps at FF is part of that margin.
+
+Speed grade 1066
+----------------
+
+The speed grade ``bonito_bpu_1066`` is the frozen RTL laid out anew for a ``clk`` of 1,066.67 MHz (937.5 ps), in A0's outline and with A0's pins, so that it takes A0's place in the core. It is a new tapeout and takes B0's hold uncertainty (10 ps) and transition limit (75 ps) from the start. Its constraints are the ``1066`` variant of the block's constraints. Only the neighbours' logic scales with the period, so the budgets of the port paths shrink by less than the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - A0
+     - speed grade
+   * - ``clk`` period
+     - 1,066.67 ps
+     - 937.5 ps
+   * - hold uncertainty, signal transition
+     - 5 ps, 100 ps
+     - 10 ps, 75 ps
+   * - fetch in, ``fetch_ready`` and predictions out
+     - 430 ps, 480 ps
+     - 378 ps, 422 ps
+   * - retirement and flush in
+     - 580 ps
+     - 528 ps
+   * - ``rst_n``, ports outside their mode
+     - 500 ps
+     - 500 ps
+   * - crossing bound
+     - 1.0 ns
+     - 0.9 ns
+
+A path inside the block loses the whole 129 ps of the period. A path from the retirement or flush inputs loses 77 ps, because its budget grows by 52 ps, and a path from ``rst_n`` loses 129 ps.
+
+Reading of A0
+~~~~~~~~~~~~~
+
+A0's routed layout, timed under the grade's constraints (run g1066-r0), fails 39 of 21,063 setup endpoints at SS. The 38 enables of the clock gates that ``rst_n`` reaches fail by up to 26.7 ps, and one bit of the flush event counter by 5.1 ps. The flush path to the prediction registers keeps +7.4 ps, the queue into the lookup +21.9 ps, into the training +30.8 ps and the queue tail into the range check +33.5 ps. Hold meets at every corner, by 0.2 ps at FF, and ten signal pins exceed 75 ps by up to 1.2 ps. The record gives every class of path.
+
+Closure
+~~~~~~~
+
+Each change below answers a failing or narrow path of the reading or of the first layouts, and each was judged at placement or after the tree before the layout was routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - change
+     - path
+     - judged
+   * - synthesis at 937.5 ps
+     - the flush event counter (-5.1 ps) and the inside paths of 22 to 34 ps at the grade, which synthesis for 1,066.67 MHz built for area
+     - placement of g1066-r2: +46.8 ps with ideal clocks
+   * - clock gates in SLVT
+     - ``rst_n`` to the gates' enables (-26.7 ps). The gates' clock pins lead the flops by the gate and its subtree (about 180 ps), and the RVT gate's setup is about 69 ps at SS, against about 49 ps for the SLVT gate.
+     - tree of g1066-r2; the gates' enables have +51.3 ps at sign-off
+   * - prediction registers and ``u_queue.error_flush`` clocked 40 ps late
+     - the flush path (-34.8 ps at the tree of g1066-r1), paid from the prediction outputs' margin (+89 ps at the grade on A0's layout)
+     - tree of g1066-r2: +30.6 ps
+   * - setup paths from ``scan_en`` untimed in the flow's own mode
+     - ``scan_en`` to the register port's flops, timed there as a crossing against 0.9 ns (-135 ps), which no sign-off mode times so
+     - tree of g1066-r2, with the late prediction registers: +30.6 ps
+   * - hold margins of 5 ps after the tree and 3 ps on global routes
+     - the 10 ps hold uncertainty is in the grade's constraints, so the margins only cover the later steps, as A0's did
+     - hold +3.0 ps at FF at sign-off
+
+The macros keep A0's places. The pattern loop had +44.5 ps on A0's layout at the grade and the queue compare +53.7 ps, and both come out over 70 ps in the grade's layout, so neither their macros nor their logic needed placement constraints. Threshold voltage is left to repair, which uses 6.4% SLVT cells of the 25% allowed, so the flavour mix remains a reserve.
+
+The remaining levers are not needed at the grade. If a later grade shrinks the period again, the flush path is the first to come back: clearing the prediction on ``flush_valid`` alone would take the 38-way select by ``flush_qid`` (about 150 ps) off it, at the cost of clearing the prediction also for a flush outside the queue, which the interface specification must then allow. It is an RTL change and is not made here.
