@@ -185,3 +185,70 @@ decided something has a record of the same name in this folder.
      - 56,758
      - 7,963.8
      - 54.0%
+
+Speed grade 1066
+----------------
+
+Runs g1066-r0 to g1066-r3 are the speed grade at 1,066.67 MHz on the RTL of
+commit ff83c3c, in A0's outline and pins, at the grade's constraints and
+limits. Columns as above, with the grade's 10 ps hold uncertainty. g1066-r0
+is a reading of A0's layout, and its figures are the sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow state
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS (SS / FF)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - utilization
+   * - g1066-r0
+     - A0 of release 1.0 read at the grade's constraints
+     - sign-off timing only, FAIL
+     - -26.7
+     - -610.2
+     - +10.7 / +0.2
+     - n/a
+     - n/a
+     - 55,824
+     - 7,895.7
+     - 53.7%
+   * - g1066-r1
+     - synthesis at 937.5 ps, SLVT clock gates, A0's pins and macros
+     - tree
+     - -130.5
+     - -7,407.1
+     - +9.0 / +4.4
+     - 0
+     - not reached
+     - 66,127
+     - 8,646.2
+     - 57.5%
+   * - g1066-r2
+     - scan enable untimed in the flow's mode, prediction registers 40 ps late
+     - tree
+     - +30.6
+     - 0
+     - +10.1 / +5.1
+     - 0
+     - not reached
+     - 61,671
+     - 8,558.9
+     - 57.1%
+   * - g1066-r3
+     - as g1066-r2, routed
+     - full sign-off
+     - +25.8
+     - 0
+     - +25.1 / +4.6
+     - 0
+     - 0
+     - 65,428
+     - 8,562.7
+     - 57.1%

@@ -35,3 +35,20 @@ bonito_bpu-b0,setup_slack_ns,0.085109
 bonito_bpu-b0,synth_cells,40172
 bonito_bpu-b0,timed_endpoints,42248
 bonito_bpu-b0,wire_length_um,360496
+bonito_bpu_1066,bench_direction_latency,5
+bonito_bpu_1066,bench_lookups_per_cycle,1
+bonito_bpu_1066,bench_one_block_lookups_per_cycle,1
+bonito_bpu_1066,bench_one_block_trainings_per_cycle,1
+bonito_bpu_1066,cell_area_um2,8562.67
+bonito_bpu_1066,core_area_um2,19654.3
+bonito_bpu_1066,die_area_um2,20919.6
+bonito_bpu_1066,excepted_endpoints,100
+bonito_bpu_1066,exceptions,7
+bonito_bpu_1066,hold_slack_ns,0.002972
+bonito_bpu_1066,max_delays_ns,0.9
+bonito_bpu_1066,period_ns,0.9375
+bonito_bpu_1066,power_mw,93.7694
+bonito_bpu_1066,setup_slack_ns,0.031433
+bonito_bpu_1066,synth_cells,40290
+bonito_bpu_1066,timed_endpoints,42248
+bonito_bpu_1066,wire_length_um,373446
