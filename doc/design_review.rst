@@ -157,6 +157,44 @@ Before the hand-off, the README, the run records, the documents and the scripts 
      - The plan gives the path's parts, positions and delays, and the order in which it would be shortened: the capture clock of the prediction registers, then the range check ahead of the clear, then the external budget of the flush inputs.
      - plan (Worst path)
 
+Speed grade 1066
+----------------
+
+The plan for the 1,066.67 MHz speed grade was reviewed before its first layout, and release 1.0 was read again for what the grade and a later team need. Each finding is answered by a run, a check or a change below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 40 20
+
+   * - ID
+     - finding
+     - answer
+     - where
+   * - S1
+     - With only the die area held, a die of another shape or A0's die with moved pins would pass, and the grade would no longer take A0's place.
+     - The grade's sign-off configuration holds a frozen table against A0's routed layout on ports, pins, pin order and outline, and the floorplan copies A0's 200 pins. The view check holds the grade's LEF to A0's in outline, every signal pin and every M7 supply pin, and fails on a moved supply strap.
+     - sign-off frozen of run g1066-r3, ``make check-views``
+   * - S2
+     - Scaling the retirement and flush budgets with the period assumed that the flight across the core gets faster with the clock.
+     - The budgets are 528 ps (the scaled 378 ps plus A0's 150 ps of flight), and ``rst_n`` and the ports outside their mode keep 500 ps, in the ``1066`` variant of the constraints.
+     - sign-off sdc and slack of g1066-r3
+   * - S3
+     - Only the external delay of the worst path shrinks, so the flush path falls to about +7 ps and every inside path with less than 129 ps at A0 fails.
+     - A0's layout was timed at the grade's constraints first (g1066-r0): the flush path reads +7.4 ps, and 39 endpoints fail, the 38 clock gate enables from ``rst_n`` and one event counter bit. Port paths of retirement and flush lose 77 ps, not 129 ps. The plan lists the changes that answer each class, and the grade signs off with +31.4 ps.
+     - run records g1066-r0 and g1066-r3, plan (Speed grade 1066)
+   * - V1
+     - The view check's setup tolerance was widened to take the Liberty's known optimism on ``fetch_mask``, so a model more optimistic than its layout could pass.
+     - The model writer's setup search does not follow arcs that start at a cell output, such as the full adder's carry-to-sum arc. The view flow now raises each setup table of the model to the layout's own setup at each input slew, and the Liberty comparison is one-sided (1 ps optimistic, 3 ps pessimistic) at SS, TT and FF for A0, B0 and the grade. A setup arc made 2 ps short fails the check and one made 2 ps long passes.
+     - ``flow/timing_view.tcl``, ``make check-views``, integration notes (Hand-off views)
+   * - V2
+     - No document says which nets or which limit the 12,358 buffers and inverters of placement repair serve.
+     - ``make buffer-origins`` counts them by step, block and signal. Most come from the placer's own repair, on the wide nets of the decoded queue IDs and ``scan_en`` for transition, and on the register outputs for setup; few lie on A0's worst paths, while on the grade they are part of the critical paths.
+     - plan (Repair cells)
+   * - V3
+     - The runs give only the single worst path of each layout.
+     - The run records give the worst setup slack of each class of path for A0 (from the release run of release 1.0) and for each grade run (``scripts/path_classes.py``).
+     - run records g1066-r0 and g1066-r3
+
 Checked without a finding
 -------------------------
 

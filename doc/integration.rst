@@ -1,12 +1,12 @@
 Bonito-BPU integration notes
 ============================
 
-Bonito-BPU (``bonito_bpu``) is delivered to core integration as a hard block on M1 to M7 in ASAP7, one copy per performance core. The die is 182.736 × 114.48 µm, as the LEF gives it. Two revisions are delivered. A0 is closed at the base limits, and B0 is an ECO of the routed A0 at tighter hold uncertainty and transition limits. B0 keeps the outline, pins, supply grid, clock tree and macros of A0 and changes only a few percent of the cells, so both revisions fit the same place in the core. Port and register behaviour is defined in the interface specification, and the design in the implementation plan.
+Bonito-BPU (``bonito_bpu``) is delivered to core integration as a hard block on M1 to M7 in ASAP7, one copy per performance core. The die is 182.736 × 114.48 µm, as the LEF gives it. Two revisions are delivered at 937.5 MHz. A0 is closed at the base limits, and B0 is an ECO of the routed A0 at tighter hold uncertainty and transition limits. B0 keeps the outline, pins, supply grid, clock tree and macros of A0 and changes only a few percent of the cells, so both revisions fit the same place in the core. The speed grade ``bonito_bpu_1066`` is a layout of the same RTL for a core clock of 1,066.67 MHz, with A0's outline and pins, and fits the same place (section Speed grade 1066). Port and register behaviour is defined in the interface specification, and the design in the implementation plan.
 
 Hand-off views
 --------------
 
-Each view is written by make from the committed RTL, constraints and flow scripts, for A0 into ``build/views/a0`` and for B0 into ``build/views/b0``. No view is committed. ``make signoff`` builds both layouts, signs them off and then builds and checks the views, and ``make views`` alone rebuilds them once the sign-off runs have written their parasitics.
+Each view is written by make from the committed RTL, constraints and flow scripts, for A0 into ``build/views/a0``, for B0 into ``build/views/b0`` and for the speed grade into ``build/views/1066``. No view is committed. ``make signoff`` builds the three layouts, signs them off and then builds and checks the views, and ``make views`` alone rebuilds them once the sign-off runs have written their parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -17,13 +17,13 @@ Each view is written by make from the committed RTL, constraints and flow script
      - contents and origin
    * - GDS
      - ``bonito_bpu.gds``
-     - the routed layout merged with the kit's cell layouts, without the register-file macros (see below); copied from ``build/flow/final.gds`` or ``build/b0/final.gds``
+     - the routed layout merged with the kit's cell layouts, without the register-file macros (see below); copied from ``build/flow/final.gds``, ``build/b0/final.gds`` or ``build/g1066/final.gds``
    * - LEF
      - ``bonito_bpu.lef``
      - abstract with the outline, signal pins, M7 supply pins and routing obstructions, written from the routed database
    * - Liberty
      - ``bonito_bpu_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing model in functional mode, one session for each corner, read with that corner's SPEF and with constraints that leave out the input drivers
+     - timing model in functional mode, one session for each corner, read with that corner's SPEF and with constraints that leave out the input drivers; each setup table is raised to the layout's own setup (see below)
    * - netlist
      - ``bonito_bpu.v``
      - routed netlist with the scan chains stitched; it names only kit cells and the three register-file macros
@@ -36,7 +36,7 @@ Each view is written by make from the committed RTL, constraints and flow script
 
 The SPEF of the sign-off run is handed off because the flow's own extraction moved the worst setup slack by up to 3.7 ps against it. The Liberty models carry the block's on-chip variation in their setup and hold arcs, but not in their clock-to-output arcs, so the core applies its own 5% late derate to the block as to any cell.
 
-``make check-views`` holds each revision's views to its routed layout and its sign-off run, and each part fails on a bad input in ``tests/cases/``.
+``make check-views`` holds each layout's views to its routed layout and its sign-off run, and each part fails on a bad input in ``tests/cases/``. The Liberty is compared one way. A figure that would hide a miss in the core (a setup or hold time shorter than the layout's, a late clock-to-output earlier, or an early one later) may differ by at most 1 ps, and a figure on the safe side by at most 3 ps, since a larger difference means a wrong model.
 
 .. list-table::
    :header-rows: 1
@@ -48,14 +48,17 @@ The SPEF of the sign-off run is handed off because the flow's own extraction mov
    * - LEF against the routed DEF
      - outline, pin names, layers and shapes
      - exact
-   * - netlist, SPEF and SDC in a fresh timing session at SS and FF
+   * - LEF of B0 and of the speed grade against A0's
+     - outline, every signal pin shape and layer, every M7 supply pin shape
+     - exact
+   * - netlist, SPEF and SDC in a fresh timing session at SS, TT and FF
      - worst setup and hold slack of ``func`` and ``shift`` against the sign-off report
      - 3 ps
-   * - Liberty at SS and FF against the routed port paths
+   * - Liberty at SS, TT and FF against the routed port paths
      - setup and hold of the fetch, retirement and flush inputs, clock-to-output of ``fetch_ready`` and the predictions
-     - 4 ps setup, 1 ps hold and clock-to-output
+     - 1 ps optimistic, 3 ps pessimistic
 
-The slack tolerance covers two effects of up to 2.2 ps together. The view session's timer computes some cell delays up to 1.6 ps apart from the sign-off's, and the SDC views time every corner's ports from one reference register, where the sign-off picks one per corner. The setup tolerance is wider because the model leaves out the carry-to-sum arc of a full adder on the ``fetch_mask`` inputs, which makes their setup up to 3.2 ps short at SS. The TT views and the shift mode of the Liberty are not checked, and the Liberty has no shift-mode arcs.
+The slack tolerance covers two effects of up to 2.2 ps together. The view session's timer computes some cell delays up to 1.6 ps apart from the sign-off's, and the SDC views time every corner's ports from one reference register, where the sign-off picks one per corner. The model writer does not follow the carry-to-sum arc of a full adder when it builds setup arcs, which left the setup of ``fetch_mask[2]`` 3.3 ps short at SS, and its setup tables fall short by up to 1.1 ps at input slews of 40 ps and more. The view flow therefore times each input at every slew of its setup tables and raises the table to the layout's setup. The Liberty views of release 1.0 lacked this correction. The shift mode of the Liberty is not checked, and the Liberty has no shift-mode arcs.
 
 What the views leave out or estimate:
 
@@ -257,3 +260,84 @@ B0 revision
 -----------
 
 B0 is an ECO of the routed A0 that adds 934 buffers (930 for hold and 4 for transition) and changes nothing else: no cell is moved, resized or removed, and the outline, pins, supply grid, clock tree, macros and scan chains are those of A0. The LEF of A0 therefore serves B0 unchanged. The netlist, the SPEF, the Liberty at each corner and the GDS must be taken again for B0, and the SDC views carry B0's constraints (10 ps hold uncertainty and 75 ps transition). The power and the clock arrivals above are the same for both revisions within 0.1%.
+
+Speed grade 1066
+----------------
+
+The speed grade is the same RTL laid out anew for ``clk`` at 1,066.67 MHz (937.5 ps), signed off as ``bonito_bpu_1066`` (run g1066-r3). It has B0's 10 ps hold uncertainty and 75 ps transition limit. The port budgets shrink with the period except for the flight across the core: fetch inputs 378 ps, ``fetch_ready`` and predictions 422 ps, retirement and flush 528 ps, ``rst_n`` 500 ps, register port 2.0 ns, scan 3.0 ns in shift at 100 MHz. The crossings between ``clk`` and ``reg_clk`` are bounded at 0.9 ns, so the register handshake needs ``clk`` at 1,066.67 MHz to run at least twice ``reg_clk``, as before.
+
+The grade's LEF equals A0's in outline, signal pins and M7 supply pins, which ``make check-views`` checks, so the grade takes A0's place without a change to the core's floorplan or grid. Every other view is its own and must be taken from ``build/views/1066``: the netlist, the Liberty and SPEF at each corner, the SDC of each mode (the ``1066`` variant of the constraints) and the GDS. The macros, the clock tree and all the placement differ from A0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - view
+     - file in ``build/views/1066``
+     - against A0
+   * - LEF
+     - ``bonito_bpu.lef``
+     - equal in outline, signal pins and supply pins
+   * - GDS, netlist
+     - ``bonito_bpu.gds``, ``bonito_bpu.v``
+     - new layout, 65,428 cells, 12 macros at A0's places
+   * - Liberty, SPEF
+     - ``bonito_bpu_SS.lib``, ``_TT``, ``_FF``; ``bonito_bpu_SS.spef``, ``_TT``, ``_FF``
+     - new, at the grade's constraints
+   * - SDC
+     - ``bonito_bpu_func.sdc``, ``bonito_bpu_shift.sdc``
+     - new, with the grade's clocks, budgets and crossing bound
+
+Power on the sustained workload at TT, from the sign-off's power run of g1066-r3, is an estimate for the same reasons as A0's. The macro powers that the limits state are scaled by the frequency (1.37 mW for each ``fakeregfile_128x64``, 0.91 mW for each other macro, 13.7 mW in all).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - power at TT (mW)
+     - A0
+     - speed grade
+   * - total
+     - 82.4
+     - 93.8
+   * - register-file macros
+     - 74.2
+     - 84.1
+   * - standard cells (clock, flops, logic)
+     - 8.3 (2.8, 3.4, 2.1)
+     - 9.6 (3.2, 3.8, 2.7)
+   * - leakage
+     - 1.6
+     - 1.6
+
+The static IR drop at the workload's power is 1.69% on VDD and 1.79% on VSS, worst at the loop macros on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - clock
+     - SS
+     - TT
+     - FF
+     - source
+   * - ``clk``, mean at port registers
+     - 251 ps
+     - 190 ps
+     - 156 ps
+     - sign-off clocks, g1066-r3
+   * - ``reg_clk``, mean at port registers
+     - 295 ps
+     - 214 ps
+     - 167 ps
+     - sign-off clocks, g1066-r3
+   * - ``clk``, all flop and macro pins
+     - 110 to 304 ps
+     -
+     -
+     - ``make check-clock`` with the sign-off's SS extraction, g1066-r3
+
+The 19 prediction registers and ``u_queue.error_flush`` are clocked about 40 ps after the other flops, to give the flush path time, so the port registers of ``clk`` spread by up to 43 ps at SS around their mean, where A0's spread by 12.5 ps. The prediction outputs carry that in their clock-to-output times, which the Liberty gives.
+
+The scan chains have the lengths of A0's: chains 0 to 6 hold 1,226 flops each and chain 7 holds 1,225, beginning with the 53 ``reg_clk`` flops and the lockup latch. The chains are stitched by location in the grade's own placement, so their order differs from A0's, and chain 7 inverts as in A0.
+
