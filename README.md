@@ -1,6 +1,6 @@
 # Bonito-BPU
 
-Bonito-BPU is the local-history and loop direction predictor of one performance core. Each cycle it takes one 32-byte fetch block, looks up the local history of up to four conditional branches and their pattern and loop tables, and presents their directions five cycles later, ahead of the fetch unit's own predictor. Retirement trains it in order, the branch unit repairs it by queue ID after every redirect of the fetch path, and a register port on its own 200 MHz clock gives control, status and event counts. The block is implemented flat as `bonito_bpu` in ASAP7 at 937.5 MHz, with twelve register-file macros.
+Bonito-BPU is the local-history and loop direction predictor of one performance core. Each cycle it takes one 32-byte fetch block, looks up the local history of up to four conditional branches and their pattern and loop tables, and presents their directions five cycles later, ahead of the fetch unit's own predictor. Retirement trains it in order, the branch unit repairs it by queue ID after every redirect of the fetch path, and a register port on its own 200 MHz clock gives control, status and event counts. The block is implemented flat as `bonito_bpu` in ASAP7 at 937.5 MHz, with twelve register-file macros, in two revisions (A0 and its ECO B0), and as the speed grade `bonito_bpu_1066` at 1,066.67 MHz in A0's outline and pins.
 
 <img src="doc/images/routed.png" width="480" alt="routed layout of A0">
 
@@ -54,6 +54,30 @@ The B0 stepping tightens hold uncertainty to 10 ps and signal transition to 75 p
 
 The B0 limits reach the timing checks through the constraints' b0 variant (`BPU_VARIANT`). The locked limits bind the A0 figures, and a clock entry after a locked one does not bind, so the sign-off's own check of the constraints holds them to 5 ps and 100 ps. Most of the 934 buffers are hold margin: A0 already met both B0 limits but for three nets just over 75 ps.
 
+### Speed grade 1066
+
+The speed grade is the frozen RTL synthesized and laid out anew for `clk` at 1,066.67 MHz, in A0's outline and with A0's pins, at B0's hold uncertainty and transition limit (`make grade`, flow/grade.mk, settings in flow/settings/1066). It is signed off with its own configuration and locked limits (`signoff run signoff/bonito_bpu_1066.toml`). The plan (Speed grade 1066) gives the reading of A0's layout at the grade and the changes that closed it: synthesis at the grade's clock, SLVT clock gates for the enables that `rst_n` reaches, the prediction registers clocked 40 ps late for the flush path, and the scan enable's setup paths left untimed in the flow's own mode.
+
+| target (grade's limits) | measured on the speed grade | source |
+|---|---|---|
+| core clock 1,066.67 MHz, setup at SS with 5% OCV and 32 ps uncertainty | +31.4 ps worst setup slack, func at SS (flush to `u_queue.error_flush`) | sign-off slack |
+| hold at SS and FF, 10 ps uncertainty | +24.2 ps at SS, +3.0 ps at FF (func and shift) | sign-off slack |
+| register clock 200 MHz, scan shift 100 MHz | met: shift setup +4.55 ns | sign-off slack |
+| signal transition at most 75 ps, clock 60 ps | no violation, worst pin 52.6 ps (the clock buffer of a pattern macro); clock pins at most 34.6 ps at TT | sign-off electrical and clocks |
+| port budgets (fetch 378, outputs 422, retire and flush 528, `rst_n` 500 ps, register 2.0 ns), crossings at most 0.9 ns | held; port registers of `clk` within 43.0 ps of their mean against 46.9 ps | sign-off sdc and clocks |
+| A0's outline, pins, pin order and M7 supply pins | unchanged against A0's routed layout; LEF equal to A0's | sign-off frozen, `make check-views` |
+| die at most 20,920 µm² | 20,920 µm²; utilization 57.1% of the core (reported) | sign-off goals, `make check-targets` |
+| insertion at most 350 ps at every flop and macro clock pin | 110.3 to 304.4 ps at SS with the sign-off's extraction (112.8 to 336.9 ps with placement wires) | `make check-clock` |
+| SLVT at most 25% of cells | 6.4% | `make check-targets` |
+| hold buffers under 8% of cell area | 3.04% (3,359 cells) | `make check-targets` |
+| static IR drop at most 3% per rail, macro powers scaled by frequency | 1.69% VDD, 1.79% VSS (an estimate, as for A0) | sign-off ir |
+| one lookup per cycle, directions within six cycles, testbench of release 1.0 | 1.0 lookups per cycle, 5 cycles; 12 runs pass | bench |
+| equivalent to the RTL | proved against its own synthesized netlist by the sign-off, with the same 6 RTL compare points on random cycles as A0; the routed netlist proved in full by the project's equivalence job | sign-off equiv and rtl, `make equiv-final` |
+| DRC and LVS | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean | sign-off drc and lvs |
+| power (no target) | 93.8 mW at TT on the workload: 84.1 mW macros (estimate), 9.6 mW standard cells | sign-off power |
+
+The figures are those of run g1066-r3 ([runs/g1066-r3.rst](runs/g1066-r3.rst)); the reading of A0's layout at the grade is run g1066-r0. The grade has 65,428 cells (40,290 synthesized), more than A0's 55,824, because setup repair works against 129 ps less period. The late prediction registers use 43.0 ps of the 46.9 ps that the port registers may spread, so that lever is nearly spent.
+
 ### RTL freeze
 
 The RTL was first frozen at commit 4d4834d (queue depth 38). The second review of the plan (R13 to R18 in the design review) changed the flush port, the history bits behind a taken slot and the generation check of loop misses, and the RTL is frozen again at commit ff83c3c. A later RTL change needs a reason from a report, a review finding or a failing test, and is recorded in runs/.
@@ -66,7 +90,9 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 - The sign-off's RTL comparison leaves six compare points to random cycles (above); only the project's own equivalence job proves them.
 - Timing, power and IR drop through the macros rest on their typical-only views and are estimates. The DRC deck sampled 46 of the 228 windows.
 - The handshake of the register port needs `rst_n` held for three cycles, both clocks running during `reg_rst_n` (one cycle is enough) and a core clock at least twice the register clock.
-- The Liberty views leave the clock-to-output arcs without the 5% derate, and the carry-to-sum arc of a full adder on the `fetch_mask` inputs (up to 3.2 ps of setup at SS); the integration notes give the tolerances of the view check.
+- The Liberty views leave the clock-to-output arcs without the 5% derate, which the core applies. The model writer leaves the carry-to-sum arc of a full adder out of the setup arcs; the view flow raises every setup table to the layout's own setup, and the view check holds the Liberty to at most 1 ps of optimism (integration notes, Hand-off views). The views of release 1.0 lacked this correction (up to 3.3 ps short at SS on `fetch_mask[2]`).
+- The speed grade's hold at FF is +3.0 ps with the 10 ps uncertainty, on scan paths into the loop counters, and its worst setup is +31.4 ps. The flush path's late-capture lever is nearly spent (43.0 of 46.9 ps of port register spread); a faster grade needs the RTL change that the plan names (clearing the prediction on `flush_valid` alone).
+- Placement of the speed grade kept 56,131 cells in run g1066-r2 and 61,014 in g1066-r3 from settings that differ only in a guard of the constraints that does not change the grade's; the cause was not found. A rebuild of g1066-r3 from the same inputs is identical byte for byte.
 
 ## Release 1.0
 
