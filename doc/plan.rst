@@ -534,6 +534,10 @@ Each change below answers a failing or narrow path of the reading or of the firs
      - the 10 ps hold uncertainty is in the grade's constraints, so the margins only cover the later steps, as A0's did
      - hold +3.0 ps at FF at sign-off
 
+The grade synthesizes to 40,290 cells and places 61,014, and the tree and hold repair bring it to 64,671 and routing to 65,428 (run g1066-r3), against 55,824 for A0. The difference is repair for the shorter period (Repair cells), at 57.1% utilization of A0's core, which the grade keeps.
+
 The macros keep A0's places. The pattern loop had +44.5 ps on A0's layout at the grade and the queue compare +53.7 ps, and both come out over 70 ps in the grade's layout, so neither their macros nor their logic needed placement constraints. Threshold voltage is left to repair, which uses 6.4% SLVT cells of the 25% allowed, so the flavour mix remains a reserve.
+
+The grade signs off with +31.4 ps of setup at SS and +3.0 ps of hold at FF (run g1066-r3). The late capture is bounded by the spread that the port registers may have around their mean (5% of the period, 46.9 ps), of which the prediction registers use 43.0 ps at SS, so it can give little more.
 
 The remaining levers are not needed at the grade. If a later grade shrinks the period again, the flush path is the first to come back: clearing the prediction on ``flush_valid`` alone would take the 38-way select by ``flush_qid`` (about 150 ps) off it, at the cost of clearing the prediction also for a flush outside the queue, which the interface specification must then allow. It is an RTL change and is not made here.
