@@ -80,3 +80,8 @@ Placement met the period with +46.8 ps under ideal clocks, and the tree
 stage ended with +30.6 ps. The late prediction registers raise the latest
 insertion from about 294 to 327 ps at SS, under the 350 ps cap. The run was
 judged at the tree and went on to routing as g1066-r3.
+
+Both runs were judged with the flow's own reports at the tree, and their
+databases were overwritten by the next run, so no table of every path class
+was kept for them. The class tables of the grade are in the records of
+g1066-r0 and g1066-r3.

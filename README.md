@@ -126,10 +126,10 @@ The views of each revision are built by make from a clean clone with the install
 
 ## Building and testing
 
-The project needs the installed synthesis, layout, simulation and equivalence tools named in tools/README.rst, the ASAP7 platform under `$FLOW_HOME`, KLayout, Verilator and the sign-off command `signoff`, which judges every result. Only `SIGNOFF PASS` from `signoff run signoff/bonito_bpu.toml` is a sign-off.
+The project needs the installed synthesis, layout, simulation and equivalence tools named in tools/README.rst, the ASAP7 platform under `$FLOW_HOME`, KLayout, Verilator and the sign-off command `signoff`, which judges every result. Only `SIGNOFF PASS` from `signoff run signoff/bonito_bpu.toml` (A0, and B0 with `-D variant=b0`) and from `signoff run signoff/bonito_bpu_1066.toml` (the speed grade) is a sign-off.
 
 `build/` holds every generated file and can be a link to a cache folder. The test command, which CI runs on a clean checkout, is
 
     make test THREADS=8
 
-It runs the bench, coverage and mutants through the sign-off command, synthesis and the flow through placement, equivalence of the placed netlist with the RTL, the floorplan and scan check with its bad input, and the early sign-off run on the placed DEF. `make checks` runs the project's own scripts for the targets that the sign-off command does not measure, each beside a bad input that must fail it. `make signoff` rebuilds the block from the RTL to GDS, makes the B0 ECO, runs the whole sign-off of both revisions, then `make checks`, builds and checks the views (`make check-views`) and proves both routed netlists equal to the RTL (`make equiv-final`). `SIGNOFF_FLAGS=--release` runs the sign-off at the release bars. It runs outside CI, and its record for release 1.0 gives its time.
+It runs the bench, coverage and mutants through the sign-off command, synthesis and the flow through placement, equivalence of the placed netlist with the RTL, the floorplan and scan check with its bad input, and the early sign-off run on the placed DEF, and then the speed grade's synthesis and placement with its own early sign-off run. `make checks` runs the project's own scripts for the targets that the sign-off command does not measure, each beside a bad input that must fail it. `make signoff` rebuilds the block from the RTL to GDS, makes the B0 ECO, lays out the speed grade, runs the whole sign-off of the three layouts, then `make checks` and `make checks-1066`, builds and checks the views (`make check-views`) and proves the three routed netlists equal to the RTL (`make equiv-final`). `SIGNOFF_FLAGS=--release` runs the sign-off at the release bars. It runs outside CI, and its record for release 1.0 gives its time.
