@@ -7,7 +7,7 @@ GRADE_MAKE = BPU_VARIANT=1066 $(MAKE) --no-print-directory FLOW_OUT=$(GRADE_OUT)
   NETLIST=$(GRADE_SYNTH_OUT)/bonito_bpu.v PLACED_NETLIST=$(GRADE_OUT)/place.v \
   GRADE_SETTINGS=flow/settings/1066 GRADE_PIN_SOURCE=$(FLOW_OUT)/floorplan.def
 
-.PHONY: grade grade-synth grade-place grade-cts grade-route grade-final signoff-1066 checks-1066
+.PHONY: grade grade-synth grade-place grade-cts grade-route grade-final signoff-1066 checks-1066 routed-picture-1066
 
 grade: $(FLOW_OUT)/floorplan.odb
 	$(GRADE_MAKE) gds
@@ -30,3 +30,8 @@ checks-1066: grade
 
 $(eval $(call layout_views,1066,$(GRADE_OUT)/final.odb,$(GRADE_OUT)/final.gds,$(GRADE_SIGNOFF_OUT)))
 $(eval $(call view_checks,1066,$(GRADE_OUT)/final.def,$(GRADE_SIGNOFF_OUT)/report.json,a0))
+
+routed-picture-1066: doc/images/routed_1066.png
+doc/images/routed_1066.png: $(GRADE_OUT)/final.def flow/routed_picture.py
+	@mkdir -p $(@D)
+	DEF=$(GRADE_OUT)/final.def PICTURE=$@ klayout -zz -r flow/routed_picture.py

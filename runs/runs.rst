@@ -185,6 +185,28 @@ decided something has a record of the same name in this folder.
      - 56,758
      - 7,963.8
      - 54.0%
+   * - release-1.1
+     - A0 of a0-r9 rebuilt from a clean checkout of commit 26ad494
+     - full sign-off at the release bars, PASS
+     - +39.3
+     - 0
+     - +18.8 / +5.8
+     - 0
+     - 0
+     - 55,824
+     - 7,895.7
+     - 53.7%
+   * - release-1.1
+     - B0 of b0-r3 rebuilt from the same checkout
+     - full sign-off at the release bars, PASS
+     - +41.3
+     - 0
+     - +16.9 / +5.0
+     - n/a
+     - 0
+     - 56,758
+     - 7,963.8
+     - 54.0%
 
 Speed grade 1066
 ----------------
@@ -244,6 +266,17 @@ is a reading of A0's layout, and its figures are the sign-off's.
    * - g1066-r3
      - as g1066-r2, routed
      - full sign-off
+     - +25.8
+     - 0
+     - +25.1 / +4.6
+     - 0
+     - 0
+     - 65,428
+     - 8,562.7
+     - 57.1%
+   * - release-1.1
+     - g1066-r3 rebuilt from a clean checkout of commit 26ad494, with A0 and B0
+     - full sign-off at the release bars, PASS
      - +25.8
      - 0
      - +25.1 / +4.6

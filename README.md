@@ -8,7 +8,7 @@ The routed A0 of release 1.0: signal wiring in pale grey, the twelve register-fi
 
 ## Status
 
-Release 1.0 is signed off. From a clean checkout of commit ee0615d, with the locked limits compared, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS for `bonito_bpu-a0` and `bonito_bpu-b0` at the release bars, and the project's own checks, the view check and the equivalence of both routed netlists passed ([runs/release-1.0.rst](runs/release-1.0.rst)). The layouts are those of runs a0-r9 and b0-r3, rebuilt from the RTL frozen at commit ff83c3c, and their figures are recorded in [runs/signoff.csv](runs/signoff.csv). Every figure below comes from the release-1.0 run unless its source says otherwise.
+Release 1.1 is signed off. From a clean checkout of commit 26ad494, with the locked limits compared, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS for `bonito_bpu-a0`, `bonito_bpu-b0` and the speed grade `bonito_bpu_1066` at the release bars, and the project's own checks, the view check and the equivalence of the three routed netlists passed ([runs/release-1.1.rst](runs/release-1.1.rst)). A0 and B0 are the layouts of release 1.0 (runs a0-r9 and b0-r3, from the RTL frozen at commit ff83c3c), rebuilt byte for byte, and the grade is that of run g1066-r3. Their figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the release run reproduced every one of them. Every figure in the A0 and B0 tables below comes from that run and equals release 1.0's, unless its source says otherwise.
 
 | target (specification) | measured on A0 | source |
 |---|---|---|
@@ -76,7 +76,7 @@ The speed grade is the frozen RTL synthesized and laid out anew for `clk` at 1,0
 | DRC and LVS | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean | sign-off drc and lvs |
 | power (no target) | 93.8 mW at TT on the workload: 84.1 mW macros (estimate), 9.6 mW standard cells | sign-off power |
 
-The figures are those of run g1066-r3 ([runs/g1066-r3.rst](runs/g1066-r3.rst)); the reading of A0's layout at the grade is run g1066-r0. The grade has 65,428 cells (40,290 synthesized), more than A0's 55,824, because setup repair works against 129 ps less period. The late prediction registers use 43.0 ps of the 46.9 ps that the port registers may spread, so that lever is nearly spent.
+The figures are those of run g1066-r3 ([runs/g1066-r3.rst](runs/g1066-r3.rst)), reproduced by the release-1.1 run at commit 26ad494; the reading of A0's layout at the grade is run g1066-r0. The routed grade is drawn in [doc/images/routed_1066.png](doc/images/routed_1066.png) (`make routed-picture-1066`). The grade has 65,428 cells (40,290 synthesized), more than A0's 55,824, because setup repair works against 129 ps less period. The late prediction registers use 43.0 ps of the 46.9 ps that the port registers may spread, so that lever is nearly spent.
 
 ### RTL freeze
 
@@ -94,6 +94,18 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 - The speed grade's hold at FF is +3.0 ps with the 10 ps uncertainty, on scan paths into the loop counters, and its worst setup is +31.4 ps. The flush path's late-capture lever is nearly spent (43.0 of 46.9 ps of port register spread); a faster grade needs the RTL change that the plan names (clearing the prediction on `flush_valid` alone).
 - Placement of the speed grade kept 56,131 cells in run g1066-r2 and 61,014 in g1066-r3 from settings that differ only in a guard of the constraints that does not change the grade's; the cause was not found. A rebuild of g1066-r3 from the same inputs is identical byte for byte.
 
+## Release 1.1
+
+Release 1.1 is commit 26ad494. The three layouts ended in SIGNOFF PASS under `signoff run --release`, with the lock compared, on layouts rebuilt from a clean checkout, and their views passed `make check-views` ([runs/release-1.1.rst](runs/release-1.1.rst)). The run took 58 minutes at eight threads.
+
+| layout | verdict | view check | views | run, commit |
+|---|---|---|---|---|
+| A0 | SIGNOFF PASS bonito_bpu-a0 (29 passed, release bars) | 0 checks failed; worst setup within 0.19 ps of the sign-off at SS; Liberty at most 1 ps optimistic at SS, TT and FF | `build/views/a0` | release-1.1, 26ad494 |
+| B0 | SIGNOFF PASS bonito_bpu-b0 (30 passed, release bars) | 0 checks failed; worst setup within 1.18 ps at SS; LEF equal to A0's | `build/views/b0` | release-1.1, 26ad494 |
+| speed grade 1066 | SIGNOFF PASS bonito_bpu_1066 (30 passed, release bars) | 0 checks failed; worst setup within 0.18 ps at SS; LEF equal to A0's | `build/views/1066` | release-1.1, 26ad494 |
+
+Closed: every check of the sign-off command for the three layouts, the project's own checks on A0 and on the grade, the view check with the one-sided Liberty comparison at SS, TT and FF, and the equivalence of the three routed netlists. Open: nothing in `signoff/pending`; the weaknesses listed above stand. Changed against release 1.0: the Liberty views of A0 and B0, whose input setup tables are raised to the layouts' own setup (by up to 3.3 ps at SS on `fetch_mask[2]`); the other A0 and B0 views are the same but for the dates stamped into the SPEF and GDS.
+
 ## Release 1.0
 
 Release 1.0 is commit ee0615d. Both revisions ended in SIGNOFF PASS under `signoff run --release`, with the lock compared, on layouts rebuilt from a clean checkout, and their views passed `make check-views` ([runs/release-1.0.rst](runs/release-1.0.rst)).
@@ -107,11 +119,11 @@ Closed: every check of the sign-off command for both revisions, the project's ow
 
 The views of each revision are built by make from a clean clone with the installed tools alone:
 
-    make signoff THREADS=8                       # both layouts, their sign-off, own checks, views and view check
+    make signoff THREADS=8                       # the three layouts, their sign-off, own checks, views and view check
     make views                                   # the views again, once the sign-off runs have written their parasitics
     make check-views                             # the views against the layouts and the sign-off reports
 
-`make views` writes the GDS, LEF, netlist, the SDC of `func` and `shift`, and Liberty and SPEF at SS, TT and FF for each revision; the integration notes list the files and what they leave out.
+`make views` writes the GDS, LEF, netlist, the SDC of `func` and `shift`, and Liberty and SPEF at SS, TT and FF for each layout; the integration notes list the files and what they leave out.
 
 ## Documents
 
