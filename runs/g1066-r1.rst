@@ -77,7 +77,11 @@ constraints leave ``scan_en``'s setup paths untimed in the flow's mode.
    cts: 61671 cells, cell area 8558.9 um2, core 19654.3 um2, utilization 57.1%
 
 Placement met the period with +46.8 ps under ideal clocks, and the tree
-stage ended with +30.6 ps. The late prediction registers raise the latest
+stage ended with +30.6 ps. The exception applied to every variant in this
+run, so A0's synthesis and floorplan ran again with it, and the grade copied
+pins that the pin placer had put elsewhere for A0's changed netlist (103 of
+200, found later). The exception was then kept to the grade, and A0's
+netlist and pins are those of release 1.0 again. The late prediction registers raise the latest
 insertion from about 294 to 327 ps at SS, under the 350 ps cap. The run was
 judged at the tree and went on to routing as g1066-r3.
 

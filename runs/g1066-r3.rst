@@ -7,11 +7,15 @@ threads) and the full sign-off of the grade was run on the result with
 second build from the same inputs into another folder wrote the same
 synthesized netlist, placed DEF and routed DEF, byte for byte.
 
-Placement kept 61,014 cells here against 56,131 in g1066-r2. Synthesis gave
-40,290 cells both times and the settings were the same. The constraints file
-differed between the two runs only by the guard that keeps the ``scan_en``
-exception to the grade, and the netlist of g1066-r2 was not kept, so the
-cause of the difference was not found. Placement met the
+Placement kept 61,014 cells here against 56,131 in g1066-r2, from the same
+synthesized netlist and settings. The difference lies in the pins. In
+g1066-r2 the ``scan_en`` exception still applied to every variant, so A0's
+synthesis and floorplan were run again with it, and the pin placer put 103 of
+A0's 200 pins elsewhere for the changed netlist. The grade copied those pins.
+Rebuilt afterwards in a scratch folder with the constraints of g1066-r2,
+A0's netlist and pins came out so again, and the grade placed with A0's
+released pins gave 61,014 cells, as here. g1066-r2 therefore did not have
+A0's pins, and only this run's layout is the grade. Placement met the
 period with +50.7 ps under ideal clocks.
 
 .. code-block:: text
