@@ -98,4 +98,5 @@ CI
 The CI command (``.ci/run``, which calls ``make test``, now with the grade's
 placement and early sign-off) ran on a clean clone of commit 26ad494 with an
 empty environment and a new HOME, and passed in 16 minutes while the release
-run shared the machine.
+run shared the machine. It passed again in 13 minutes, alone on the machine,
+on a clean clone of commit fbf68d9, whose build inputs equal the release's.
