@@ -61,7 +61,7 @@ The speed grade is the frozen RTL synthesized and laid out anew for `clk` at 1,0
 | target (grade's limits) | measured on the speed grade | source |
 |---|---|---|
 | core clock 1,066.67 MHz, setup at SS with 5% OCV and 32 ps uncertainty | +31.4 ps worst setup slack, func at SS (flush to `u_queue.error_flush`) | sign-off slack |
-| hold at SS and FF, 10 ps uncertainty | +24.2 ps at SS, +3.0 ps at FF (func and shift) | sign-off slack |
+| hold at SS and FF, 10 ps uncertainty | +24.2 ps at SS in func and +7.0 ps in shift, +3.0 ps at FF in both | sign-off slack |
 | register clock 200 MHz, scan shift 100 MHz | met: shift setup +4.55 ns | sign-off slack |
 | signal transition at most 75 ps, clock 60 ps | no violation, worst pin 52.6 ps (the clock buffer of a pattern macro); clock pins at most 34.6 ps at TT | sign-off electrical and clocks |
 | port budgets (fetch 378, outputs 422, retire and flush 528, `rst_n` 500 ps, register 2.0 ns), crossings at most 0.9 ns | held; port registers of `clk` within 43.0 ps of their mean against 46.9 ps | sign-off sdc and clocks |
