@@ -101,6 +101,7 @@ signoff-a0: $(FLOW_OUT)/final.gds
 
 VIEWS_OUT ?= build/views
 VIEW_CORNERS := SS TT FF
+SHIFT_VIEW_CORNERS := SS FF
 
 # $(call view_session,VARIANT,DATABASE,SCRIPT,LOG,SETTINGS)
 view_session = mkdir -p $(VIEWS_OUT)/$(1) && \
@@ -115,7 +116,8 @@ define layout_views
 views: views-$(1)
 views-$(1): $(VIEWS_OUT)/$(1)/bonito_bpu.gds $(VIEWS_OUT)/$(1)/bonito_bpu.lef $(VIEWS_OUT)/$(1)/bonito_bpu.v \
   $(VIEWS_OUT)/$(1)/bonito_bpu_func.sdc $(VIEWS_OUT)/$(1)/bonito_bpu_shift.sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(1)/bonito_bpu_$(corner).lib $(VIEWS_OUT)/$(1)/bonito_bpu_$(corner).spef)
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(1)/bonito_bpu_$(corner).lib $(VIEWS_OUT)/$(1)/bonito_bpu_$(corner).spef) \
+  $(foreach corner,$(SHIFT_VIEW_CORNERS),$(VIEWS_OUT)/$(1)/bonito_bpu_shift_$(corner).lib)
 
 $(VIEWS_OUT)/$(1)/bonito_bpu.gds: $(3)
 	@mkdir -p $$(@D)
@@ -140,6 +142,9 @@ $(VIEWS_OUT)/$(1)/bonito_bpu_shift.sdc: $(2) $(SDC) flow/views.tcl $(foreach cor
 
 $(VIEWS_OUT)/$(1)/bonito_bpu_%.lib: $(2) $(SDC) flow/timing_view.tcl $(VIEWS_OUT)/$(1)/bonito_bpu_%.spef
 	$$(call view_session,$(1),$(2),flow/timing_view.tcl,timing_$$*,VIEW_CORNER=$$*)
+
+$(VIEWS_OUT)/$(1)/bonito_bpu_shift_%.lib: $(2) $(SDC) flow/timing_view.tcl $(VIEWS_OUT)/$(1)/bonito_bpu_%.spef
+	$$(call view_session,$(1),$(2),flow/timing_view.tcl,timing_shift_$$*,VIEW_CORNER=$$* VIEW_MODE=shift)
 endef
 
 $(eval $(call layout_views,a0,$(FLOW_OUT)/final.odb,$(FLOW_OUT)/final.gds,build/signoff/full))

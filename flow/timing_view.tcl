@@ -1,6 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 set view_corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEWS_DIR)
+set view_mode func
+if {[info exists ::env(VIEW_MODE)]} {
+  set view_mode $::env(VIEW_MODE)
+}
 
 # A session loads one corner only. With several loaded, the view writer gives
 # every corner the slow clock-to-output, which hides hold at the next level.
@@ -10,17 +14,26 @@ foreach file [liberty_files $view_corner] {
 read_db $::env(VIEWS_DB)
 read_spef $view_dir/${design}_$view_corner.spef
 
-# functional constraints without the input drivers
-set ::SIGNOFF_MODE func
+# constraints of the mode without the input drivers
+set ::SIGNOFF_MODE $view_mode
 set ::BPU_VIEWS 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# The shift constraints hold scan_en at 1, which would leave it without arcs.
+# It is freed here, so that the core can time its scan enable against the
+# flops and clock gates at the shift clocks.
+set model_name ${design}_$view_corner
+if {$view_mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set model_name ${design}_shift_$view_corner
+}
+
 # timing model
-set model $view_dir/${design}_$view_corner.lib
-write_timing_model -library_name ${design}_$view_corner -cell_name $design $model
-puts [format "views: %s Liberty written, without input drivers setup WNS %.1f ps, hold WNS %.1f ps" $view_corner \
+set model $view_dir/$model_name.lib
+write_timing_model -library_name $model_name -cell_name $design $model
+puts [format "views: %s Liberty written, without input drivers setup WNS %.1f ps, hold WNS %.1f ps" $model_name \
   [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
 # The model writer's setup search does not follow arcs that start at a cell
@@ -169,5 +182,5 @@ dict for {name shortfall} $raised {
   }
 }
 set inputs [llength [lsort -unique [lmap table $tables { dict get $table pin }]]]
-puts [format "views: %s Liberty setup raised to the layout's on %d of %d inputs%s" $view_corner [dict size $raised] $inputs \
+puts [format "views: %s Liberty setup raised to the layout's on %d of %d inputs%s" $model_name [dict size $raised] $inputs \
   [expr {$worst_pin eq "" ? "" : [format ", at most %.2f ps (%s)" [dict get $raised $worst_pin] $worst_pin]}]]

@@ -33,13 +33,24 @@ proc ps {seconds} {
   return [expr {1e12 * $seconds}]
 }
 
-# ports of the budgets that the timing model must carry: pattern, direction
-set port_groups {
-  fetch_*     input
-  retire_*    input
-  flush_*     input
-  fetch_ready output
-  pred_*      output
+# ports of the budgets that the timing model of each mode must carry: pattern, direction
+set mode_ports {
+  func {
+    fetch_*     input
+    retire_*    input
+    flush_*     input
+    fetch_ready output
+    pred_*      output
+  }
+  shift {
+    scan_in*    input
+    scan_en     input
+    scan_out*   output
+  }
+}
+set port_groups {}
+if {[dict exists $mode_ports $mode]} {
+  set port_groups [dict get $mode_ports $mode]
 }
 
 proc group_ports {pattern direction} {
@@ -52,19 +63,22 @@ proc group_ports {pattern direction} {
   return [lsort -dictionary $ports]
 }
 
-# The worst path at each port, relative to the clock edge at the clk port: how
-# long before the edge an input must be stable (setup) and how long after it
-# it must be held (hold), and when an output changes at the latest and the
-# earliest. Uncertainty is not part of the figures.
-proc port_figures {} {
+# The worst path at each port and clock, relative to the edge at the clock
+# port: how long before the edge an input must be stable (setup) and how long
+# after it it must be held (hold), and when an output changes at the latest and
+# the earliest. Inputs go by the clock that captures them and outputs by the
+# one that launches them, as the model's arcs do. Uncertainty is not part of
+# the figures.
+proc port_figures {groups} {
   set figures {}
-  foreach {pattern direction} $::port_groups {
+  foreach {pattern direction} $groups {
     foreach name [group_ports $pattern $direction] {
       set port [get_ports $name]
+      dict set figures $name {}
       foreach side {max min} {
-        set worst {}
         if {$direction eq "input"} {
           foreach end [find_timing_paths -from $port -path_delay $side] {
+            set clock [get_name [$end target_clk]]
             set start [ps [[lindex [$end points] 0] arrival]]
             set slack [ps [$end slack]]
             if {$side eq "max"} {
@@ -72,23 +86,37 @@ proc port_figures {} {
             } else {
               set value [expr {$start - $slack}]
             }
-            if {$worst eq "" || $value > $worst} {
-              set worst $value
+            if {![dict exists $figures $name $clock $side] || $value > [dict get $figures $name $clock $side]} {
+              dict set figures $name $clock $side $value
             }
           }
         } else {
           foreach end [find_timing_paths -to $port -path_delay $side] {
+            set clock [get_name [get_property $end startpoint_clock]]
             set value [ps [$end data_arrival_time]]
-            if {$worst eq "" || ($side eq "max" ? $value > $worst : $value < $worst)} {
-              set worst $value
+            if {![dict exists $figures $name $clock $side]
+                || ($side eq "max" ? $value > [dict get $figures $name $clock $side] : $value < [dict get $figures $name $clock $side])} {
+              dict set figures $name $clock $side $value
             }
           }
         }
-        dict set figures $name $side $worst
       }
     }
   }
   return $figures
+}
+
+# figures as "port clock side ps" lines
+proc write_figures {file figures} {
+  set stream [open $file w]
+  dict for {name clocks} $figures {
+    dict for {clock sides} $clocks {
+      dict for {side value} $sides {
+        puts $stream [list $name $clock $side $value]
+      }
+    }
+  }
+  close $stream
 }
 
 # SDC commands of the constraints, one line each, with continued lines joined
@@ -307,31 +335,33 @@ switch $step {
         "[llength $commands] commands, [llength $foreign] other than plain SDC[expr {[llength $foreign] ? ": [string range [lindex $foreign 0] 0 80]" : ""}]"
     }
 
-    # In func the ports are first timed as the Liberty was written, without
-    # input drivers and uncertainty. Both are added for the slack.
-    if {$mode eq "func"} {
-      set later {}
-      set first {}
-      foreach command $commands {
-        if {[command_name $command] in {set_driving_cell set_clock_uncertainty}} {
-          lappend later $command
-        } else {
-          lappend first $command
-        }
+    # The ports are first timed as the Liberty was written, without input
+    # drivers and uncertainty. Both are added for the slack.
+    set later {}
+    set first {}
+    foreach command $commands {
+      if {[command_name $command] in {set_driving_cell set_clock_uncertainty}} {
+        lappend later $command
+      } else {
+        lappend first $command
       }
-      write_commands $check_dir/bare_$view_corner.sdc $first
-      write_commands $check_dir/drivers_$view_corner.sdc $later
-      read_sdc $check_dir/bare_$view_corner.sdc
-      set figures [port_figures]
-      set stream [open $check_dir/ports_$view_corner.tsv w]
-      dict for {name sides} $figures {
-        puts $stream [list $name [dict get $sides max] [dict get $sides min]]
-      }
-      close $stream
-      read_sdc $check_dir/drivers_$view_corner.sdc
-    } else {
-      read_sdc $sdc
     }
+    write_commands $check_dir/bare_${mode}_$view_corner.sdc $first
+    write_commands $check_dir/drivers_${mode}_$view_corner.sdc $later
+    read_sdc $check_dir/bare_${mode}_$view_corner.sdc
+    set figures [port_figures $port_groups]
+
+    # The shift view frees scan_en from its case analysis, so it is timed
+    # here the same way, and the case analysis is put back for the slack.
+    if {$mode eq "shift"} {
+      set cases [lmap command $first { if {[command_name $command] ne "set_case_analysis"} continue; set command }]
+      write_commands $check_dir/cases_${mode}_$view_corner.sdc $cases
+      unset_case_analysis [get_ports scan_en]
+      set figures [dict merge $figures [port_figures {scan_en input}]]
+      read_sdc $check_dir/cases_${mode}_$view_corner.sdc
+    }
+    write_figures $check_dir/ports_${mode}_$view_corner.tsv $figures
+    read_sdc $check_dir/drivers_${mode}_$view_corner.sdc
 
     # slack against sign-off
     set signoff [signoff_slacks]
@@ -352,7 +382,8 @@ switch $step {
     # The Liberty view stands in a wrapper of its own, as at the next level.
     read_lef [lindex [lef_files] 0]
     read_lef $views/$design.lef
-    read_liberty $views/${design}_$view_corner.lib
+    set model_name [expr {$mode eq "func" ? "${design}_$view_corner" : "${design}_${mode}_$view_corner"}]
+    read_liberty $views/$model_name.lib
     set master [[ord::get_db] findMaster $design]
     set buses {}
     foreach mterm [$master getMTerms] {
@@ -375,7 +406,7 @@ switch $step {
       lappend declarations "  [dict get $directions $name] $range$name;"
       lappend connections ".$name\($name\)"
     }
-    set wrapper $check_dir/wrapper_$view_corner.v
+    set wrapper $check_dir/wrapper_${mode}_$view_corner.v
     set stream [open $wrapper w]
     puts $stream "module ${design}_wrapper ([join [dict keys $buses] {, }]);"
     puts $stream [join $declarations \n]
@@ -388,13 +419,13 @@ switch $step {
     # The clock, output loads and design-wide derates of the views, and port
     # delays of zero. The model's delay arcs carry no derate, because the next
     # level derates them as it does any cell, while its checks already do.
-    set commands [lmap command [sdc_commands $views/${design}_func.sdc] {
+    set commands [lmap command [sdc_commands $views/${design}_$mode.sdc] {
       if {[command_name $command] ni {create_clock set_propagated_clock set_load set_timing_derate}} continue
       if {[string match {*get_lib_cells*} $command]} continue
       set command
     }]
-    write_commands $check_dir/model_$view_corner.sdc $commands
-    read_sdc $check_dir/model_$view_corner.sdc
+    write_commands $check_dir/model_${mode}_$view_corner.sdc $commands
+    read_sdc $check_dir/model_${mode}_$view_corner.sdc
     foreach {pattern direction} $port_groups {
       set ports [get_ports [group_ports $pattern $direction]]
       if {$direction eq "input"} {
@@ -403,25 +434,22 @@ switch $step {
         set_output_delay 0 -clock clk $ports
       }
     }
-    set model [port_figures]
-    set stream [open $check_dir/model_$view_corner.tsv w]
-    dict for {name sides} $model {
-      puts $stream [list $name [dict get $sides max] [dict get $sides min]]
-    }
-    close $stream
+    set model [port_figures $port_groups]
+    write_figures $check_dir/model_${mode}_$view_corner.tsv $model
 
     # against the netlist, parasitics and constraints of the same corner
+    set label [expr {$mode eq "func" ? $view_corner : "$mode/$view_corner"}]
     set layout {}
-    set stream [open $check_dir/ports_$view_corner.tsv]
+    set stream [open $check_dir/ports_${mode}_$view_corner.tsv]
     foreach line [split [read $stream] \n] {
       if {$line eq ""} {
         continue
       }
-      if {[llength $line] != 3} {
-        result model/$view_corner 0 "unparsed line '$line' in ports_$view_corner.tsv"
+      if {[llength $line] != 4 || [lindex $line 2] ni {max min} || ![string is double -strict [lindex $line 3]]} {
+        result model/$label 0 "unparsed line '$line' in ports_${mode}_$view_corner.tsv"
         continue
       }
-      dict set layout [lindex $line 0] [dict create max [lindex $line 1] min [lindex $line 2]]
+      dict set layout {*}$line
     }
     close $stream
     foreach {pattern direction} $port_groups {
@@ -432,24 +460,39 @@ switch $step {
         set optimism ""
         set pessimism ""
         set unmatched {}
+        set untimed {}
         foreach name $names {
-          set layout_value [expr {[dict exists $layout $name $side] ? [dict get $layout $name $side] : ""}]
-          set model_value [dict get $model $name $side]
-          if {$layout_value eq "" || $model_value eq ""} {
-            if {$layout_value ne $model_value} {
-              lappend unmatched $name
+          set clocks {}
+          foreach figures [list $layout $model] {
+            if {[dict exists $figures $name]} {
+              lappend clocks {*}[dict keys [dict get $figures $name]]
             }
-            continue
           }
-          set ahead [expr {$sign * ($layout_value - $model_value)}]
-          if {$optimism eq "" || $ahead > [lindex $optimism 0]} {
-            set optimism [list $ahead $name $model_value $layout_value]
+          if {![llength $clocks]} {
+            lappend untimed $name
           }
-          if {$pessimism eq "" || -$ahead > [lindex $pessimism 0]} {
-            set pessimism [list [expr {-$ahead}] $name]
+          foreach clock [lsort -unique $clocks] {
+            set values [lmap figures [list $layout $model] {
+              expr {[dict exists $figures $name $clock $side] ? [dict get $figures $name $clock $side] : ""}
+            }]
+            lassign $values layout_value model_value
+            set where [expr {$clock eq "clk" ? $name : "$name ($clock)"}]
+            if {$layout_value eq "" || $model_value eq ""} {
+              if {$layout_value ne $model_value} {
+                lappend unmatched $where
+              }
+              continue
+            }
+            set ahead [expr {$sign * ($layout_value - $model_value)}]
+            if {$optimism eq "" || $ahead > [lindex $optimism 0]} {
+              set optimism [list $ahead $where $model_value $layout_value]
+            }
+            if {$pessimism eq "" || -$ahead > [lindex $pessimism 0]} {
+              set pessimism [list [expr {-$ahead}] $where]
+            }
           }
         }
-        set ok [expr {[llength $names] && ![llength $unmatched] && $optimism ne ""}]
+        set ok [expr {[llength $names] && ![llength $unmatched] && ![llength $untimed] && $optimism ne ""}]
         set text "[llength $names] ports"
         if {$optimism ne ""} {
           set ok [expr {$ok && [lindex $optimism 0] <= $model_optimism && [lindex $pessimism 0] <= $model_pessimism}]
@@ -459,7 +502,10 @@ switch $step {
         if {[llength $unmatched]} {
           append text ", timed on one side only: [lrange $unmatched 0 4]"
         }
-        result "$figure/$view_corner $pattern" $ok $text
+        if {[llength $untimed]} {
+          append text ", timed on neither side: [lrange $untimed 0 4]"
+        }
+        result "$figure/$label $pattern" $ok $text
       }
     }
   }

@@ -1,7 +1,8 @@
 VIEWS_CHECK_OUT ?= $(CHECKS_OUT)/views
 VIEWS_CASE_OUT ?= $(CHECKS_OUT)/views-case
 VIEW_CHECK_CORNERS := SS TT FF
-VIEW_CHECK_STEPS := abstract $(foreach corner,$(VIEW_CHECK_CORNERS),timing:func:$(corner) model:func:$(corner) timing:shift:$(corner))
+VIEW_CHECK_STEPS := abstract $(foreach corner,$(VIEW_CHECK_CORNERS),timing:func:$(corner) model:func:$(corner) timing:shift:$(corner) \
+  $(if $(filter $(corner),$(SHIFT_VIEW_CORNERS)),model:shift:$(corner)))
 
 .PHONY: check-views check-views-case
 
@@ -86,7 +87,7 @@ endef
 # Each part of the check must fail on its own bad input. The parasitics of B0
 # read against the A0 netlist are the stale view that a wrong copy would give.
 # A Liberty setup arc 2 ps short of the layout must fail and one 2 ps over it
-# must pass.
+# must pass, and a scan input arc 2 ps short must fail in the shift Liberty.
 check-views-case: views-a0 views-b0
 	@$(call view_case,pin,bonito_bpu.lef,tests/cases/views_pin_moved.awk,abstract,^FAIL  lef-pin-shapes)
 	@$(call view_case,supply,bonito_bpu.lef,tests/cases/views_supply_moved.awk,match,^FAIL  match-supply-pins)
@@ -96,3 +97,4 @@ check-views-case: views-a0 views-b0
 	@$(call view_case,late-setup,bonito_bpu_SS.lib,tests/cases/views_late_setup.awk,timing:func:SS model:func:SS,^FAIL  setup/SS fetch_)
 	@$(call view_case,optimistic-setup,bonito_bpu_SS.lib,tests/cases/views_optimistic_setup.awk,timing:func:SS model:func:SS,^FAIL  setup/SS retire_)
 	@$(call view_case_passes,pessimistic-setup,bonito_bpu_SS.lib,tests/cases/views_pessimistic_setup.awk,timing:func:SS model:func:SS,^pass  setup/SS retire_)
+	@$(call view_case,shift-optimistic-setup,bonito_bpu_shift_SS.lib,tests/cases/views_shift_optimistic_setup.awk,timing:shift:SS model:shift:SS,^FAIL  setup/shift/SS scan_in)
