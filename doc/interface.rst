@@ -390,8 +390,8 @@ Every access is performed once in the ``clk`` domain. A transfer needs ``reg_rst
    * - 0x000
      - ID
      - RO
-     - 0x4250_5501
-     - block identifier 0x425055, revision 0x01
+     - 0x4250_5501 (A0, B0), 0x4250_5502 (C0)
+     - block identifier 0x425055, revision in bits 7:0
    * - 0x001
      - CTRL
      - RW
@@ -427,8 +427,44 @@ Every access is performed once in the ``clk`` domain. A transfer needs ``reg_rst
      - RO
      - 0
      - legal retirements
+   * - 0x008
+     - FREEZE
+     - RW
+     - 0
+     - C0 only: bit 0 freezes the four counters
 
-Unlisted bits read zero. Other addresses read zero, ignore writes and are acknowledged. The counters are 32 bits wide and wrap. An error event wins over a clear of the same ERROR bit in the same cycle. A read returns the value of some cycle between the request and the acknowledge, so counts and STATUS are exact only when the block is idle. CTRL must be written while no request, retirement or flush is in flight, because a block in flight may see either value.
+Unlisted bits read zero. Other addresses read zero, ignore writes and are acknowledged. On A0 and B0 that includes 0x008, so software that runs on both can test the revision in ID before it relies on FREEZE. The counters are 32 bits wide and wrap. An error event wins over a clear of the same ERROR bit in the same cycle. A read returns the value of some cycle between the request and the acknowledge, so counts and STATUS are exact only when the block is idle or the counters are frozen. CTRL must be written while no request, retirement or flush is in flight, because a block in flight may see either value.
+
+Event counters
+~~~~~~~~~~~~~~
+
+A counter takes each of its events a fixed number of cycles after the event's cycle, and its value in cycle *d* counts the events that it took before cycle *d*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - event in cycle *c*
+     - taken in cycle
+   * - LOOKUPS
+     - request accepted (``fetch_valid`` and ``fetch_ready`` high)
+     - *c* + 2
+   * - FLUSHES
+     - legal flush
+     - *c* + 2
+   * - OVERRIDES
+     - ``pred_valid`` high with any ``pred_loop`` bit set
+     - *c* + 1
+   * - TRAININGS
+     - legal retirement
+     - *c* + 2
+
+Counter freeze (C0)
+~~~~~~~~~~~~~~~~~~~
+
+While FREEZE bit 0 is 1, no counter changes, and the events that the counters take in those cycles are never counted. Every FREEZE write takes effect in one cycle *f* inside its window, from the first cycle in which ``reg_req`` is high to the cycle in which ``reg_ack`` rises. FREEZE holds its new value from cycle *f* on, and *f* is the same cycle for all four counters. So a counter frozen by a write with cycle *f* holds the events that it took before *f*, and after an unfreeze with cycle *u* it counts again the events that it takes from *u* on.
+
+FREEZE may be written at any time, also while requests, retirements and flushes are in flight. Its other bits ignore writes and read zero. ``rst_n`` clears it with the other registers. A typical sequence writes 1 to FREEZE, reads the four counters, which are then consistent with one another, and writes 0.
 
 Scan
 ----
