@@ -34,12 +34,16 @@ equiv: $(SYNTH_OUT)/bonito_bpu.v
 equiv-placed: $(PLACED_NETLIST)
 	tools/equiv.sh placed $< $(EQUIV_OUT)/placed $(QUEUE_DEPTH) $(THREADS) $(RTL_FILES)
 
-# the routed netlists of both revisions and the speed grade, which the
-# sign-off's RTL comparison leaves partly to random cycles
-equiv-final: build/flow/final.v build/b0/final.v build/g1066/final.v
+# the routed netlists of both revisions, the speed grade and C0, which the
+# sign-off's RTL comparison leaves partly to random cycles; C0 against its
+# patched RTL
+C0_RTL_FILES = $(filter-out %/macros/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design_c0.json))
+
+equiv-final: build/flow/final.v build/b0/final.v build/g1066/final.v build/c0/final.v
 	tools/equiv.sh placed build/flow/final.v $(EQUIV_OUT)/final-a0 $(QUEUE_DEPTH) $(THREADS) $(RTL_FILES)
 	tools/equiv.sh placed build/b0/final.v $(EQUIV_OUT)/final-b0 $(QUEUE_DEPTH) $(THREADS) $(RTL_FILES)
 	tools/equiv.sh placed build/g1066/final.v $(EQUIV_OUT)/final-1066 $(QUEUE_DEPTH) $(THREADS) $(RTL_FILES)
+	tools/equiv.sh placed build/c0/final.v $(EQUIV_OUT)/final-c0 $(QUEUE_DEPTH) $(THREADS) $(C0_RTL_FILES)
 
 # The equivalence job must reject a netlist with one AND gate turned into an OR.
 equiv-selftest: $(SYNTH_OUT)/bonito_bpu.v
