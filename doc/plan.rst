@@ -541,3 +541,33 @@ The macros keep A0's places. The pattern loop had +44.5 ps on A0's layout at the
 The grade signs off with +31.4 ps of setup at SS and +3.0 ps of hold at FF (run g1066-r3). The late capture is bounded by the spread that the port registers may have around their mean (5% of the period, 46.9 ps), of which the prediction registers use 43.0 ps at SS, so it can give little more.
 
 The remaining levers are not needed at the grade. If a later grade shrinks the period again, the flush path is the first to come back: clearing the prediction on ``flush_valid`` alone would take the 38-way select by ``flush_qid`` (about 150 ps) off it, at the cost of clearing the prediction also for a flush outside the queue, which the interface specification must then allow. It is an RTL change and is not made here.
+
+C0 stepping
+-----------
+
+C0 adds the counter freeze (FREEZE at 0x008, interface specification, Counter freeze) as a functional ECO on B0's routed database. The RTL change and the bench change are patches in ``eco/``, which make applies to copies under ``build/c0-src``, so that A0, B0 and the grade still build from the frozen RTL. C0 is timed with B0's constraints and signed off with its own configuration and locked limits (``signoff/bonito_bpu_c0.toml``).
+
+The new register is bit 0 of FREEZE, loaded from the held request field of write-data bit 0, which B0 already has, so no ``reg_clk`` flop and no port load are added. The freeze takes effect as an event is registered: ``event_*_q`` drop the event when FREEZE will be 1 in the next cycle, and the counters themselves are left as they are. The read data gains the revision bit and FREEZE's read at 0x008.
+
+No tool computes a functional patch, so ``flow/eco_patch.py`` derives one from B0's routed netlist and the synthesized C0 netlist. It finds the registers of ``u_registers`` whose next state differs, copies their new cones into B0 down to nets that are equal in both netlists, removes the gates that are left without load, and proves the patched netlist equal to C0's at every register of ``u_registers`` with a SAT solver. The ECO script (``flow/eco_c0.tcl``) then applies the patch to the routed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - step
+     - rule
+   * - placement
+     - B0 has no spare cells. B0's cells are locked, the fill is removed, and each new cell goes to the centroid of its connections and is legalized into free sites. No B0 cell moves.
+   * - clock
+     - the FREEZE register is clocked from the leaf that clocks CTRL (``clknet_leaf_23_clk``), which adds one sink to the frozen tree
+   * - scan
+     - the register is stitched behind the nearest ``clk`` flop on the same leaf, so that shift hold sees no skew, and never into chain 7's ``reg_clk`` segment ahead of the lockup latch
+   * - routing
+     - only nets whose pins changed are routed again, incrementally, and the fill is placed again
+   * - repair
+     - a second round repairs transition and hold from the layout's own extraction, with a hold margin of 4 ps, under the 5.0 ps that B0's own paths keep at FF, so that only the patch's paths are touched
+   * - budget
+     - at most 0.5% of B0's 56,758 instances added, removed or resized, none moved; a patch over the budget stops the script before routing
+
+The change figures, the wires changed by layer and the timing are recorded in the run record of C0.

@@ -113,8 +113,8 @@ foreach check_corner $check_corners {
 set headroom [expr {[dict size $slow_nets] + [dict size $short_endpoints]}]
 set budget [expr {0.04 * $instances}]
 set routed [expr {$routed_nets > 0.9 * [llength [$block getNets]]}]
-if {$variant eq "1066"} {
-  puts [format "note  %-14s %d nets over %.0f ps and %d hold endpoints under %.0f ps, not applicable to the grade" \
+if {$variant ne "a0"} {
+  puts [format "note  %-14s %d nets over %.0f ps and %d hold endpoints under %.0f ps, kept for B0 on A0 only" \
     b0-headroom [dict size $slow_nets] $b0_slew [dict size $short_endpoints] $b0_hold_slack]
 } else {
   result b0-headroom [expr {$routed && $headroom <= $budget / 2}] \
