@@ -1,5 +1,6 @@
 #!/bin/bash
 # usage: tools/equiv.sh synth|placed NETLIST OUT_DIR QUEUE_DEPTH THREADS RTL_FILES..
+#        tools/equiv.sh netlist NETLIST OUT_DIR QUEUE_DEPTH THREADS GOLDEN_NETLIST
 set -euo pipefail
 
 kind=$1
@@ -50,6 +51,12 @@ if [ "$kind" = synth ]; then
   cp "$netlist" in/netlist.v
   cp -r "$(dirname "$netlist")/stages" in/stages
   hints="hints: ['in/stages']"
+elif [ "$kind" = netlist ]; then
+  # A routed netlist against the synthesized one, whose scan_out is tied low.
+  python3 "$tools_dir/remove_port.py" scan_out < $rtl_files > in/reference.v
+  echo "/* no boxes beyond the libraries */" > in/reference.v.boxes
+  python3 "$tools_dir/remove_port.py" scan_out < "$netlist" > in/netlist.v
+  constants="constants: {scan_en: 0}"
 else
   # Once the chains are stitched, scan_out carries the chain ends, which the RTL
   # ties low, so the port is taken off both designs and scan_en is held at 0.
