@@ -105,12 +105,13 @@ SHIFT_VIEW_CORNERS := SS FF
 
 # $(call view_session,VARIANT,DATABASE,SCRIPT,LOG,SETTINGS)
 view_session = mkdir -p $(VIEWS_OUT)/$(1) && \
-  VIEWS_DB=$(abspath $(2)) VIEWS_DIR=$(abspath $(VIEWS_OUT)/$(1)) BPU_VARIANT=$(1) $(5) \
+  VIEWS_DB=$(abspath $(2)) VIEWS_DIR=$(abspath $(VIEWS_OUT)/$(1)) BPU_VARIANT=$(or $(VIEW_VARIANT_$(1)),$(1)) $(5) \
   $(PNR) -exit $(3) > $(VIEWS_OUT)/$(1)/$(4).log 2>&1 || { tail -20 $(VIEWS_OUT)/$(1)/$(4).log; exit 1; }
 
 # $(call layout_views,VARIANT,DATABASE,GDS,SIGNOFF_OUT) defines views-VARIANT, which
 # writes the hand-off views of that layout into $(VIEWS_OUT)/VARIANT. The view
-# sessions read the constraints of BPU_VARIANT=VARIANT.
+# sessions read the constraints of BPU_VARIANT=VARIANT, or of VIEW_VARIANT_VARIANT
+# where it is set.
 define layout_views
 .PHONY: views-$(1)
 views: views-$(1)

@@ -2,13 +2,17 @@
 SIGNOFF_CONFIG := signoff/bonito_bpu.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test test-function test-flow test-early test-grade
+.PHONY: test test-function test-c0 test-flow test-early test-grade
 
-test: test-function test-flow test-early test-grade
+test: test-function test-c0 test-flow test-early test-grade
 
 # bench on the RTL, coverage and mutants
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/test-function
+
+# the C0 bench, coverage and mutants on the patched RTL
+test-c0: c0-src
+	signoff run signoff/bonito_bpu_c0.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/test-function-c0
 
 # flow through placement, equivalence of the placed netlist, floorplan and scan targets
 test-flow: place equiv-placed equiv-selftest check

@@ -32,17 +32,38 @@ $(C0_SRC)/tb.patched: eco/c0_tb.patch $(wildcard tb/*.sv)
 
 $(filter $(C0_SRC)/rtl/%,$(C0_RTL)): $(C0_SRC)/rtl.patched ;
 
-$(C0_SYNTH_OUT)/done: $(C0_SRC)/rtl.patched design_c0.json $(SDC) tools/synth.tcl
+# Each C0 stage runs again only when the checksum of its inputs changes, as
+# the flow's stages do.
+C0_SYNTH_INPUTS = $(filter-out %/macros/%,$(C0_RTL)) $(SDC) tools/synth.tcl
+C0_PATCH_INPUTS = $(B0_OUT)/final.v $(C0_SYNTH_OUT)/bonito_bpu.v flow/eco_patch.py
+C0_ECO_INPUTS = $(C0_START) $(B0_OUT)/final.spef $(C0_OUT)/patch.tcl $(SDC) flow/common.tcl flow/eco_c0.tcl flow/settings/c0/eco.tcl
+
+# $(call c0_sum,FILE,INPUTS)
+define c0_sum
+@mkdir -p $(dir $(1))
+@md5sum $(2) > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(C0_SYNTH_OUT)/inputs.sum: $(C0_SRC)/rtl.patched FORCE
+	$(call c0_sum,$@,$(C0_SYNTH_INPUTS))
+
+$(C0_SYNTH_OUT)/done: $(C0_SYNTH_OUT)/inputs.sum
 	$(MAKE) --no-print-directory synth DESIGN_JSON=design_c0.json SYNTH_OUT=$(C0_SYNTH_OUT)
 	touch $@
 
-# the patch between B0's synthesized netlist and C0's
-$(C0_OUT)/patch.tcl: $(B0_OUT)/final.v $(C0_SYNTH_OUT)/done flow/eco_patch.py
-	@mkdir -p $(C0_OUT)
+# the patch between B0's routed netlist and C0's synthesized one
+$(C0_OUT)/patch.sum: $(B0_OUT)/final.v $(C0_SYNTH_OUT)/done FORCE
+	$(call c0_sum,$@,$(C0_PATCH_INPUTS))
+
+$(C0_OUT)/patch.tcl: $(C0_OUT)/patch.sum
 	python3 flow/eco_patch.py $(B0_OUT)/final.v $(C0_SYNTH_OUT)/bonito_bpu.v $(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	  $@ $(C0_OUT)/patch.rpt $(C0_SCOPE)
 
-$(C0_OUT)/final.odb: $(C0_START) $(C0_OUT)/patch.tcl $(SDC) flow/common.tcl flow/eco_c0.tcl flow/settings/c0/eco.tcl
+$(C0_OUT)/eco.sum: $(C0_START) $(C0_OUT)/patch.tcl FORCE
+	$(call c0_sum,$@,$(C0_ECO_INPUTS))
+
+$(C0_OUT)/final.odb: $(C0_OUT)/eco.sum
 	@test -n "$(PNR)" || { echo "PNR is not set: $(TOOLS_MK) is missing"; exit 1; }
 	C0_START=$(abspath $(C0_START)) C0_START_SPEF=$(abspath $(B0_OUT)/final.spef) C0_PATCH=$(abspath $(C0_OUT)/patch.tcl) \
 	  FLOW_OUT=$(abspath $(C0_OUT)) $(PNR) -exit flow/eco_c0.tcl > $(C0_OUT)/eco.log 2>&1 || { tail -20 $(C0_OUT)/eco.log; exit 1; }
@@ -66,6 +87,8 @@ checks-c0: $(C0_OUT)/final.gds $(C0_SRC)/rtl.patched
 	BPU_VARIANT=b0 $(MAKE) --no-print-directory CHECK_FLOW=$(C0_OUT) CHECKS_OUT=build/checks/c0 CHECK_RTL="$(C0_RTL)" \
 	  check-scan check-reset-x check-clock check-targets
 
+# C0's views carry B0's constraints
+VIEW_VARIANT_c0 := b0
 $(eval $(call layout_views,c0,$(C0_OUT)/final.odb,$(C0_OUT)/final.gds,$(C0_SIGNOFF_OUT)))
 $(eval $(call view_checks,c0,$(C0_OUT)/final.def,$(C0_SIGNOFF_OUT)/report.json,a0))
 
@@ -89,3 +112,6 @@ check-c0-patch-case: $(B0_OUT)/final.v $(C0_SYNTH_OUT)/done flow/eco_patch.py
 	  $(C0_SYNTH_OUT)/bonito_bpu.v $(FLOW_HOME)/platforms/asap7/lib/NLDM $(C0_OUT)/case-patch/patch.tcl $(C0_OUT)/case-patch/patch.rpt $(C0_SCOPE),$(C0_OUT)/case-patch/run.log,FAIL. [0-9]+ endpoints differ,the first changed endpoint left unpatched)
 
 checks: check-c0-patch-case
+
+include scripts/c0_checks.mk
+checks: check-c0-freeze-case
