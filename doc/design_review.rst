@@ -195,6 +195,40 @@ The plan for the 1,066.67 MHz speed grade was reviewed before its first layout, 
      - The run records give the worst setup slack of each class of path for A0 (from the release run of release 1.0) and for each grade run (``scripts/path_classes.py``).
      - run records g1066-r0 and g1066-r3
 
+C0 stepping
+-----------
+
+The findings below concern the plan for the C0 stepping and the views of release 1.1. Each is answered by a run, a check or a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 36 20
+
+   * - finding
+     - case
+     - answer
+     - where
+   * - C1
+     - As CTRL bit 3, the freeze would need the held request field of write-data bit 3, which B0 does not have, and so a new ``reg_clk`` flop and port load that the budget and the crossing bound do not allow.
+     - FREEZE is bit 0 of a register of its own at 0x008, loaded from the held field of write-data bit 0, which B0 has. The patch adds no ``reg_clk`` flop and no port load.
+     - sign-off ``equiv``, ``rtl``, ``crossings`` and ``sdc`` of run c0-r1
+   * - C2
+     - A flop stitched by distance alone could land ahead of chain 7's lockup latch and mix the two clocks' segments.
+     - The ECO stitches the FREEZE register behind a ``clk`` flop on its own clock leaf. It went into chain 0, which now holds 1,227 flops.
+     - sign-off hold in ``shift`` at FF, ``make checks-c0`` (scan shift through all eight chains)
+   * - C3
+     - A check with one window for each counter passes a counter that is frozen a cycle late.
+     - The interface specification gives one freeze cycle for all four counters and the counters' event latencies. The freeze run looks for one cycle inside the write's window that explains all four frozen counts, and a copy of the RTL in which one counter freezes a cycle late must fail it.
+     - bench run ``freeze``, ``make check-c0-freeze-case``
+   * - C4
+     - As CTRL bit 3, a freeze write would rewrite the other CTRL bits.
+     - Answered by C1: FREEZE is written alone and may be written at any time.
+     - bench run ``freeze``
+   * - V4
+     - The Liberty views have no shift-mode arcs, so the core cannot time its scan connection to the block.
+     - Every layout gets a shift-mode Liberty at SS and FF, written with ``scan_en`` free, and the view check compares its scan ports and ``scan_en`` with the layout, one-sided as for the functional views. The functional Liberty files are written as before.
+     - ``make check-views``, integration notes (Hand-off views)
+
 Checked without a finding
 -------------------------
 

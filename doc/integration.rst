@@ -1,12 +1,12 @@
 Bonito-BPU integration notes
 ============================
 
-Bonito-BPU (``bonito_bpu``) is delivered to core integration as a hard block on M1 to M7 in ASAP7, one copy per performance core. The die is 182.736 × 114.48 µm, as the LEF gives it. Two revisions are delivered at 937.5 MHz. A0 is closed at the base limits, and B0 is an ECO of the routed A0 at tighter hold uncertainty and transition limits. B0 keeps the outline, pins, supply grid, clock tree and macros of A0 and changes only a few percent of the cells, so both revisions fit the same place in the core. The speed grade ``bonito_bpu_1066`` is a layout of the same RTL for a core clock of 1,066.67 MHz, with A0's outline and pins, and fits the same place (section Speed grade 1066). Port and register behaviour is defined in the interface specification, and the design in the implementation plan.
+Bonito-BPU (``bonito_bpu``) is delivered to core integration as a hard block on M1 to M7 in ASAP7, one copy per performance core. The die is 182.736 × 114.48 µm, as the LEF gives it. Two revisions are delivered at 937.5 MHz. A0 is closed at the base limits, and B0 is an ECO of the routed A0 at tighter hold uncertainty and transition limits. B0 keeps the outline, pins, supply grid, clock tree and macros of A0 and changes only a few percent of the cells, so both revisions fit the same place in the core. The C0 stepping adds a counter freeze as a functional ECO of the routed B0, with B0's limits and LEF (section C0 stepping). The speed grade ``bonito_bpu_1066`` is a layout of the same RTL as A0 and B0 for a core clock of 1,066.67 MHz, with A0's outline and pins, and fits the same place (section Speed grade 1066). Port and register behaviour is defined in the interface specification, and the design in the implementation plan.
 
 Hand-off views
 --------------
 
-Each view is written by make from the committed RTL, constraints and flow scripts, for A0 into ``build/views/a0``, for B0 into ``build/views/b0`` and for the speed grade into ``build/views/1066``. No view is committed. ``make signoff`` builds the three layouts, signs them off and then builds and checks the views, and ``make views`` alone rebuilds them once the sign-off runs have written their parasitics.
+Each view is written by make from the committed RTL, patches, constraints and flow scripts, for A0 into ``build/views/a0``, for B0 into ``build/views/b0``, for C0 into ``build/views/c0`` and for the speed grade into ``build/views/1066``. No view is committed. ``make signoff`` builds the four layouts, signs them off and then builds and checks the views, and ``make views`` alone rebuilds them once the sign-off runs have written their parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +246,7 @@ The block contains twelve register-file macros: six ``fakeregfile_128x64``, two 
 Test
 ----
 
-``scan_en`` must be held at 0 in functional operation. It drives the scan enable of the flops and the test enable of the clock gates. The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and are shifted with ``scan_en`` at 1 and both clocks at 100 MHz, with 3.0 ns input and output delays. The chains are the same in A0 and B0.
+``scan_en`` must be held at 0 in functional operation. It drives the scan enable of the flops and the test enable of the clock gates. The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and are shifted with ``scan_en`` at 1 and both clocks at 100 MHz, with 3.0 ns input and output delays. The chains are the same in A0 and B0; C0 adds one flop to chain 0 (section C0 stepping).
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +268,37 @@ B0 revision
 -----------
 
 B0 is an ECO of the routed A0 that adds 934 buffers (930 for hold and 4 for transition) and changes nothing else: no cell is moved, resized or removed, and the outline, pins, supply grid, clock tree, macros and scan chains are those of A0. The LEF of A0 therefore serves B0 unchanged. The netlist, the SPEF, the Liberty at each corner and the GDS must be taken again for B0, and the SDC views carry B0's constraints (10 ps hold uncertainty and 75 ps transition). The power and the clock arrivals above are the same for both revisions within 0.1%.
+
+C0 stepping
+-----------
+
+C0 is an ECO of the routed B0 that adds the counter freeze. Software sees FREEZE at register address 0x008 and revision 0x02 in the ID register (0x4250_5502). A write of 1 to FREEZE stops the four event counters in one cycle inside the write's request-to-acknowledge window, the same cycle for all four, so the counters read while it is 1 are consistent with one another. FREEZE may be written at any time, also with traffic running, and ``rst_n`` clears it. On A0 and B0, 0x008 reads zero and ignores writes, so software that runs on every revision reads the revision in ID before it relies on FREEZE. The interface specification (Counter freeze) gives the exact behaviour.
+
+The ECO adds 58 cells (the FREEZE register, 39 logic cells of the patch and 18 buffers for transition) and removes 16 cells of the changed read-data and event logic. No cell of B0 moves or changes size, and the outline, pins, supply grid, macros and clock tree are B0's, but for the FREEZE register as one more sink of the leaf that clocks CTRL. 147 signal nets were routed again, on every layer from M1 to M7. The LEF of A0 serves C0 unchanged, which ``make check-views`` checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - view
+     - files
+     - change against B0
+   * - LEF
+     - ``bonito_bpu.lef``
+     - none, equal to A0's and B0's
+   * - GDS, netlist
+     - ``bonito_bpu.gds``, ``bonito_bpu.v``
+     - new, 56,800 cells
+   * - Liberty, SPEF
+     - ``bonito_bpu_SS.lib``, ``_TT``, ``_FF``; ``bonito_bpu_shift_SS.lib``, ``_shift_FF``; ``bonito_bpu_SS.spef``, ``_TT``, ``_FF``
+     - new, from C0's sign-off run
+   * - SDC
+     - ``bonito_bpu_func.sdc``, ``bonito_bpu_shift.sdc``
+     - B0's constraints, written again from C0's layout
+
+The port budgets, clock arrivals and crossing bound are B0's. The FREEZE register is clocked like the other counter registers, and the insertion at every flop and macro clock pin of C0 lies between 104 and 291 ps at SS by the project's own check on the routed layout (350 ps allowed). The register is stitched into chain 0 behind ``u_registers.flushes[6]``, so chain 0 holds 1,227 flops on C0, and because its scan flop adds one inversion, chain 0 delivers the complement of the bits shifted in. Chains 1 to 7 are those of B0.
+
+Power on the sustained workload at TT, from the sign-off's power run of C0 (run c0-r1), is 82.4 mW, as B0's within 0.1%, and the static IR drop is 1.49% on VDD and 1.58% on VSS.
 
 Speed grade 1066
 ----------------

@@ -77,7 +77,7 @@ $(C0_OUT)/final.gds: $(C0_OUT)/final.odb flow/gds.py
 
 # signal wiring changed against B0, by layer
 $(C0_OUT)/wire_changes.rpt: $(B0_OUT)/final.def $(C0_OUT)/final.def scripts/wire_changes.py
-	python3 scripts/wire_changes.py $(B0_OUT)/final.def $(C0_OUT)/final.def $@
+	python3 scripts/wire_changes.py $(B0_OUT)/final.def $(C0_OUT)/final.def $@ $(C0_OUT)/wire_changes.nets
 
 signoff-c0: $(C0_OUT)/final.gds $(C0_OUT)/wire_changes.rpt $(C0_SYNTH_OUT)/done $(B0_OUT)/final.def
 	signoff run signoff/bonito_bpu_c0.toml --out $(C0_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
@@ -93,9 +93,9 @@ $(eval $(call layout_views,c0,$(C0_OUT)/final.odb,$(C0_OUT)/final.gds,$(C0_SIGNO
 $(eval $(call view_checks,c0,$(C0_OUT)/final.def,$(C0_SIGNOFF_OUT)/report.json,a0))
 
 routed-picture-c0: doc/images/routed_c0.png
-doc/images/routed_c0.png: $(C0_OUT)/final.def flow/routed_picture.py
+doc/images/routed_c0.png: $(C0_OUT)/final.def $(C0_OUT)/wire_changes.rpt flow/routed_picture.py
 	@mkdir -p $(@D)
-	DEF=$(C0_OUT)/final.def PICTURE=$@ klayout -zz -r flow/routed_picture.py
+	DEF=$(C0_OUT)/final.def CHANGED_NETS=$(C0_OUT)/wire_changes.nets PICTURE=$@ klayout -zz -r flow/routed_picture.py
 
 # the ECO must stop on a patch over its budget
 check-c0-case: $(C0_START) $(C0_OUT)/patch.tcl

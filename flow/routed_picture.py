@@ -41,9 +41,14 @@ for line in open(os.environ["DEF"]):
         if "NONDEFAULTRULE" in line:
             trunk_nets.add(net)
 
+# nets of an ECO, drawn over the rest
+changed_nets = set()
+if os.environ.get("CHANGED_NETS"):
+    changed_nets = set(open(os.environ["CHANGED_NETS"]).read().split())
+
 # sort the wires. pins and the trunk are widened to a few pixels, because
 # they are narrower than the 0.23 um pixel of the picture
-groups = ["signal", "macro", "VSS", "VDD", "trunk", "pin", "die"]
+groups = ["signal", "macro", "VSS", "VDD", "trunk", "changed", "pin", "die"]
 layers = {name: layout.layer(200 + index, 0) for index, name in enumerate(groups)}
 for name, index in layer_names.items():
     metal = re.fullmatch(r"M(\d)(\.PIN)?", name)
@@ -57,6 +62,8 @@ for name, index in layer_names.items():
         elif metal.group(2):
             group = "trunk" if net in clock_nets else "pin"
             top.shapes(layers[group]).insert(shape.bbox().enlarged(500))
+        elif net in changed_nets:
+            top.shapes(layers["changed"]).insert(shape.polygon.sized(250))
         elif net in trunk_nets:
             top.shapes(layers["trunk"]).insert(shape.polygon.sized(350))
         elif net:
@@ -79,6 +86,7 @@ colours = {
     "VSS": 0x7f9fe0,
     "VDD": 0xe88484,
     "trunk": 0x00a000,
+    "changed": 0xff6a00,
     "pin": 0x000000,
     "die": 0x000000,
 }

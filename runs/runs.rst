@@ -285,3 +285,37 @@ is a reading of A0's layout, and its figures are the sign-off's.
      - 65,428
      - 8,562.7
      - 57.1%
+
+C0 stepping
+-----------
+
+Run c0-r1 is the C0 ECO on B0's routed layout, rebuilt from the frozen RTL,
+with the patched RTL and bench of ``eco/`` and B0's limits. Its figures are
+taken on the routed layout with the flow's own extraction, and the sign-off
+figures are in its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow state
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS (SS / FF)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - utilization
+   * - c0-r1
+     - C0 ECO on the B0 of b0-r3: 58 cells added, 16 removed
+     - full sign-off, PASS
+     - +41.2
+     - 0
+     - +16.8 / +5.0
+     - n/a
+     - 0
+     - 56,800
+     - 7,967.4
+     - 54.0%

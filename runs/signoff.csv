@@ -52,3 +52,22 @@ bonito_bpu_1066,setup_slack_ns,0.031433
 bonito_bpu_1066,synth_cells,40290
 bonito_bpu_1066,timed_endpoints,42248
 bonito_bpu_1066,wire_length_um,373446
+bonito_bpu_c0,bench_direction_latency,5
+bonito_bpu_c0,bench_lookups_per_cycle,1
+bonito_bpu_c0,bench_one_block_lookups_per_cycle,1
+bonito_bpu_c0,bench_one_block_trainings_per_cycle,1
+bonito_bpu_c0,c0_changed_pct,0.130378
+bonito_bpu_c0,c0_moved_cells,0
+bonito_bpu_c0,cell_area_um2,7967.45
+bonito_bpu_c0,core_area_um2,19654.3
+bonito_bpu_c0,die_area_um2,20919.6
+bonito_bpu_c0,excepted_endpoints,100
+bonito_bpu_c0,exceptions,7
+bonito_bpu_c0,hold_slack_ns,0.005064
+bonito_bpu_c0,max_delays_ns,1
+bonito_bpu_c0,period_ns,1.06667
+bonito_bpu_c0,power_mw,82.4487
+bonito_bpu_c0,setup_slack_ns,0.084982
+bonito_bpu_c0,synth_cells,40309
+bonito_bpu_c0,timed_endpoints,42252
+bonito_bpu_c0,wire_length_um,361213

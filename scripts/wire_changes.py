@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Signal wiring that changed between two routed DEFs, by layer.
 
-usage: wire_changes.py START.def FINAL.def REPORT
+usage: wire_changes.py START.def FINAL.def REPORT [NETS]
 """
 import re
 import sys
@@ -34,7 +34,7 @@ def routed_nets(path):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         sys.exit(__doc__)
     start = routed_nets(sys.argv[1])
     final = routed_nets(sys.argv[2])
@@ -52,6 +52,9 @@ def main():
         for layer in layers:
             stream.write(f"{layer:6} {len(changed[layer])}\n")
         stream.write(f"nets with changed wiring: {len(nets)}\n")
+    if len(sys.argv) == 5:
+        with open(sys.argv[4], "w") as stream:
+            stream.write("\n".join(sorted(nets)) + "\n")
     print(f"wire-changes: {len(nets)} nets on {', '.join(layers) if layers else 'no layer'}")
 
 

@@ -54,6 +54,26 @@ The B0 stepping tightens hold uncertainty to 10 ps and signal transition to 75 p
 
 The B0 limits reach the timing checks through the constraints' b0 variant (`BPU_VARIANT`). The locked limits bind the A0 figures, and a clock entry after a locked one does not bind, so the sign-off's own check of the constraints holds them to 5 ps and 100 ps. Most of the 934 buffers are hold margin: A0 already met both B0 limits but for three nets just over 75 ps.
 
+### C0
+
+The C0 stepping adds the counter freeze, FREEZE at 0x008, and revision 0x02. It is a functional ECO (`make c0`, flow/c0.mk, flow/eco_c0.tcl) on B0's routed database: the RTL and bench changes are patches in eco/ that make applies to copies under build/c0-src, `flow/eco_patch.py` derives the functional patch from B0's routed netlist and the synthesized patched RTL, and the script places it in free sites of the frozen B0 layout. It is signed off with its own configuration and locked limits (`signoff run signoff/bonito_bpu_c0.toml`), which are B0's, and a frozen table against B0's routed layout. The plan (C0 stepping) gives the method, and the routed C0 is drawn in [doc/images/routed_c0.png](doc/images/routed_c0.png) with the nets that the ECO routed again in orange (`make routed-picture-c0`).
+
+| target (C0 stepping) | measured on C0 | source |
+|---|---|---|
+| setup at SS with 32 ps uncertainty, hold at SS and FF with 10 ps | +85.0 ps setup at SS; hold +15.7 ps at SS, +5.1 ps at FF (func and shift) | sign-off slack |
+| transition at most 75 ps, clock 60 ps | no violation, worst signal pin 69.6 ps (a patch cell) | sign-off electrical and clocks |
+| at most 0.5% of B0's 56,758 instances added, removed or resized, none moved | 58 added, 16 removed, 0 resized, 0 moved (0.13%); 147 nets routed again, on M1 to M7 | sign-off goals and frozen, `build/c0/wire_changes.rpt` |
+| ports, pins, pin order, outline and clock tree unchanged but for the new sink | unchanged; the 16 removed cells and the FREEZE register are listed under `except` with their reasons | sign-off frozen |
+| insertion at most 350 ps at every flop and macro clock pin, new flop included | 103.9 to 290.9 ps at SS on the routed layout | `make checks-c0` (check-clock) |
+| SLVT at most 25%, hold buffers under 8% of cell area | 6.2%, 3.65% | `make checks-c0` (check-targets) |
+| scan shift through all eight chains with C0's lengths | 8 of 8; chain 0 holds 1,227 flops and now inverts | `make checks-c0` (check-scan) |
+| IR drop at most 3% | 1.49% VDD, 1.58% VSS | sign-off ir |
+| patched bench with the freeze run, coverage and mutants | 12 runs pass (the freeze run follows the registers run, since the sign-off allows twelve runs); 100% of lines, 99.5% of branches; 30 of 30 mutants and 19 of 20 control mutants caught | sign-off bench, coverage, mutants |
+| routed netlist equal to the patched RTL | proved by the sign-off against the synthesized C0 netlist (6 RTL compare points on random cycles, as A0); the project's job proves it in two steps, because eqcheck asked directly ended without an answer | sign-off equiv and rtl, `make equiv-final` |
+| power (no target) | 82.4 mW at TT on the workload, as B0 | sign-off power |
+
+The figures are those of run c0-r1 ([runs/c0-r1.rst](runs/c0-r1.rst)). A copy of the RTL in which one counter freezes a cycle late fails the freeze run (`make check-c0-freeze-case`), the patch script fails with an endpoint left unpatched (`make check-c0-patch-case`), and the ECO stops on a patch over its budget (`make check-c0-case`).
+
 ### Speed grade 1066
 
 The speed grade is the frozen RTL synthesized and laid out anew for `clk` at 1,066.67 MHz, in A0's outline and with A0's pins, at B0's hold uncertainty and transition limit (`make grade`, flow/grade.mk, settings in flow/settings/1066). It is signed off with its own configuration and locked limits (`signoff run signoff/bonito_bpu_1066.toml`). The plan (Speed grade 1066) gives the reading of A0's layout at the grade and the changes that closed it: synthesis at the grade's clock, SLVT clock gates for the enables that `rst_n` reaches, the prediction registers clocked 40 ps late for the flush path, and the scan enable's setup paths left untimed in the flow's own mode.
@@ -138,10 +158,10 @@ The views of each revision are built by make from a clean clone with the install
 
 ## Building and testing
 
-The project needs the installed synthesis, layout, simulation and equivalence tools named in tools/README.rst, the ASAP7 platform under `$FLOW_HOME`, KLayout, Verilator and the sign-off command `signoff`, which judges every result. Only `SIGNOFF PASS` from `signoff run signoff/bonito_bpu.toml` (A0, and B0 with `-D variant=b0`) and from `signoff run signoff/bonito_bpu_1066.toml` (the speed grade) is a sign-off.
+The project needs the installed synthesis, layout, simulation and equivalence tools named in tools/README.rst, the ASAP7 platform under `$FLOW_HOME`, KLayout, Verilator, GNU patch, the Python package python-sat (`python3 -m pip install python-sat`, for the C0 patch) and the sign-off command `signoff`, which judges every result. Only `SIGNOFF PASS` from `signoff run signoff/bonito_bpu.toml` (A0, and B0 with `-D variant=b0`), from `signoff run signoff/bonito_bpu_c0.toml` (C0) and from `signoff run signoff/bonito_bpu_1066.toml` (the speed grade) is a sign-off.
 
 `build/` holds every generated file and can be a link to a cache folder. The test command, which CI runs on a clean checkout, is
 
     make test THREADS=8
 
-It runs the bench, coverage and mutants through the sign-off command, synthesis and the flow through placement, equivalence of the placed netlist with the RTL, the floorplan and scan check with its bad input, and the early sign-off run on the placed DEF, and then the speed grade's synthesis and placement with its own early sign-off run. `make checks` runs the project's own scripts for the targets that the sign-off command does not measure, each beside a bad input that must fail it. `make signoff` rebuilds the block from the RTL to GDS, makes the B0 ECO, lays out the speed grade, runs the whole sign-off of the three layouts, then `make checks` and `make checks-1066`, builds and checks the views (`make check-views`) and proves the three routed netlists equal to the RTL (`make equiv-final`). `SIGNOFF_FLAGS=--release` runs the sign-off at the release bars. It runs outside CI, and its record for release 1.0 gives its time.
+It runs the bench, coverage and mutants through the sign-off command, the same for C0 on the patched RTL and bench, synthesis and the flow through placement, equivalence of the placed netlist with the RTL, the floorplan and scan check with its bad input, and the early sign-off run on the placed DEF, and then the speed grade's synthesis and placement with its own early sign-off run. `make checks` runs the project's own scripts for the targets that the sign-off command does not measure, each beside a bad input that must fail it. `make signoff` rebuilds the block from the RTL to GDS, makes the B0 ECO, lays out the speed grade, makes the C0 ECO from the patched RTL, runs the whole sign-off of the four layouts, then `make checks`, `make checks-1066` and `make checks-c0`, builds and checks the views (`make check-views`) and proves the four routed netlists equal to their RTL (`make equiv-final`). `SIGNOFF_FLAGS=--release` runs the sign-off at the release bars. It runs outside CI, and the record of each release gives its time.
