@@ -20,7 +20,7 @@ Each view is written by make from the committed RTL, patches, constraints and fl
      - the routed layout merged with the kit's cell layouts, without the register-file macros (see below); copied from ``build/flow/final.gds``, ``build/b0/final.gds`` or ``build/g1066/final.gds``
    * - LEF
      - ``bonito_bpu.lef``
-     - abstract with the outline, signal pins, M7 supply pins and routing obstructions, written from the routed database
+     - abstract with the outline, signal pins, M7 supply pins and obstructions, written from the routed database; each layer in use (M1 to M7 and the threshold-voltage layers) is blocked over the whole die, so the core routes over the block only above M7, and the LEF of A0, B0, C0 and the grade is the same file
    * - Liberty
      - ``bonito_bpu_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing model in functional mode, one session for each corner, read with that corner's SPEF and with constraints that leave out the input drivers; each setup table is raised to the layout's own setup (see below)
@@ -274,7 +274,7 @@ C0 stepping
 
 C0 is an ECO of the routed B0 that adds the counter freeze. Software sees FREEZE at register address 0x008 and revision 0x02 in the ID register (0x4250_5502). A write of 1 to FREEZE stops the four event counters in one cycle inside the write's request-to-acknowledge window, the same cycle for all four, so the counters read while it is 1 are consistent with one another. FREEZE may be written at any time, also with traffic running, and ``rst_n`` clears it. On A0 and B0, 0x008 reads zero and ignores writes, so software that runs on every revision reads the revision in ID before it relies on FREEZE. The interface specification (Counter freeze) gives the exact behaviour.
 
-The ECO adds 58 cells (the FREEZE register, 39 logic cells of the patch and 18 buffers for transition) and removes 16 cells of the changed read-data and event logic. No cell of B0 moves or changes size, and the outline, pins, supply grid, macros and clock tree are B0's, but for the FREEZE register as one more sink of the leaf that clocks CTRL. 147 signal nets were routed again, on every layer from M1 to M7. The LEF of A0 serves C0 unchanged, which ``make check-views`` checks.
+The ECO adds 58 cells (the FREEZE register, 39 logic cells of the patch and 18 buffers for transition) and removes 16 cells of the changed read-data and event logic. No cell of B0 moves or changes size, and the outline, pins, supply grid, macros and clock tree are B0's, but for the FREEZE register as one more sink of the leaf that clocks CTRL. 147 signal nets were routed again, on every layer from M1 to M7. The LEF of A0 serves C0 unchanged. ``make check-views`` holds C0's LEF to A0's in outline, pins and obstructions.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,7 @@ Speed grade 1066
 
 The speed grade is the same RTL laid out anew for ``clk`` at 1,066.67 MHz (937.5 ps), signed off as ``bonito_bpu_1066`` (run g1066-r3). It has B0's 10 ps hold uncertainty and 75 ps transition limit. The port budgets shrink with the period except for the flight across the core: fetch inputs 378 ps, ``fetch_ready`` and predictions 422 ps, retirement and flush 528 ps, ``rst_n`` 500 ps, register port 2.0 ns, scan 3.0 ns in shift at 100 MHz. The crossings between ``clk`` and ``reg_clk`` are bounded at 0.9 ns, under one ``clk`` period. As in A0, the register handshake needs ``clk`` to run at least twice as fast as ``reg_clk``.
 
-The grade's LEF equals A0's in outline, signal pins and M7 supply pins, which ``make check-views`` checks, so the grade takes A0's place without a change to the core's floorplan or grid. Every other view is its own and must be taken from ``build/views/1066``: the netlist, the Liberty and SPEF at each corner, the SDC of each mode (the ``1066`` variant of the constraints) and the GDS. The macros, the clock tree and all the placement differ from A0's.
+The grade's LEF equals A0's in outline, signal pins, M7 supply pins and obstructions, which ``make check-views`` checks, so the grade takes A0's place without a change to the core's floorplan or grid. Every other view is its own and must be taken from ``build/views/1066``: the netlist, the Liberty and SPEF at each corner, the SDC of each mode (the ``1066`` variant of the constraints) and the GDS. The macros, the clock tree and all the placement differ from A0's.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +316,7 @@ The grade's LEF equals A0's in outline, signal pins and M7 supply pins, which ``
      - against A0
    * - LEF
      - ``bonito_bpu.lef``
-     - equal in outline, signal pins and supply pins
+     - the same file as A0's
    * - GDS, netlist
      - ``bonito_bpu.gds``, ``bonito_bpu.v``
      - new layout, 65,428 cells, 12 macros at A0's places

@@ -51,7 +51,9 @@ close $stream
 
 # abstract and netlist
 if {$view_mode eq "func"} {
-  write_abstract_lef $view_dir/$design.lef
+  # Each layer in use is blocked over the whole die, so that the core routes
+  # over the block only above M7, and every layout of the block has the same LEF.
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   write_verilog $view_dir/$design.v
 }
 puts "views: $view_mode constraints written to $view_dir"

@@ -587,6 +587,14 @@ switch $step {
           [dict size $golden] $shape_count $name_of_reference [list [lrange $missing 0 4]] [list [lrange $extra 0 4]] \
           [llength $layer_faults] [llength $shape_faults] $example]
     }
+
+    # obstructions, which cover each layer in use over the whole die
+    set obstructions [lmap master $masters {
+      lsort [lmap box [$master getObstructions] { list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    }]
+    set layers [lsort -unique [lmap box [lindex $obstructions 0] { lindex $box 0 }]]
+    result match-obstructions [expr {[llength [lindex $obstructions 1]] && [lindex $obstructions 0] eq [lindex $obstructions 1]}] \
+      [format "%d shapes on %s, %d in %s" [llength [lindex $obstructions 0]] [join $layers {, }] [llength [lindex $obstructions 1]] $name_of_reference]
   }
 }
 puts "views $::env(CHECK_STEP): done, $failures checks failed"
