@@ -79,7 +79,7 @@ $(C0_OUT)/final.gds: $(C0_OUT)/final.odb flow/gds.py
 $(C0_OUT)/wire_changes.rpt: $(B0_OUT)/final.def $(C0_OUT)/final.def scripts/wire_changes.py
 	python3 scripts/wire_changes.py $(B0_OUT)/final.def $(C0_OUT)/final.def $@ $(C0_OUT)/wire_changes.nets
 
-signoff-c0: $(C0_OUT)/final.gds $(C0_OUT)/wire_changes.rpt $(C0_SYNTH_OUT)/done $(B0_OUT)/final.def
+signoff-c0: $(C0_OUT)/final.gds $(C0_OUT)/wire_changes.rpt $(C0_SYNTH_OUT)/done $(B0_OUT)/final.def $(C0_SRC)/tb.patched
 	signoff run signoff/bonito_bpu_c0.toml --out $(C0_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # the own layout checks on C0, with B0's constraints
