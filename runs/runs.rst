@@ -207,6 +207,28 @@ decided something has a record of the same name in this folder.
      - 56,758
      - 7,963.8
      - 54.0%
+   * - release-1.2
+     - A0 of a0-r9 rebuilt from a clean checkout of commit b78ffc8
+     - full sign-off at the release bars, PASS
+     - +39.3
+     - 0
+     - +18.8 / +5.8
+     - 0
+     - 0
+     - 55,824
+     - 7,895.7
+     - 53.7%
+   * - release-1.2
+     - B0 of b0-r3 rebuilt from the same checkout
+     - full sign-off at the release bars, PASS
+     - +41.3
+     - 0
+     - +16.9 / +5.0
+     - n/a
+     - 0
+     - 56,758
+     - 7,963.8
+     - 54.0%
 
 Speed grade 1066
 ----------------
@@ -285,6 +307,17 @@ is a reading of A0's layout, and its figures are the sign-off's.
      - 65,428
      - 8,562.7
      - 57.1%
+   * - release-1.2
+     - g1066-r3 rebuilt from a clean checkout of commit b78ffc8, with A0, B0 and C0
+     - full sign-off at the release bars, PASS
+     - +25.8
+     - 0
+     - +25.1 / +4.6
+     - 0
+     - 0
+     - 65,428
+     - 8,562.7
+     - 57.1%
 
 C0 stepping
 -----------
@@ -311,6 +344,17 @@ figures are in its record.
    * - c0-r1
      - C0 ECO on the B0 of b0-r3: 58 cells added, 16 removed
      - full sign-off, PASS
+     - +41.2
+     - 0
+     - +16.8 / +5.0
+     - n/a
+     - 0
+     - 56,800
+     - 7,967.4
+     - 54.0%
+   * - release-1.2
+     - c0-r1 rebuilt from a clean checkout of commit b78ffc8, with A0, B0 and the grade
+     - full sign-off at the release bars, PASS
      - +41.2
      - 0
      - +16.8 / +5.0

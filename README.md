@@ -1,6 +1,6 @@
 # Bonito-BPU
 
-Bonito-BPU is the local-history and loop direction predictor of one performance core. Each cycle it takes one 32-byte fetch block, looks up the local history of up to four conditional branches and their pattern and loop tables, and presents their directions five cycles later, ahead of the fetch unit's own predictor. Retirement trains it in order, the branch unit repairs it by queue ID after every redirect of the fetch path, and a register port on its own 200 MHz clock gives control, status and event counts. The block is implemented flat as `bonito_bpu` in ASAP7 at 937.5 MHz, with twelve register-file macros, in two revisions (A0 and its ECO B0), and as the speed grade `bonito_bpu_1066` at 1,066.67 MHz in A0's outline and pins.
+Bonito-BPU is the local-history and loop direction predictor of one performance core. Each cycle it takes one 32-byte fetch block, looks up the local history of up to four conditional branches and their pattern and loop tables, and presents their directions five cycles later, ahead of the fetch unit's own predictor. Retirement trains it in order, the branch unit repairs it by queue ID after every redirect of the fetch path, and a register port on its own 200 MHz clock gives control, status and event counts. The block is implemented flat as `bonito_bpu` in ASAP7 at 937.5 MHz, with twelve register-file macros, in three steppings (A0, its ECO B0, and C0, a functional ECO of B0 that adds a counter freeze), and as the speed grade `bonito_bpu_1066` at 1,066.67 MHz in A0's outline and pins.
 
 <img src="doc/images/routed.png" width="480" alt="routed layout of A0">
 
@@ -8,7 +8,7 @@ The routed A0 of release 1.0: signal wiring in pale grey, the twelve register-fi
 
 ## Status
 
-Release 1.1 is signed off. From a clean checkout of commit 26ad494, with the locked limits compared, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS for `bonito_bpu-a0`, `bonito_bpu-b0` and the speed grade `bonito_bpu_1066` at the release bars, and the project's own checks, the view check and the equivalence of the three routed netlists passed ([runs/release-1.1.rst](runs/release-1.1.rst)). A0 and B0 are the layouts of release 1.0 (runs a0-r9 and b0-r3, from the RTL frozen at commit ff83c3c), rebuilt byte for byte, and the grade is that of run g1066-r3. Their figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the release run reproduced every one of them. Every figure in the A0 and B0 tables below comes from that run and equals release 1.0's, unless its source says otherwise.
+Release 1.2 is signed off. From a clean checkout of commit b78ffc8, with the locked limits compared, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS for `bonito_bpu-a0`, `bonito_bpu-b0`, the speed grade `bonito_bpu_1066` and the C0 stepping `bonito_bpu_c0` at the release bars, and the project's own checks, the view check and the equivalence of the four routed netlists passed ([runs/release-1.2.rst](runs/release-1.2.rst)). A0 and B0 are the layouts of release 1.0 (runs a0-r9 and b0-r3, from the RTL frozen at commit ff83c3c), rebuilt byte for byte, the grade is that of run g1066-r3 and C0 that of run c0-r1. Their figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the release run reproduced every one of them. Every figure in the A0 and B0 tables below comes from that run and equals release 1.0's, unless its source says otherwise.
 
 | target (specification) | measured on A0 | source |
 |---|---|---|
@@ -72,7 +72,7 @@ The C0 stepping adds the counter freeze, FREEZE at 0x008, and revision 0x02. It 
 | routed netlist equal to the patched RTL | proved by the sign-off against the synthesized C0 netlist (6 RTL compare points on random cycles, as A0); the project's job proves it in two steps, because eqcheck asked directly ended without an answer | sign-off equiv and rtl, `make equiv-final` |
 | power (no target) | 82.4 mW at TT on the workload, as B0 | sign-off power |
 
-The figures are those of run c0-r1 ([runs/c0-r1.rst](runs/c0-r1.rst)). A copy of the RTL in which one counter freezes a cycle late fails the freeze run (`make check-c0-freeze-case`), the patch script fails with an endpoint left unpatched (`make check-c0-patch-case`), and the ECO stops on a patch over its budget (`make check-c0-case`).
+The figures are those of run c0-r1 ([runs/c0-r1.rst](runs/c0-r1.rst)), reproduced by the release-1.2 run at commit b78ffc8. A copy of the RTL in which one counter freezes a cycle late fails the freeze run (`make check-c0-freeze-case`), the patch script fails with an endpoint left unpatched (`make check-c0-patch-case`), and the ECO stops on a patch over its budget (`make check-c0-case`).
 
 ### Speed grade 1066
 
@@ -112,7 +112,23 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 - The handshake of the register port needs `rst_n` held for three cycles, both clocks running during `reg_rst_n` (one cycle is enough) and a core clock at least twice the register clock.
 - The Liberty views leave the clock-to-output arcs without the 5% derate, which the core applies. The model writer leaves the carry-to-sum arc of a full adder out of the setup arcs; the view flow raises every setup table to the layout's own setup, and the view check holds the Liberty to at most 1 ps of optimism (integration notes, Hand-off views). The views of release 1.0 lacked this correction (up to 3.3 ps short at SS on `fetch_mask[2]`).
 - The speed grade's hold at FF is +3.0 ps with the 10 ps uncertainty, on scan paths into the loop counters, and its worst setup is +31.4 ps. The flush path's late-capture lever is nearly spent (43.0 of 46.9 ps of port register spread); a faster grade needs the RTL change that the plan names (clearing the prediction on `flush_valid` alone).
+- The equivalence tool, asked to compare the routed C0 netlist with the patched RTL directly, ended without an answer (exit 2, no relation between the registers found) after about 11 minutes, where B0's comparison takes under a minute. `make equiv-final` proves C0 in two steps instead (tools/README.rst, C0 stepping); the cause was not found.
+- The sign-off allows twelve bench runs, so C0's freeze test runs after the registers test in one run (`+test=registers +then=freeze`), not as a run of its own.
+- C0's FREEZE register is stitched into chain 0, which then holds 1,227 flops and delivers the complement of the bits shifted in, unlike chain 0 of A0 and B0. Test patterns must be generated for C0's own chains (integration notes, C0 stepping).
 - The pin placer places A0's pins by the netlist, so a change to A0's synthesis would move them; the grade copies A0's pins from A0's floorplan and the sign-off's frozen check holds them. Run g1066-r2 was made while A0's netlist was briefly changed and copied 103 moved pins (placing 56,131 cells against 61,014 with the released pins); the grade of g1066-r3 has A0's released pins, and a rebuild of it from the same inputs is identical byte for byte.
+
+## Release 1.2
+
+Release 1.2 is commit b78ffc8. The four layouts ended in SIGNOFF PASS under `signoff run --release`, with the lock compared, on layouts rebuilt from a clean checkout, and their views passed `make check-views` ([runs/release-1.2.rst](runs/release-1.2.rst)). The run took 121 minutes at eight threads.
+
+| layout | verdict | view check | views | run, commit |
+|---|---|---|---|---|
+| A0 | SIGNOFF PASS bonito_bpu-a0 (29 passed, release bars) | 0 checks failed; worst setup within 0.19 ps of the sign-off at SS; Liberty at most 0.01 ps optimistic in both modes | `build/views/a0` | release-1.2, b78ffc8 |
+| B0 | SIGNOFF PASS bonito_bpu-b0 (30 passed, release bars) | 0 checks failed; worst setup within 1.18 ps at SS; LEF equal to A0's | `build/views/b0` | release-1.2, b78ffc8 |
+| C0 | SIGNOFF PASS bonito_bpu_c0 (30 passed, release bars) | 0 checks failed; worst setup within 0.68 ps at SS; LEF equal to A0's | `build/views/c0` | release-1.2, b78ffc8 |
+| speed grade 1066 | SIGNOFF PASS bonito_bpu_1066 (30 passed, release bars) | 0 checks failed; worst setup within 0.18 ps at SS; LEF equal to A0's | `build/views/1066` | release-1.2, b78ffc8 |
+
+Closed: every check of the sign-off command for the four layouts, the project's own checks on A0, the grade and C0, the view check with the one-sided Liberty comparison in functional mode at SS, TT and FF and in shift mode at SS and FF, and the equivalence of the four routed netlists (C0 in two steps). Open: nothing in `signoff/pending`; the weaknesses listed above stand. Changed against release 1.1: the C0 stepping and its views are new, every layout has a shift-mode Liberty at SS and FF, and the LEF blocks each layer in use over the whole die, so that A0, B0, C0 and the grade share one LEF file. The functional Liberty files of A0, B0 and the grade are unchanged byte for byte.
 
 ## Release 1.1
 
@@ -139,11 +155,11 @@ Closed: every check of the sign-off command for both revisions, the project's ow
 
 The views of each revision are built by make from a clean clone with the installed tools alone:
 
-    make signoff THREADS=8                       # the three layouts, their sign-off, own checks, views and view check
+    make signoff THREADS=8                       # the four layouts, their sign-off, own checks, views and view check
     make views                                   # the views again, once the sign-off runs have written their parasitics
     make check-views                             # the views against the layouts and the sign-off reports
 
-`make views` writes the GDS, LEF, netlist, the SDC of `func` and `shift`, and Liberty and SPEF at SS, TT and FF for each layout; the integration notes list the files and what they leave out.
+`make views` writes the GDS, LEF, netlist, the SDC of `func` and `shift`, Liberty and SPEF at SS, TT and FF, and the shift-mode Liberty at SS and FF for each layout; the integration notes list the files and what they leave out.
 
 ## Documents
 
