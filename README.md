@@ -69,7 +69,7 @@ The C0 stepping adds the counter freeze, FREEZE at 0x008, and revision 0x02. It 
 | scan shift through all eight chains with C0's lengths | 8 of 8; chain 0 holds 1,227 flops and now inverts | `make checks-c0` (check-scan) |
 | IR drop at most 3% | 1.49% VDD, 1.58% VSS | sign-off ir |
 | patched bench with the freeze run, coverage and mutants | 12 runs pass (the freeze run follows the registers run, since the sign-off allows twelve runs); 100% of lines, 99.5% of branches; 30 of 30 mutants and 19 of 20 control mutants caught | sign-off bench, coverage, mutants |
-| routed netlist equal to the patched RTL | proved by the sign-off against the synthesized C0 netlist (6 RTL compare points on random cycles, as A0); the project's job proves it in two steps, because eqcheck asked directly ended without an answer | sign-off equiv and rtl, `make equiv-final` |
+| routed netlist equal to the patched RTL | proved by the sign-off against the synthesized C0 netlist (6 RTL compare points on random cycles, as A0); the project's job proves it in two steps, because the equivalence tool asked directly ended without an answer | sign-off equiv and rtl, `make equiv-final` |
 | power (no target) | 82.4 mW at TT on the workload, as B0 | sign-off power |
 
 The figures are those of run c0-r1 ([runs/c0-r1.rst](runs/c0-r1.rst)), reproduced by the release-1.2 run at commit b78ffc8. A copy of the RTL in which one counter freezes a cycle late fails the freeze run (`make check-c0-freeze-case`), the patch script fails with an endpoint left unpatched (`make check-c0-patch-case`), and the ECO stops on a patch over its budget (`make check-c0-case`).
