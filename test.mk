@@ -14,6 +14,10 @@ test-function:
 test-c0: c0-src
 	signoff run signoff/bonito_bpu_c0.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/test-function-c0
 
+# The placed netlist is written with the placed database, so that parallel
+# make waits for placement before it compares the netlist.
+build/flow/place.v: place ;
+
 # flow through placement, equivalence of the placed netlist, floorplan and scan targets
 test-flow: place equiv-placed equiv-selftest check
 
