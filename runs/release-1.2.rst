@@ -127,4 +127,11 @@ CI
 The CI command (``.ci/run``, which calls ``make test``, now with C0's bench,
 coverage and mutants) ran on a clean clone of commit b78ffc8 with an empty
 environment and HOME, and passed in 45 minutes while the release run shared
-the machine. Its time alone was not measured for this commit.
+the machine. On another clean clone of the same commit, alone on the
+machine, it passed in 30 minutes (29 m 41 s), over the 20 minutes that CI
+aims at: the benches, coverage and mutants of A0 and C0 take about 14 of
+them. Running two targets at a time at seven threads each was tried on
+commit a253fb6 and failed, because the equivalence job on the placed A0
+netlist ended without an answer at seven threads (exit 2, no relation
+between the registers found), where it proves the same netlist at eight. CI
+stays one target after the other at eight threads (commit dbec6b8).

@@ -113,6 +113,7 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 - The Liberty views leave the clock-to-output arcs without the 5% derate, which the core applies. The model writer leaves the carry-to-sum arc of a full adder out of the setup arcs; the view flow raises every setup table to the layout's own setup, and the view check holds the Liberty to at most 1 ps of optimism (integration notes, Hand-off views). The views of release 1.0 lacked this correction (up to 3.3 ps short at SS on `fetch_mask[2]`).
 - The speed grade's hold at FF is +3.0 ps with the 10 ps uncertainty, on scan paths into the loop counters, and its worst setup is +31.4 ps. The flush path's late-capture lever is nearly spent (43.0 of 46.9 ps of port register spread); a faster grade needs the RTL change that the plan names (clearing the prediction on `flush_valid` alone).
 - The equivalence tool, asked to compare the routed C0 netlist with the patched RTL directly, ended without an answer (exit 2, no relation between the registers found) after about 11 minutes, where B0's comparison takes under a minute. `make equiv-final` proves C0 in two steps instead (tools/README.rst, C0 stepping); the cause was not found.
+- CI takes about 30 minutes alone on the machine, over the 20 that it aims at, since C0's bench, coverage and mutants were added. The equivalence tool's answer depends on its thread count: the placed A0 netlist was proved at eight threads and left without an answer at seven, so CI runs one target after the other at eight threads (runs/release-1.2.rst, CI).
 - The sign-off allows twelve bench runs, so C0's freeze test runs after the registers test in one run (`+test=registers +then=freeze`), not as a run of its own.
 - C0's FREEZE register is stitched into chain 0, which then holds 1,227 flops and delivers the complement of the bits shifted in, unlike chain 0 of A0 and B0. Test patterns must be generated for C0's own chains (integration notes, C0 stepping).
 - The pin placer places A0's pins by the netlist, so a change to A0's synthesis would move them; the grade copies A0's pins from A0's floorplan and the sign-off's frozen check holds them. Run g1066-r2 was made while A0's netlist was briefly changed and copied 103 moved pins (placing 56,131 cells against 61,014 with the released pins); the grade of g1066-r3 has A0's released pins, and a rebuild of it from the same inputs is identical byte for byte.
