@@ -1,6 +1,6 @@
 #!/bin/bash
-# usage: tools/equiv.sh synth|placed NETLIST OUT_DIR QUEUE_DEPTH THREADS RTL_FILES..
-#        tools/equiv.sh netlist NETLIST OUT_DIR QUEUE_DEPTH THREADS GOLDEN_NETLIST
+# usage: tools/equiv.sh synth NETLIST OUT_DIR QUEUE_DEPTH THREADS RTL_FILES..
+#        tools/equiv.sh netlist NETLIST OUT_DIR QUEUE_DEPTH THREADS SYNTHESIZED_NETLIST
 set -euo pipefail
 
 kind=$1
@@ -52,18 +52,16 @@ if [ "$kind" = synth ]; then
   cp -r "$(dirname "$netlist")/stages" in/stages
   hints="hints: ['in/stages']"
 elif [ "$kind" = netlist ]; then
-  # A routed netlist against the synthesized one, whose scan_out is tied low.
+  # Once the chains are stitched, scan_out carries the chain ends, which the
+  # synthesized netlist ties low, so the port is taken off both designs and
+  # scan_en is held at 0.
   python3 "$tools_dir/remove_port.py" scan_out < $rtl_files > in/reference.v
   echo "/* no boxes beyond the libraries */" > in/reference.v.boxes
   python3 "$tools_dir/remove_port.py" scan_out < "$netlist" > in/netlist.v
   constants="constants: {scan_en: 0}"
 else
-  # Once the chains are stitched, scan_out carries the chain ends, which the RTL
-  # ties low, so the port is taken off both designs and scan_en is held at 0.
-  gatesyn ref --top bonito_bpu "${library_flags[@]}" "${parameter[@]}" --remove-port scan_out \
-    -o in/reference.v --findings in/findings.txt $rtl_files 2> in/reference.log
-  python3 "$tools_dir/remove_port.py" scan_out < "$netlist" > in/netlist.v
-  constants="constants: {scan_en: 0}"
+  echo "equiv.sh: unknown kind $kind"
+  exit 4
 fi
 
 liberty=$(printf "'%s', " "${libraries[@]}")

@@ -16,7 +16,7 @@ RTL_FILES ?= $(filter-out rtl/macros/%,$(if $(wildcard $(DESIGN_JSON)),$(shell p
 # the flow writes this netlist after global placement
 PLACED_NETLIST ?= build/flow/place.v
 
-.PHONY: synth equiv equiv-placed equiv-final equiv-selftest equiv-netlist-selftest
+.PHONY: synth equiv equiv-placed equiv-final equiv-portrait equiv-selftest equiv-netlist-selftest
 
 synth: $(SYNTH_OUT)/bonito_bpu.v
 
@@ -28,34 +28,59 @@ $(SYNTH_OUT)/bonito_bpu.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(DESIGN_JS
 	@grep -E 'FLOW-04[0-6]' $(SYNTH_OUT)/synth.log || true
 	@cat $(SYNTH_OUT)/summary.rpt
 
+# eqcheck's search for a relation between the registers of a netlist and the
+# RTL, without hints, ended with or without a proof from run to run and by
+# thread count. Every proof is therefore guided: the synthesized netlist against
+# the RTL with the stages of synthesis, and a placed or routed netlist against
+# the synthesized one, whose registers keep their names. The thread count is
+# fixed here, so that CI and the release run the same jobs.
+EQUIV_THREADS := 4
+
+# $(call equiv_synth,NAME,SYNTHESIZED_NETLIST,RTL_FILES)
+equiv_synth = tools/equiv.sh synth $(2) $(EQUIV_OUT)/$(1) $(QUEUE_DEPTH) $(EQUIV_THREADS) $(3)
+
+# $(call equiv_netlist,NAME,NETLIST,SYNTHESIZED_NETLIST)
+equiv_netlist = tools/equiv.sh netlist $(2) $(EQUIV_OUT)/$(1) $(QUEUE_DEPTH) $(EQUIV_THREADS) $(3)
+
 equiv: $(SYNTH_OUT)/bonito_bpu.v
-	tools/equiv.sh synth $< $(EQUIV_OUT)/synth $(QUEUE_DEPTH) $(THREADS) $(RTL_FILES)
+	$(call equiv_synth,synth,$<,$(RTL_FILES))
 
-equiv-placed: $(PLACED_NETLIST)
-	tools/equiv.sh placed $< $(EQUIV_OUT)/placed $(QUEUE_DEPTH) $(THREADS) $(RTL_FILES)
+equiv-placed: $(PLACED_NETLIST) equiv
+	$(call equiv_netlist,placed,$<,$(SYNTH_OUT)/bonito_bpu.v)
 
-# the routed netlists of both revisions, the speed grade and C0, which the
-# sign-off's RTL comparison leaves partly to random cycles. C0 is proved in two
-# steps, because its routed netlist against the patched RTL directly ends
-# without an answer (exit 2, no relation between the registers found), while
-# each step proves in minutes: the synthesized C0 netlist against the patched
-# RTL, and the routed C0 netlist against the synthesized one.
+# The routed netlists of both revisions, the speed grade and C0. B0 is an ECO
+# on A0, so both stand on A0's synthesized netlist. The sign-off's own RTL
+# comparison leaves some of their points to random cycles.
 C0_RTL_FILES = $(filter-out %/macros/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design_c0.json))
 
-equiv-final: build/flow/final.v build/b0/final.v build/g1066/final.v build/c0/final.v build/c0-synth/bonito_bpu.v
-	tools/equiv.sh placed build/flow/final.v $(EQUIV_OUT)/final-a0 $(QUEUE_DEPTH) $(THREADS) $(RTL_FILES)
-	tools/equiv.sh placed build/b0/final.v $(EQUIV_OUT)/final-b0 $(QUEUE_DEPTH) $(THREADS) $(RTL_FILES)
-	tools/equiv.sh placed build/g1066/final.v $(EQUIV_OUT)/final-1066 $(QUEUE_DEPTH) $(THREADS) $(RTL_FILES)
-	tools/equiv.sh synth build/c0-synth/bonito_bpu.v $(EQUIV_OUT)/synth-c0 $(QUEUE_DEPTH) $(THREADS) $(C0_RTL_FILES)
-	tools/equiv.sh netlist build/c0/final.v $(EQUIV_OUT)/final-c0 $(QUEUE_DEPTH) $(THREADS) build/c0-synth/bonito_bpu.v
-	$(MAKE) --no-print-directory equiv-netlist-selftest
+equiv-final: build/synth/bonito_bpu.v build/g1066-synth/bonito_bpu.v build/c0-synth/bonito_bpu.v \
+  build/flow/final.v build/b0/final.v build/g1066/final.v build/c0/final.v
+	$(call equiv_synth,synth-a0,build/synth/bonito_bpu.v,$(RTL_FILES))
+	$(call equiv_synth,synth-1066,build/g1066-synth/bonito_bpu.v,$(RTL_FILES))
+	$(call equiv_synth,synth-c0,build/c0-synth/bonito_bpu.v,$(C0_RTL_FILES))
+	$(call equiv_netlist,final-a0,build/flow/final.v,build/synth/bonito_bpu.v)
+	$(call equiv_netlist,final-b0,build/b0/final.v,build/synth/bonito_bpu.v)
+	$(call equiv_netlist,final-1066,build/g1066/final.v,build/g1066-synth/bonito_bpu.v)
+	$(call equiv_netlist,final-c0,build/c0/final.v,build/c0-synth/bonito_bpu.v)
+	$(MAKE) --no-print-directory equiv-selftest
+	$(MAKE) --no-print-directory equiv-netlist-selftest EQUIV_CASE_NETLIST=build/c0/final.v EQUIV_CASE_GOLDEN=build/c0-synth/bonito_bpu.v
 
-# The netlist comparison must reject the routed C0 netlist with one AND gate turned into an OR.
-equiv-netlist-selftest: build/c0/final.v build/c0-synth/bonito_bpu.v
+# The portrait layout is synthesized from C0's patched RTL, so it stands on
+# C0's synthesized netlist, which equiv-final proves against that RTL.
+equiv-portrait: build/portrait/final.v build/c0-synth/bonito_bpu.v
+	$(call equiv_synth,synth-c0,build/c0-synth/bonito_bpu.v,$(C0_RTL_FILES))
+	$(call equiv_netlist,final-portrait,build/portrait/final.v,build/c0-synth/bonito_bpu.v)
+
+# The netlist comparison must reject a placed or routed netlist with one AND
+# gate turned into an OR.
+EQUIV_CASE_NETLIST ?= $(PLACED_NETLIST)
+EQUIV_CASE_GOLDEN ?= $(SYNTH_OUT)/bonito_bpu.v
+
+equiv-netlist-selftest: $(EQUIV_CASE_NETLIST) $(EQUIV_CASE_GOLDEN)
 	@mkdir -p $(EQUIV_OUT)/netlist-selftest
-	sed -f tests/cases/equiv_and_to_or.sed build/c0/final.v > $(EQUIV_OUT)/netlist-selftest/bonito_bpu.v
-	@cmp -s build/c0/final.v $(EQUIV_OUT)/netlist-selftest/bonito_bpu.v && { echo "equiv-netlist-selftest: the bad netlist was not changed"; exit 1; } || true
-	tools/equiv.sh netlist $(EQUIV_OUT)/netlist-selftest/bonito_bpu.v $(EQUIV_OUT)/netlist-selftest/run $(QUEUE_DEPTH) $(THREADS) build/c0-synth/bonito_bpu.v; \
+	sed -f tests/cases/equiv_and_to_or.sed $(EQUIV_CASE_NETLIST) > $(EQUIV_OUT)/netlist-selftest/bonito_bpu.v
+	@cmp -s $(EQUIV_CASE_NETLIST) $(EQUIV_OUT)/netlist-selftest/bonito_bpu.v && { echo "equiv-netlist-selftest: the bad netlist was not changed"; exit 1; } || true
+	$(call equiv_netlist,netlist-selftest/run,$(EQUIV_OUT)/netlist-selftest/bonito_bpu.v,$(EQUIV_CASE_GOLDEN)); \
 	  status=$$?; \
 	  if [ $$status -eq 1 ]; then echo "equiv-netlist-selftest: the bad netlist was rejected"; \
 	  else echo "equiv-netlist-selftest: expected exit 1, got $$status"; exit 1; fi
@@ -67,7 +92,7 @@ equiv-selftest: $(SYNTH_OUT)/bonito_bpu.v
 	@cmp -s $< $(EQUIV_OUT)/selftest/bonito_bpu.v && { echo "equiv-selftest: the bad netlist was not changed"; exit 1; } || true
 	rm -rf $(EQUIV_OUT)/selftest/stages
 	cp -r $(SYNTH_OUT)/stages $(EQUIV_OUT)/selftest/stages
-	tools/equiv.sh synth $(EQUIV_OUT)/selftest/bonito_bpu.v $(EQUIV_OUT)/selftest/run $(QUEUE_DEPTH) $(THREADS) $(RTL_FILES); \
+	$(call equiv_synth,selftest/run,$(EQUIV_OUT)/selftest/bonito_bpu.v,$(RTL_FILES)); \
 	  status=$$?; \
 	  if [ $$status -eq 1 ]; then echo "equiv-selftest: the bad netlist was rejected"; \
 	  else echo "equiv-selftest: expected exit 1, got $$status"; exit 1; fi
