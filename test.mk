@@ -19,7 +19,7 @@ test-c0: c0-src
 build/flow/place.v: place ;
 
 # flow through placement, equivalence of the placed netlist, floorplan and scan targets
-test-flow: place equiv-placed equiv-selftest check
+test-flow: place equiv-placed equiv-selftest equiv-netlist-selftest check
 
 # constraints and taps of the placed design
 test-early: place
