@@ -4,6 +4,9 @@ load_stage place $timing_corners
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_dont_use $dont_use_cells
+foreach {option value} $optimization_options {
+  set_opt_config $option $value
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # Take the macro clock pins off the net, so that the builder balances them
@@ -41,6 +44,29 @@ foreach net [trunk_nets clk] {
 }
 set_net_routing -layers $trunk_layers $trunk
 puts "cts: [llength $trunk] trunk nets on $trunk_layers with rule $trunk_rule"
+
+# A trunk that crosses most of the die takes the strongest buffer in its
+# first levels, so that the taps hung on them later keep their slew.
+if {[info exists trunk_buffer]} {
+  set level_nets [list [[$block findBTerm clk] getNet]]
+  for {set level 1} {$level <= $trunk_buffer_levels} {incr level} {
+    set next {}
+    foreach net $level_nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![pass_through $inst] || [[output_of $inst] getNet] eq "NULL"} {
+          continue
+        }
+        if {[[$inst getMaster] getName] ne $trunk_buffer} {
+          puts "cts: [$inst getName] at level $level resized from [[$inst getMaster] getName] to $trunk_buffer"
+          $inst swapMaster [$db findMaster $trunk_buffer]
+        }
+        lappend next [[output_of $inst] getNet]
+      }
+    }
+    set level_nets $next
+  }
+}
 estimate_parasitics -placement
 
 # macro clocks
@@ -69,7 +95,7 @@ report_clock_tree cts_before_repair
 
 # Repair at both corners. The margins leave room for the later revision.
 repair_design -slew_margin $cts_slew_margin
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin {*}$cts_repair_options
 set cells_setup [cell_inventory]
 repair_timing -hold -hold_margin $cts_hold_margin
 report_added_cells cts "hold repair" $cells_setup [cell_inventory]

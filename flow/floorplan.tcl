@@ -29,9 +29,17 @@ if {$cell_area eq ""} {
 puts [format "floorplan: cells %.1f um2 (netlist %.1f with scan flops), macros %.1f um2" $cell_area $measured_area $macro_area]
 
 # outline
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {$y_grid * round(sqrt($core_area / $aspect_ratio) / $y_grid)}]
-set core_width [expr {$x_grid * round($core_area / $core_height / $x_grid)}]
+# A derivative that fills a given slot names its core size on the grid instead.
+if {[info exists core_size] && $core_size ne ""} {
+  lassign $core_size core_width core_height
+  if {abs($core_width / $x_grid - round($core_width / $x_grid)) > 1e-6 || abs($core_height / $y_grid - round($core_height / $y_grid)) > 1e-6} {
+    error "floorplan: core $core_width x $core_height um is off the $x_grid x $y_grid um grid"
+  }
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+  set core_height [expr {$y_grid * round(sqrt($core_area / $aspect_ratio) / $y_grid)}]
+  set core_width [expr {$x_grid * round($core_area / $core_height / $x_grid)}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]

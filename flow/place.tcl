@@ -5,7 +5,10 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # global placement
-global_placement -timing_driven -routability_driven -density $place_density
+foreach {option value} $optimization_options {
+  set_opt_config $option $value
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
 
 # scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -34,7 +37,7 @@ puts "place: [llength $port_buffers] port buffers"
 # repair at the slow corner
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$place_repair_options
 detailed_placement
 optimize_mirroring
 global_connect

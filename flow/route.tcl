@@ -4,6 +4,9 @@ load_stage cts $timing_corners
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
+foreach {option value} $optimization_options {
+  set_opt_config $option $value
+}
 set_routing_layers -signal $route_layers -clock $route_layers
 
 # global route
@@ -19,7 +22,7 @@ report_stage_timing global_route
 # repair on global routes
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin {*}$route_repair_options
 set cells_setup [cell_inventory]
 repair_timing -hold -hold_margin $route_hold_margin
 report_added_cells route "hold repair" $cells_setup [cell_inventory]

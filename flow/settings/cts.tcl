@@ -42,3 +42,6 @@ set macro_wire_delay 0.25
 set cts_setup_margin 10
 set cts_hold_margin 10
 set cts_slew_margin 25
+
+# extra options of setup repair after the tree
+set cts_repair_options {}

@@ -14,3 +14,6 @@ foreach flavour {L R SL} {
     lappend fill_cells ${fill}_ASAP7_75t_$flavour
   }
 }
+
+# extra options of setup repair on global routes
+set route_repair_options {}
