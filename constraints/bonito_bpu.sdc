@@ -6,11 +6,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 if {$mode ni {layout func shift}} { error "bonito_bpu.sdc: unknown mode $mode" }
 
-# a0 and b0 are the 937.5 MHz revisions, 1066 the 1,066.67 MHz speed grade
+# a0 and b0 are the 937.5 MHz revisions, 1066 the 1,066.67 MHz speed grade, and portrait
+# the derivative laid out anew at b0's limits
 set variant a0
 if {[info exists ::env(BPU_VARIANT)]} { set variant $::env(BPU_VARIANT) }
 if {[info exists ::BPU_VARIANT]} { set variant $::BPU_VARIANT }
-if {$variant ni {a0 b0 1066}} { error "bonito_bpu.sdc: unknown variant $variant" }
+if {$variant ni {a0 b0 1066 portrait}} { error "bonito_bpu.sdc: unknown variant $variant" }
 
 set views 0
 if {[info exists ::env(BPU_VIEWS)]} { set views $::env(BPU_VIEWS) }
@@ -30,7 +31,7 @@ create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
 # uncertainty and transition limits
 set hold_uncertainty 5
 set max_slew 100
-if {$variant in {b0 1066}} {
+if {$variant in {b0 1066 portrait}} {
   set hold_uncertainty 10
   set max_slew 75
 }
@@ -58,12 +59,13 @@ if {!$views} {
 set_load 10 [all_outputs]
 
 # test mode
-if {$mode eq "layout" && $variant eq "1066"} {
+if {$mode eq "layout" && $variant in {1066 portrait}} {
   # The scan enable is held low in func and has 3 ns of a 10 ns cycle in shift,
   # and sign-off times both modes. The layout mode leaves it free for hold repair
   # of the shift paths, where its setup paths to the reg_clk flops missed the
-  # 0.9 ns crossing bound by 135 ps, so they are not timed there. A0 and B0 were
-  # laid out with them timed, and met the 1 ns bound.
+  # crossing bound (by 135 ps at the grade's 0.9 ns, and by 70 ps at 1 ns across
+  # the portrait's height), so they are not timed there. A0 and B0 were laid out
+  # with them timed, and met the 1 ns bound.
   set_false_path -setup -from [get_ports scan_en]
 } elseif {$mode eq "func"} {
   # Functional operation holds the scan enable low, so every clock gate follows its enable.
