@@ -94,7 +94,7 @@ clean-flow:
 # Every revision is signed off on its own layout, one run at a time, and the
 # project's own checks follow.
 .NOTPARALLEL: signoff
-signoff: signoff-a0 signoff-b0 signoff-1066 signoff-c0 checks checks-1066 checks-c0 check-views equiv-final
+signoff: signoff-a0 signoff-b0 signoff-1066 signoff-c0 signoff-portrait checks checks-1066 checks-c0 checks-portrait check-views equiv-final
 
 signoff-a0: $(FLOW_OUT)/final.gds
 	signoff run signoff/bonito_bpu.toml --out build/signoff/full $(SIGNOFF_FLAGS)
@@ -156,6 +156,7 @@ include scripts/buffers.mk
 -include flow/b0.mk
 include flow/grade.mk
 include flow/c0.mk
+include flow/portrait.mk
 include test.mk
 
 # cells of each stage by origin, for the planned size in the plan

@@ -33,8 +33,18 @@ proc um {value} {
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-set aspect [expr {$core_width / $core_height}]
-result aspect [expr {abs($aspect - 1.6) <= 0.05 && $aspect_ratio == 1.6}] [format "core %.2f x %.2f um, %.3f:1" $core_width $core_height $aspect]
+if {[info exists core_size] && $core_size ne ""} {
+  set die [$block getDieArea]
+  set die_width [um [$die dx]]
+  set die_height [um [$die dy]]
+  set aspect [expr {$die_height / $die_width}]
+  result aspect [expr {$aspect >= 1.55 && $aspect <= 1.65 && abs($core_width - [lindex $core_size 0]) < 1e-3 && abs($core_height - [lindex $core_size 1]) < 1e-3}] \
+    [format "die %.3f x %.3f um, height over width %.3f (window 1.55 to 1.65), core %.3f x %.3f um as set" \
+      $die_width $die_height $aspect $core_width $core_height]
+} else {
+  set aspect [expr {$core_width / $core_height}]
+  result aspect [expr {abs($aspect - 1.6) <= 0.05 && $aspect_ratio == 1.6}] [format "core %.2f x %.2f um, %.3f:1" $core_width $core_height $aspect]
+}
 
 set cell_area 0.0
 set macro_area 0.0
@@ -52,8 +62,14 @@ foreach inst [$block getInsts] {
 # The outline is sized for 53% on the routed layout. The tree and hold repair add about 5% of
 # cell area after placement, so the placed design is held to 48 to 53%.
 set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-result utilization [expr {$target_utilization == 0.53 && $utilization >= 48 && $utilization <= 53}] \
-  [format "%.1f%% of the core (cells and taps %.0f um2, macros %.0f um2), window 48 to 53%% at placement" $utilization $cell_area $macro_area]
+# A derivative with a set core is judged on the routed layout by the target check.
+if {[info exists core_size] && $core_size ne ""} {
+  puts [format "note  %-22s %.1f%% of the core (cells and taps %.0f um2, macros %.0f um2) at placement, core as set" \
+    utilization $utilization $cell_area $macro_area]
+} else {
+  result utilization [expr {$target_utilization == 0.53 && $utilization >= 48 && $utilization <= 53}] \
+    [format "%.1f%% of the core (cells and taps %.0f um2, macros %.0f um2), window 48 to 53%% at placement" $utilization $cell_area $macro_area]
+}
 
 # macros
 set pin_side_of {R0 west MX west MY east R180 east}
@@ -101,6 +117,24 @@ foreach {name anchor dx dy orient side} $macro_places {
     $placed [um [$box xMin]] [um [$box yMin]] $faces $orient $side $pin_channel \
     [expr {$inside && $clear ? "clear" : "blocked"}] [expr {$on_grid ? "on grid" : "off grid"}] \
     [expr {$on_track ? "pins on $horizontal_pin_layer tracks" : "pins off $horizontal_pin_layer tracks"}]]
+}
+
+# clearance under the core top
+if {[info exists macro_top_clearance]} {
+  foreach {name clearance} $macro_top_clearance {
+    set found {}
+    foreach inst $macros {
+      if {[regexp "(^|\[./\])${name}(\[./\]|$)" [$inst getName]]} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] != 1} {
+      result clearance:$name 0 "[llength $found] instances match"
+      continue
+    }
+    set gap [um [expr {[$core yMax] - [[[lindex $found 0] getBBox] yMax]}]]
+    result clearance:$name [expr {$gap >= $clearance - 1e-3}] [format "top %.3f um under the core top (at least %.1f um)" $gap $clearance]
+  }
 }
 
 # keep-outs

@@ -11,9 +11,16 @@ proc area {master} {
 set die [$block getDieArea]
 set width [expr {double([$die dx]) / $units}]
 set height [expr {double([$die dy]) / $units}]
-set aspect [expr {$width / $height}]
-result outline [expr {$aspect >= 1.55 && $aspect <= 1.65}] \
-  [format "die %.2f x %.2f um, %.3f:1 (window 1.55 to 1.65)" $width $height $aspect]
+set variant [expr {[info exists ::env(BPU_VARIANT)] ? $::env(BPU_VARIANT) : "a0"}]
+if {$variant eq "portrait"} {
+  set aspect [expr {$height / $width}]
+  result outline [expr {$aspect >= 1.55 && $aspect <= 1.65}] \
+    [format "die %.3f x %.3f um, height over width %.3f (window 1.55 to 1.65)" $width $height $aspect]
+} else {
+  set aspect [expr {$width / $height}]
+  result outline [expr {$aspect >= 1.55 && $aspect <= 1.65}] \
+    [format "die %.2f x %.2f um, %.3f:1 (window 1.55 to 1.65)" $width $height $aspect]
+}
 
 # cells, without fill and decap
 set cells 0
@@ -59,8 +66,27 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
 set utilization [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 # The speed grade keeps A0's outline, so its utilization is reported and has no window.
-set variant [expr {[info exists ::env(BPU_VARIANT)] ? $::env(BPU_VARIANT) : "a0"}]
-if {$variant eq "1066"} {
+if {$variant eq "portrait"} {
+  # The portrait's outline is capped at 20,920 um2, so its utilization comes nearest 53%
+  # on the largest core that the floorplan grid allows under the cap and the ratio window.
+  set margin 2.16
+  set largest 0.0
+  for {set columns 200} {$columns <= 300} {incr columns} {
+    for {set rows 60} {$rows <= 100} {incr rows} {
+      set core_width [expr {$columns * 0.432}]
+      set core_height [expr {$rows * 2.16}]
+      set die_width [expr {$core_width + 2 * $margin}]
+      set die_height [expr {$core_height + 2 * $margin}]
+      set ratio [expr {$die_height / $die_width}]
+      if {$die_width * $die_height <= 20920 && $ratio >= 1.55 && $ratio <= 1.65} {
+        set largest [expr {max($largest, $core_width * $core_height)}]
+      }
+    }
+  }
+  result utilization [expr {abs($core_area - $largest) < 0.01}] \
+    [format "%.1f%% of %.0f um2 core (cells %.0f, taps %.0f, macros %.0f um2), the largest core on the grid under the cap is %.0f um2" \
+      $utilization $core_area $cell_area $tap_area $macro_area $largest]
+} elseif {$variant eq "1066"} {
   puts [format "note  %-14s %.1f%% of %.0f um2 core (cells %.0f, taps %.0f, macros %.0f um2), A0's outline, no window" \
     utilization $utilization $core_area $cell_area $tap_area $macro_area]
 } else {

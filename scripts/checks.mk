@@ -19,7 +19,7 @@ TARGETS_OUT ?= $(CHECKS_OUT)/targets
 
 CHECKS := check-scan check-scan-case check-reset-x check-reset-x-case check-clock check-clock-case check-targets check-targets-case
 
-.PHONY: checks $(CHECKS)
+.PHONY: checks $(CHECKS) check-targets-case-run
 
 checks: $(CHECKS)
 
@@ -111,3 +111,7 @@ check-targets:
 
 check-targets-case:
 	@$(call expect_failure,check-targets-case,$(call layout_check,scripts/check_targets.tcl,$(CHECKS_OUT)/targets-case,tests/cases/targets_slvt.tcl),$(CHECKS_OUT)/targets-case.log,^FAIL  slvt,tests/cases/targets_slvt.tcl)
+
+# one bad input of the target check, named by CASE and the line it must print
+check-targets-case-run:
+	@$(call expect_failure,check-targets-case,$(call layout_check,scripts/check_targets.tcl,$(CHECKS_OUT)/$(CASE_NAME),$(CASE)),$(CHECKS_OUT)/$(CASE_NAME).log,$(CASE_LINE),$(CASE))

@@ -1,0 +1,53 @@
+# The portrait derivative: C0's function laid out anew in a 1:1.6 portrait
+# outline, from the synthesized patched RTL, at the B0 guidance.
+PORTRAIT_OUT ?= build/portrait
+PORTRAIT_SIGNOFF_OUT ?= build/signoff/portrait
+
+# The netlist is C0's, which the C0 rules synthesize, so the layout's own
+# make call must not rebuild it from A0's RTL.
+PORTRAIT_MAKE = BPU_VARIANT=portrait $(MAKE) --no-print-directory FLOW_OUT=$(PORTRAIT_OUT) \
+  NETLIST=$(C0_SYNTH_OUT)/bonito_bpu.v PLACED_NETLIST=$(PORTRAIT_OUT)/place.v \
+  GRADE_SETTINGS=flow/settings/portrait -o $(C0_SYNTH_OUT)/bonito_bpu.v
+
+.PHONY: portrait portrait-place portrait-cts portrait-route portrait-final signoff-portrait checks-portrait \
+  check-floorplan-portrait check-floorplan-portrait-case check-targets-portrait-case routed-picture-portrait
+
+portrait: $(C0_SYNTH_OUT)/done
+	$(PORTRAIT_MAKE) gds
+
+portrait-place portrait-cts portrait-route portrait-final: portrait-%: $(C0_SYNTH_OUT)/done
+	$(PORTRAIT_MAKE) $*
+
+signoff-portrait: portrait $(C0_SRC)/tb.patched
+	signoff run signoff/bonito_bpu_portrait.toml --out $(PORTRAIT_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# the own layout checks on the portrait
+check-floorplan-portrait: portrait-place
+	CHECK_DEF=$(PORTRAIT_OUT)/place.def CHECK_SETTINGS=flow/settings/portrait/floorplan.tcl \
+	  $(PNR) -exit scripts/check_floorplan.tcl
+
+checks-portrait: portrait $(C0_SRC)/rtl.patched check-floorplan-portrait check-floorplan-portrait-case check-targets-portrait-case
+	BPU_VARIANT=portrait $(MAKE) --no-print-directory CHECK_FLOW=$(PORTRAIT_OUT) \
+	  CHECKS_OUT=build/checks/portrait CHECK_RTL="$(C0_RTL)" check-scan check-clock check-targets
+
+routed-picture-portrait: doc/images/routed_portrait.png
+doc/images/routed_portrait.png: $(PORTRAIT_OUT)/final.def flow/routed_picture.py
+	@mkdir -p $(@D)
+	DEF=$(PORTRAIT_OUT)/final.def PICTURE=$@ klayout -zz -r flow/routed_picture.py
+
+# The portrait has an outline of its own, so its LEF is held to its own layout only.
+$(eval $(call layout_views,portrait,$(PORTRAIT_OUT)/final.odb,$(PORTRAIT_OUT)/final.gds,$(PORTRAIT_SIGNOFF_OUT)))
+$(eval $(call view_checks,portrait,$(PORTRAIT_OUT)/final.def,$(PORTRAIT_SIGNOFF_OUT)/report.json))
+
+# The history pair must fail a clearance over the one it has, a shortened core the
+# utilization check and a turned die the outline check.
+check-floorplan-portrait-case: portrait-place
+	@$(call expect_failure,check-floorplan-portrait-case,CHECK_DEF=$(PORTRAIT_OUT)/place.def \
+	  CHECK_SETTINGS=flow/settings/portrait/floorplan.tcl:tests/cases/portrait_history_high.tcl $(PNR) -exit scripts/check_floorplan.tcl, \
+	  $(PORTRAIT_OUT)/check_floorplan_case.log,^FAIL  clearance:u_lht0 ,tests/cases/portrait_history_high.tcl)
+
+check-targets-portrait-case: portrait
+	@BPU_VARIANT=portrait $(MAKE) --no-print-directory CHECK_FLOW=$(PORTRAIT_OUT) CHECKS_OUT=build/checks/portrait-case \
+	  check-targets-case-run CASE_NAME=short-core CASE=tests/cases/portrait_short_core.tcl CASE_LINE='^FAIL  utilization'
+	@BPU_VARIANT=portrait $(MAKE) --no-print-directory CHECK_FLOW=$(PORTRAIT_OUT) CHECKS_OUT=build/checks/portrait-case \
+	  check-targets-case-run CASE_NAME=landscape CASE=tests/cases/portrait_landscape.tcl CASE_LINE='^FAIL  outline'

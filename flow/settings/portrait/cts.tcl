@@ -1,0 +1,11 @@
+# The constraints already carry the 10 ps hold uncertainty and 75 ps
+# transition of the B0 guidance, so the margins only cover the steps that
+# follow.
+set cts_hold_margin 5
+
+# The trunk runs from the pin at mid north edge to the centre of the die,
+# where the builder put a BUFx12f that drives the branches and, once hung,
+# the taps of eight macros. Its net then read up to 52 ps of slew, over the
+# 48 ps that a tap allows.
+set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_buffer_levels 2
