@@ -1,5 +1,6 @@
 TOOLS_MK ?= tools/tools.mk
 -include $(TOOLS_MK)
+include scripts/prerequisites.mk
 
 THREADS ?= 4
 FLOW_OUT ?= build/flow
@@ -94,7 +95,7 @@ clean-flow:
 # Every revision is signed off on its own layout, one run at a time, and the
 # project's own checks follow.
 .NOTPARALLEL: signoff
-signoff: signoff-a0 signoff-b0 signoff-1066 signoff-c0 signoff-portrait checks checks-1066 checks-c0 checks-portrait check-views equiv-final
+signoff: prerequisites signoff-a0 signoff-b0 signoff-1066 signoff-c0 signoff-portrait checks checks-1066 checks-c0 checks-portrait check-views equiv-final
 
 signoff-a0: $(FLOW_OUT)/final.gds
 	signoff run signoff/bonito_bpu.toml --out build/signoff/full $(SIGNOFF_FLAGS)
