@@ -54,3 +54,5 @@ check-prerequisites-case:
 	@$(PYTHON) -m venv --without-pip $(CASE_OUT)/python
 	@$(call expect_failure,check-prerequisites-case,$(MAKE) --no-print-directory prerequisites PYTHON=$(CASE_OUT)/python/bin/python,$(CASE_OUT)/python.log,^FAIL  prerequisites: .* lacks the module pysat,an interpreter without python-sat and pip)
 	@$(call expect_failure,check-prerequisites-case,$(MAKE) --no-print-directory prerequisites FLOW_HOME=$(abspath $(CASE_OUT))/flow,$(CASE_OUT)/platform.log,^FAIL  prerequisites: .*/platforms/asap7 is missing,a FLOW_HOME without the platform)
+
+checks: check-prerequisites-case
