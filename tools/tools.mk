@@ -48,13 +48,14 @@ equiv: $(SYNTH_OUT)/bonito_bpu.v
 equiv-placed: $(PLACED_NETLIST) equiv
 	$(call equiv_netlist,placed,$<,$(SYNTH_OUT)/bonito_bpu.v)
 
-# The routed netlists of both revisions, the speed grade and C0. B0 is an ECO
-# on A0, so both stand on A0's synthesized netlist. The sign-off's own RTL
-# comparison leaves some of their points to random cycles.
+# The routed netlists of both revisions, the speed grade, C0 and the portrait
+# layout. B0 is an ECO on A0, so both stand on A0's synthesized netlist, and the
+# portrait layout is built from C0's. The sign-off's own RTL comparison leaves
+# some of their points to random cycles.
 C0_RTL_FILES = $(filter-out %/macros/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design_c0.json))
 
-equiv-final: build/synth/bonito_bpu.v build/g1066-synth/bonito_bpu.v build/c0-synth/bonito_bpu.v \
-  build/flow/final.v build/b0/final.v build/g1066/final.v build/c0/final.v
+equiv-final: prerequisites build/synth/bonito_bpu.v build/g1066-synth/bonito_bpu.v build/c0-synth/bonito_bpu.v \
+  build/flow/final.v build/b0/final.v build/g1066/final.v build/c0/final.v build/portrait/final.v
 	$(call equiv_synth,synth-a0,build/synth/bonito_bpu.v,$(RTL_FILES))
 	$(call equiv_synth,synth-1066,build/g1066-synth/bonito_bpu.v,$(RTL_FILES))
 	$(call equiv_synth,synth-c0,build/c0-synth/bonito_bpu.v,$(C0_RTL_FILES))
@@ -62,11 +63,11 @@ equiv-final: build/synth/bonito_bpu.v build/g1066-synth/bonito_bpu.v build/c0-sy
 	$(call equiv_netlist,final-b0,build/b0/final.v,build/synth/bonito_bpu.v)
 	$(call equiv_netlist,final-1066,build/g1066/final.v,build/g1066-synth/bonito_bpu.v)
 	$(call equiv_netlist,final-c0,build/c0/final.v,build/c0-synth/bonito_bpu.v)
+	$(call equiv_netlist,final-portrait,build/portrait/final.v,build/c0-synth/bonito_bpu.v)
 	$(MAKE) --no-print-directory equiv-selftest
 	$(MAKE) --no-print-directory equiv-netlist-selftest EQUIV_CASE_NETLIST=build/c0/final.v EQUIV_CASE_GOLDEN=build/c0-synth/bonito_bpu.v
 
-# The portrait layout is synthesized from C0's patched RTL, so it stands on
-# C0's synthesized netlist, which equiv-final proves against that RTL.
+# the portrait layout alone
 equiv-portrait: build/portrait/final.v build/c0-synth/bonito_bpu.v
 	$(call equiv_synth,synth-c0,build/c0-synth/bonito_bpu.v,$(C0_RTL_FILES))
 	$(call equiv_netlist,final-portrait,build/portrait/final.v,build/c0-synth/bonito_bpu.v)
