@@ -151,14 +151,20 @@ if {$mode ne "shift"} {
   # period (1 ns, and 0.9 ns at the speed grade), so the fields settle before the
   # synchronized request can load them.
   set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-  # hold is not defined between asynchronous clocks
-  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+  # The portrait's layout mode keeps hold between the clocks, so that hold repair pads the
+  # crossings that shift times with both clocks in phase.
+  if {$mode eq "func" || $variant ne "portrait"} {
+    # hold is not defined between asynchronous clocks
+    set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+  }
 
   # The acknowledge returns through a bpu_sync pair on reg_clk, and the read data is held
   # until reg_clk has loaded it. The same bound keeps it ahead of the acknowledge.
   set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-  # hold is not defined between asynchronous clocks
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+  if {$mode eq "func" || $variant ne "portrait"} {
+    # hold is not defined between asynchronous clocks
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+  }
 }
 
 if {$mode eq "shift"} {
