@@ -2,17 +2,20 @@
 SIGNOFF_CONFIG := signoff/bonito_bpu.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test test-function test-c0 test-flow test-early test-grade
+# cores of each bench, coverage and mutant run
+TEST_JOBS ?= $(THREADS)
+
+.PHONY: test test-function test-c0 test-flow test-early test-grade test-grade-synth
 
 test: test-function test-c0 test-flow test-early test-grade
 
 # bench on the RTL, coverage and mutants
 test-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/test-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(TEST_JOBS) --out $(SIGNOFF_OUT)/test-function
 
 # the C0 bench, coverage and mutants on the patched RTL
 test-c0: c0-src
-	signoff run signoff/bonito_bpu_c0.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/test-function-c0
+	signoff run signoff/bonito_bpu_c0.toml --only lock,design,bench,coverage,mutants -j $(TEST_JOBS) --out $(SIGNOFF_OUT)/test-function-c0
 
 # The placed netlist is written with the placed database, so that parallel
 # make waits for placement before it compares the netlist.
@@ -25,7 +28,11 @@ test-flow: place equiv-placed equiv-selftest equiv-netlist-selftest check
 test-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/place.def --out $(SIGNOFF_OUT)/test-early
 
-# the speed grade through placement, and its constraints and taps
-test-grade: place
-	$(MAKE) --no-print-directory grade-place
-	signoff run signoff/bonito_bpu_1066.toml --early build/g1066/place.def --out $(SIGNOFF_OUT)/test-early-1066
+# The grade is synthesized beside A0 and placed once A0's floorplan has placed
+# the pins that the grade copies.
+test-grade: test-grade-synth $(FLOW_OUT)/floorplan.odb
+	$(GRADE_MAKE) place
+	signoff run signoff/bonito_bpu_1066.toml --early $(GRADE_OUT)/place.def --out $(SIGNOFF_OUT)/test-early-1066
+
+test-grade-synth:
+	$(GRADE_MAKE) synth
