@@ -65,3 +65,57 @@ it out until it does.
 The direct job is no longer run, so its answers under the fixed thread count
 were not measured beyond one run of the routed A0 netlist at four threads,
 which was proved in 50 s.
+
+CI
+--
+
+CI aims at 20 minutes, and release 1.2's CI took 30 minutes alone on the
+machine, one target after the other at eight threads. Each step of it was
+timed first (run ci-r1): a clean clone of commit 0ebf274 with ``build/``
+linked to an empty cache folder, each target as a make call of its own with
+``THREADS=8`` in an empty environment, from 04:25 to 04:58 UTC. The machine's
+one-minute load ran from 5 to 24 during it, from layout and sign-off runs
+beside it.
+
+=================================================  ==========  ==============
+step (make target)                                 ci-r1 (s)   ci-r3 (s)
+=================================================  ==========  ==============
+A0 bench, coverage and mutants (test-function)     412         725
+C0 bench, coverage and mutants (test-c0)           520         814
+A0 synthesis (synth)                               79
+A0 flow through placement (place)                  50
+placed netlist, two steps (equiv-placed)           51
+self-test, synthesized netlist (equiv-selftest)    79
+self-test, placed netlist                          20
+floorplan and scan check with its bad input        3
+A0 early sign-off (test-early)                     292         436
+grade synthesis and placement                      152
+grade early sign-off                               283         403
+whole CI                                           1,941       819
+=================================================  ==========  ==============
+
+The bench runs and the two early sign-off runs make up 78% of the time, and
+none of them depends on another. CI now runs the targets side by side under
+``make -j8 test THREADS=4 TEST_JOBS=5`` (commit 3916e6e): five cores for each
+bench run, four threads for each synthesis and layout step, and four for the
+equivalence tool, as in the release. The grade is synthesized beside A0 and
+placed as soon as A0's floorplan has placed the pins that it copies, rather
+than after A0's placement. The placed netlist's proof and the early sign-off
+wait for A0's placement, as before. The grade stays in CI.
+
+Run ci-r3 is the CI command (``env -i PATH=$PATH HOME= bash .ci/run``) on a
+clean clone of commit 3916e6e in ``/tmp/ci-clone``, with ``build/`` linked
+to an empty cache folder. It passed in 819 s (13 min 39 s), from 05:16 to
+05:30 UTC. The one-minute load was 23 on average (7 to 35), and processes
+outside CI used 4.7 cores on average and about 7 in the first five minutes,
+sampled every 30 s. The lock check had nothing to compare in that folder and
+was not applicable. A trial of the same command and settings (run ci-r2, on
+commit 0640a2d with the test file and CI script of 3916e6e, in a folder where
+the lock check passed) took 916 s at a load of 19 to 35. The times of the
+steps in the table for ci-r3 are those that the sign-off command reports;
+the steps of the flows were not timed one by one there. In both runs the
+placed netlist was proved and both self-tests rejected their bad netlists.
+
+C0's bench, coverage and mutants set the length of CI, and on a busier
+machine they slow down first: 814 s in ci-r3 against 520 s alone. CI was not
+timed on an idle machine.

@@ -112,8 +112,9 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 - The handshake of the register port needs `rst_n` held for three cycles, both clocks running during `reg_rst_n` (one cycle is enough) and a core clock at least twice the register clock.
 - The Liberty views leave the clock-to-output arcs without the 5% derate, which the core applies. The model writer leaves the carry-to-sum arc of a full adder out of the setup arcs; the view flow raises every setup table to the layout's own setup, and the view check holds the Liberty to at most 1 ps of optimism (integration notes, Hand-off views). The views of release 1.0 lacked this correction (up to 3.3 ps short at SS on `fetch_mask[2]`).
 - The speed grade's hold at FF is +3.0 ps with the 10 ps uncertainty, on scan paths into the loop counters, and its worst setup is +31.4 ps. The flush path's late-capture lever is nearly spent (43.0 of 46.9 ps of port register spread); a faster grade needs the RTL change that the plan names (clearing the prediction on `flush_valid` alone).
-- The equivalence tool, asked to compare the routed C0 netlist with the patched RTL directly, ended without an answer (exit 2, no relation between the registers found) after about 11 minutes, where B0's comparison takes under a minute. `make equiv-final` proves C0 in two steps instead (tools/README.rst, C0 stepping); the cause was not found.
-- CI takes about 30 minutes alone on the machine, over the 20 that it aims at, since C0's bench, coverage and mutants were added. The equivalence tool's answer depends on its thread count: the placed A0 netlist was proved at eight threads and left without an answer at seven, so CI runs one target after the other at eight threads (runs/release-1.2.rst, CI).
+- The equivalence tool, asked to compare a placed or routed netlist with the RTL directly, gave answers that changed with its thread count and between runs on the same inputs (exit 2, no relation between the registers found). Every placed and routed netlist is now proved in two steps, the synthesized netlist against the RTL guided by the synthesis stages and the placed or routed netlist against the synthesized one, at four threads in CI and the release alike, and each proof gave the same answer in three runs (runs equiv-r1 to equiv-r3 in [runs/release-1.3.rst](runs/release-1.3.rst)). The direct comparison is no longer run, and why its search fails was not found.
+- CI aims at 20 minutes. With its targets side by side it took 13 min 39 s on a clean clone of commit 3916e6e (run ci-r3), while other runs used about five of the 15 cores, against 32 minutes one target after the other (run ci-r1). C0's bench, coverage and mutants set its length, and they slow down first when the machine is busy (runs/release-1.3.rst, CI).
+- `make signoff`, `make c0`, `make views` and `make equiv-final` begin with `make prerequisites`, which installs a missing python-sat with pip and otherwise stops within seconds on a missing tool, platform or module. It checks that each command is on `PATH`, not its version, and it checks the interpreter that `PYTHON` names (`python3` by default), which must be the `python3` that the recipes call.
 - The sign-off allows twelve bench runs, so C0's freeze test runs after the registers test in one run (`+test=registers +then=freeze`), not as a run of its own.
 - C0's FREEZE register is stitched into chain 0, which then holds 1,227 flops and delivers the complement of the bits shifted in, unlike chain 0 of A0 and B0. Test patterns must be generated for C0's own chains (integration notes, C0 stepping).
 - The pin placer places A0's pins by the netlist, so a change to A0's synthesis would move them; the grade copies A0's pins from A0's floorplan and the sign-off's frozen check holds them. Run g1066-r2 was made while A0's netlist was briefly changed and copied 103 moved pins (placing 56,131 cells against 61,014 with the released pins); the grade of g1066-r3 has A0's released pins, and a rebuild of it from the same inputs is identical byte for byte.
@@ -175,10 +176,10 @@ The views of each revision are built by make from a clean clone with the install
 
 ## Building and testing
 
-The project needs the installed synthesis, layout, simulation and equivalence tools named in tools/README.rst, the ASAP7 platform under `$FLOW_HOME`, KLayout, Verilator, GNU patch, the Python package python-sat (`python3 -m pip install python-sat`, for the C0 patch) and the sign-off command `signoff`, which judges every result. Only `SIGNOFF PASS` from `signoff run signoff/bonito_bpu.toml` (A0, and B0 with `-D variant=b0`), from `signoff run signoff/bonito_bpu_c0.toml` (C0) and from `signoff run signoff/bonito_bpu_1066.toml` (the speed grade) is a sign-off.
+The project needs the installed synthesis, layout, simulation and equivalence tools named in tools/README.rst, the ASAP7 platform under `$FLOW_HOME`, KLayout, Verilator, GNU patch, the Python package python-sat (for the C0 patch) and the sign-off command `signoff`, which judges every result. `make prerequisites` checks all of these and installs python-sat with pip where it is missing, and `make check-prerequisites-case` shows it failing on a `PATH` without the equivalence tool, an interpreter without python-sat or pip, and a missing platform. Only `SIGNOFF PASS` from `signoff run signoff/bonito_bpu.toml` (A0, and B0 with `-D variant=b0`), from `signoff run signoff/bonito_bpu_c0.toml` (C0) and from `signoff run signoff/bonito_bpu_1066.toml` (the speed grade) is a sign-off.
 
 `build/` holds every generated file and can be a link to a cache folder. The test command, which CI runs on a clean checkout, is
 
-    make test THREADS=8
+    make -j8 test THREADS=4 TEST_JOBS=5
 
-It runs the bench, coverage and mutants through the sign-off command, the same for C0 on the patched RTL and bench, synthesis and the flow through placement, equivalence of the placed netlist with the RTL, the floorplan and scan check with its bad input, and the early sign-off run on the placed DEF, and then the speed grade's synthesis and placement with its own early sign-off run. `make checks` runs the project's own scripts for the targets that the sign-off command does not measure, each beside a bad input that must fail it. `make signoff` rebuilds the block from the RTL to GDS, makes the B0 ECO, lays out the speed grade, makes the C0 ECO from the patched RTL, runs the whole sign-off of the four layouts, then `make checks`, `make checks-1066` and `make checks-c0`, builds and checks the views (`make check-views`) and proves the four routed netlists equal to their RTL (`make equiv-final`). `SIGNOFF_FLAGS=--release` runs the sign-off at the release bars. It runs outside CI, and the record of each release gives its time.
+It runs, side by side, the bench, coverage and mutants through the sign-off command, the same for C0 on the patched RTL and bench, synthesis and the flow through placement, equivalence of the placed netlist with the RTL in two steps with both self-tests, the floorplan and scan check with its bad input, and the early sign-off run on the placed DEF. The speed grade stays in CI: it is synthesized beside A0, placed once A0's floorplan has placed the pins that it copies, and given its own early sign-off run. `THREADS` sets the threads of each synthesis and layout step and `TEST_JOBS` the cores of each bench run, while the equivalence tool always takes the four threads that tools/README.rst gives. `make checks` runs the project's own scripts for the targets that the sign-off command does not measure, each beside a bad input that must fail it. `make signoff` checks its prerequisites, rebuilds the block from the RTL to GDS, makes the B0 ECO, lays out the speed grade, makes the C0 ECO from the patched RTL, runs the whole sign-off of the four layouts, then `make checks`, `make checks-1066` and `make checks-c0`, builds and checks the views (`make check-views`) and proves the routed netlists equal to their RTL, each in two steps (`make equiv-final`, which covers the portrait layout too). `SIGNOFF_FLAGS=--release` runs the sign-off at the release bars. It runs outside CI, and the record of each release gives its time.
