@@ -57,10 +57,11 @@ The portrait layout's routed netlist, as it stood at 04:11 UTC
 (``build/portrait/final.v``, MD5 867fa19029ac1f2aec3a20a0d92f4cbe), was
 proved three times by ``make equiv-portrait`` (runs equiv-p1 to equiv-p3):
 C0's synthesized netlist against the patched RTL in 15.0, 16.1 and 18.0 s,
-and the portrait netlist against it in 23.4, 21.6 and 22.4 s. That layout
-was still being closed, so its final netlist must be proved again.
-``make signoff`` does not build the portrait yet, and ``equiv-final`` leaves
-it out until it does.
+and the portrait netlist against it in 23.4, 21.6 and 22.4 s. Since commit 942cb8e ``make equiv-final`` proves the portrait layout as
+well, because ``make signoff`` now builds it. A fourth run of the target
+(equiv-r4, 316 s) on the same netlists and that portrait netlist proved every
+one of them, the portrait's in 16.0 s, and rejected both bad netlists. That
+layout was still being closed, so its final netlist must be proved again.
 
 The direct job is no longer run, so its answers under the fixed thread count
 were not measured beyond one run of the routed A0 netlist at four threads,
