@@ -287,7 +287,9 @@ switch $step {
     if {[regexp -all {Found (\d+) } $annotation] != 2} {
       result spef/$view_corner 0 "unparsed annotation report"
     } else {
-      # drivers of nets without loads, such as unused macro outputs, need no parasitics
+      # Drivers of nets without loads, such as unused macro outputs, need no parasitics, and
+      # neither does an output pin left without a net, such as the carry of a full adder
+      # whose sum alone is used.
       set unannotated 0
       set part {}
       foreach line [split $annotation \n] {
@@ -302,7 +304,14 @@ switch $step {
         if {$term eq "NULL"} {
           set term [$block findITerm $name]
         }
-        set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+        if {$term eq "NULL"} {
+          incr unannotated
+          continue
+        }
+        set net [$term getNet]
+        if {$net eq "NULL" && $part eq ""} {
+          continue
+        }
         if {$net eq "NULL" || $part ne "" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
           incr unannotated
         }
