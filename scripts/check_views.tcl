@@ -231,6 +231,33 @@ switch $step {
       set example ", $name at [lindex [dict get $lef_pins $name] 0] against [lindex [dict get $def_pins $name] 0] (dbu)"
     }
     result lef-pin-shapes [expr {![llength $shape_faults]}] "[llength $shape_faults] pins placed or shaped unlike the DEF$example"
+
+    # obstructions, each metal layer up to the layout's top one blocked over the whole die
+    set top 0
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[scan [[$box getTechLayer] getName] M%d number] == 1} {
+            set top [expr {max($top, $number)}]
+          }
+        }
+      }
+    }
+    set uncovered {}
+    for {set number 1} {$number <= $top} {incr number} {
+      set covered 0
+      foreach box [$master getObstructions] {
+        if {[[$box getTechLayer] getName] eq "M$number" && [$box xMin] <= 0 && [$box yMin] <= 0 \
+              && [$box xMax] >= [$die dx] && [$box yMax] >= [$die dy]} {
+          set covered 1
+        }
+      }
+      if {!$covered} {
+        lappend uncovered M$number
+      }
+    }
+    result lef-obstructions [expr {$top > 0 && ![llength $uncovered]}] \
+      "M1 to M$top of the routed DEF, not blocked over the whole die: [list $uncovered]"
   }
 
   timing {

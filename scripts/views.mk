@@ -92,6 +92,7 @@ check-views-case: views-a0 views-b0
 	@$(call view_case,pin,bonito_bpu.lef,tests/cases/views_pin_moved.awk,abstract,^FAIL  lef-pin-shapes)
 	@$(call view_case,supply,bonito_bpu.lef,tests/cases/views_supply_moved.awk,match,^FAIL  match-supply-pins)
 	@$(call view_case,obstruction,bonito_bpu.lef,tests/cases/views_obstruction_cut.awk,match,^FAIL  match-obstructions)
+	@$(call view_case,obstruction-own,bonito_bpu.lef,tests/cases/views_obstruction_cut.awk,abstract,^FAIL  lef-obstructions)
 	@$(call view_case,heavy-net,bonito_bpu_SS.spef,tests/cases/views_heavy_net.awk,timing:func:SS,^FAIL  setup/func/SS)
 	@$(call view_case_views,stale,bonito_bpu_SS.spef) && ln -s $(abspath $(VIEWS_OUT)/b0)/bonito_bpu_SS.spef $(VIEWS_CASE_OUT)/stale/views/ || exit 1; \
 	  $(call view_case_check,stale,timing:func:SS,^FAIL  spef/SS,the B0 parasitics)
