@@ -138,7 +138,7 @@ Before the hand-off, the README, the run records, the documents and the scripts 
      - where
    * - H1
      - The sign-off's comparison of the routed netlist with the RTL leaves 6 of 31,062 compare points to 20,000 random cycles, and no document names them or says why.
-     - The six points are ``u_queue.occupancy[5:0]``, the queue occupancy of the STATUS register, a count of the 38 allocation bits. The RTL adds the bits one at a time, and synthesis builds the count as a tree of adders, so the two forms share no inner points and the sign-off's proof leaves the low six bits undecided. A synthesis with the option that leaves out the rewrites hardest to prove was placed and compared the same way and left the same six points, so the cause lies in the form of the count in the design, not in a setting, the flow or the constraints. The design is left as it is. The project's own equivalence job, guided by the synthesis stages, proves the routed netlists of A0 and B0 equal to the RTL in full, and ``make signoff`` runs it (``equiv-final``).
+     - The six points are ``u_queue.occupancy[5:0]``, the queue occupancy of the STATUS register, a count of the 38 allocation bits. The RTL adds the bits one at a time, and synthesis builds the count as a tree of adders, so the two forms share no inner points and the sign-off's proof leaves the low six bits undecided. A synthesis with the option that leaves out the rewrites hardest to prove was placed and compared the same way and left the same six points, so the cause lies in the form of the count in the design, not in a setting, the flow or the constraints. The design is left as it is. The project's own equivalence job proves the routed netlists equal to the RTL in full in two steps (the synthesized netlist against the RTL, guided by the synthesis stages, and the routed netlist against the synthesized one), and ``make signoff`` runs it (``equiv-final``).
      - run record release-1.0, README, tools/README.rst
    * - H2
      - Neither the README nor the integration notes give the block's power, which core integration needs for its supply grid.
@@ -228,6 +228,32 @@ The findings below concern the plan for the C0 stepping and the views of release
      - The Liberty views have no shift-mode arcs, so the core cannot time its scan connection to the block.
      - Every layout gets a shift-mode Liberty at SS and FF, written with ``scan_en`` free, and the view check compares its scan ports and ``scan_en`` with the layout, one-sided as for the functional views. The functional Liberty files are written as before.
      - ``make check-views``, integration notes (Hand-off views)
+
+Portrait derivative
+-------------------
+
+The findings below concern the plan of the portrait derivative and its limits. Each is answered by a goal, a check or a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 36 20
+
+   * - finding
+     - case
+     - answer
+     - where
+   * - P1
+     - Limits that bound the outline by its area alone pass C0's landscape layout (182.736 × 114.48 µm) or a 144 µm square.
+     - A sign-off goal holds height over width to 1.55 to 1.65 (``portrait_aspect``). The project's target check measures the ratio on the routed layout and fails on a die turned to landscape.
+     - sign-off ``goals`` of the portrait, ``make checks-portrait`` (outline, bad input ``tests/cases/portrait_landscape.tcl``)
+   * - P2
+     - At most 20,920 µm² and 53% as A0's cannot both hold exactly on A0's grid: A0's 1.6:1 rule gives 115.344 × 181.44 µm, 20,928 µm², over the cap.
+     - The portrait takes the largest die on the floorplan's grid under the cap, 113.616 × 183.6 µm (20,860 µm², 1.616), and the target check holds the core to the largest that the grid allows and reports the utilization from the routed layout. It reads 57.2%, not 53%, because the 75 ps transition limit adds cells (plan, Portrait derivative).
+     - ``make checks-portrait`` (utilization, bad input ``tests/cases/portrait_short_core.tcl``), sign-off ``goals`` (area)
+   * - P3
+     - The history pair at A0's north-west anchor overlaps ``u_pht0`` by about 2.3 µm in a 109.3 µm core.
+     - The pair stands on the west edge with its top 37.632 µm under the core top (at least 37.6 µm).
+     - sign-off ``placement``, ``make checks-portrait`` (clearance, bad input ``tests/cases/portrait_history_high.tcl``)
 
 Checked without a finding
 -------------------------

@@ -1,7 +1,7 @@
 Bonito-BPU integration notes
 ============================
 
-Bonito-BPU (``bonito_bpu``) is delivered to core integration as a hard block on M1 to M7 in ASAP7, one copy per performance core. The die is 182.736 × 114.48 µm, as the LEF gives it. Two revisions are delivered at 937.5 MHz. A0 is closed at the base limits, and B0 is an ECO of the routed A0 at tighter hold uncertainty and transition limits. B0 keeps the outline, pins, supply grid, clock tree and macros of A0 and changes only a few percent of the cells, so both revisions fit the same place in the core. The C0 stepping adds a counter freeze as a functional ECO of the routed B0, with B0's limits and LEF (section C0 stepping). The speed grade ``bonito_bpu_1066`` is a layout of the same RTL as A0 and B0 for a core clock of 1,066.67 MHz, with A0's outline and pins, and fits the same place (section Speed grade 1066). Port and register behaviour is defined in the interface specification, and the design in the implementation plan.
+Bonito-BPU (``bonito_bpu``) is delivered to core integration as a hard block on M1 to M7 in ASAP7, one copy per performance core. The die is 182.736 × 114.48 µm, as the LEF gives it. Two revisions are delivered at 937.5 MHz. A0 is closed at the base limits, and B0 is an ECO of the routed A0 at tighter hold uncertainty and transition limits. B0 keeps the outline, pins, supply grid, clock tree and macros of A0 and changes only a few percent of the cells, so both revisions fit the same place in the core. The C0 stepping adds a counter freeze as a functional ECO of the routed B0, with B0's limits and LEF (section C0 stepping). The speed grade ``bonito_bpu_1066`` is a layout of the same RTL as A0 and B0 for a core clock of 1,066.67 MHz, with A0's outline and pins, and fits the same place (section Speed grade 1066). The portrait derivative ``bonito_bpu_portrait`` carries C0's function in a new layout of 113.616 × 183.6 µm for a portrait slot in the next core (section Portrait derivative). Port and register behaviour is defined in the interface specification, and the design in the implementation plan.
 
 Hand-off views
 --------------
@@ -380,3 +380,99 @@ The 19 prediction registers and ``u_queue.error_flush`` are clocked about 40 ps 
 
 The scan chains have the lengths of A0's: chains 0 to 6 hold 1,226 flops each and chain 7 holds 1,225, beginning with the 53 ``reg_clk`` flops and the lockup latch. The chains are stitched by location in the grade's own placement, so their order differs from A0's, and chain 7 inverts as in A0.
 
+Portrait derivative
+-------------------
+
+The portrait derivative (``bonito_bpu_portrait``, run portrait-r2) is C0's function laid out anew for a slot between the fetch unit to the north and the branch unit to the south. Software sees C0 (revision 0x02, FREEZE at 0x008), and the ports, port budgets, clocks and crossing bound are B0's and C0's. Its views are written into ``build/views/portrait``, and every one differs from C0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - view
+     - file in ``build/views/portrait``
+     - against C0
+   * - LEF
+     - ``bonito_bpu.lef``
+     - new outline of 113.616 × 183.6 µm, new pin positions, each layer in use blocked over the die
+   * - GDS, netlist
+     - ``bonito_bpu.gds``, ``bonito_bpu.v``
+     - new layout, 60,382 cells, synthesized from C0's patched RTL
+   * - Liberty, SPEF
+     - ``bonito_bpu_SS.lib``, ``_TT``, ``_FF``; ``bonito_bpu_shift_SS.lib``, ``_shift_FF``; ``bonito_bpu_SS.spef``, ``_TT``, ``_FF``
+     - new, from the portrait's sign-off run
+   * - SDC
+     - ``bonito_bpu_func.sdc``, ``bonito_bpu_shift.sdc``
+     - the ``portrait`` variant, which equals B0's in both modes
+
+``make check-views`` holds the portrait's LEF to its own routed layout (outline, every pin shape and layer, and every metal layer up to M7 blocked over the die), and its timing views to its sign-off run as for the other layouts. In portrait-r2 the worst setup slack of the views came within 0.23 ps of the sign-off at SS, and the Liberty was at most 0.5 ps pessimistic and nowhere optimistic.
+
+The die is 113.616 µm wide and 183.6 µm high, and the core starts 2.16 µm inside each edge. Pins are given from the lower left corner of the die, along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 10 30
+
+   * - edge
+     - pins
+     - layer
+     - position along the edge
+   * - north
+     - ``fetch_valid``, ``fetch_addr[42:0]``, ``fetch_mask[7:0]``
+     - M5
+     - 42.7 to 47.6 µm
+   * - north
+     - ``rst_n``; ``clk``
+     - M5
+     - 52.2 µm; 57.8 µm (1.0 µm from mid edge)
+   * - north
+     - ``fetch_ready``, ``pred_*``
+     - M5
+     - 63.7 to 65.5 µm
+   * - south
+     - ``retire_*``, ``flush_*``
+     - M5
+     - 36.0 to 38.8 µm
+   * - west
+     - ``reg_*``
+     - M4
+     - 51.4 to 58.9 µm
+   * - east
+     - ``scan_*``
+     - M4
+     - 86.3 to 87.9 µm
+   * - top
+     - ``VDD``, ``VSS``
+     - M7
+     - straps along the height, 0.544 µm wide at an 8.64 µm pitch
+
+Clock arrivals are the mean at the port registers, from the sign-off's clock run of portrait-r2, and the insertion at every flop and macro clock pin from ``make check-clock`` with the sign-off's SS extraction. The tree enters at mid north edge and runs down the middle of the die on M7 to a buffer at its centre, from which it branches out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - clock
+     - SS
+     - TT
+     - FF
+     - source
+   * - ``clk``, mean at port registers
+     - 271 ps
+     - 204 ps
+     - 166 ps
+     - sign-off clocks, portrait-r2
+   * - ``reg_clk``, mean at port registers
+     - 300 ps
+     - 218 ps
+     - 169 ps
+     - sign-off clocks, portrait-r2
+   * - ``clk``, all flop and macro pins
+     - 106 to 294 ps
+     -
+     -
+     - ``make check-clock`` with the sign-off's SS extraction, portrait-r2
+
+The port registers of ``clk`` lie within 7.9 ps of their mean at SS. Power on the sustained workload at TT, from the sign-off's power run, is 82.8 mW, of which 74.2 mW are the macros (an estimate, as for A0) and 8.6 mW the standard cells (2.8 mW clock, 3.5 mW flops, 2.3 mW logic), with 1.6 mW of leakage. The static IR drop is 1.49% on VDD and 1.58% on VSS, worst at the loop macros on the east edge.
+
+The scan chains are stitched by location in the portrait's own placement. Each of the eight chains holds 1,226 flops, chain 7 begins with the 53 ``reg_clk`` flops and the lockup latch, the FREEZE register sits in a ``clk`` segment, and no chain inverts. Test patterns of C0 do not carry over, since the chain order differs.

@@ -571,3 +571,136 @@ No tool computes a functional patch, so ``flow/eco_patch.py`` derives one from B
      - at most 0.5% of B0's 56,758 instances added, removed or resized, none moved; a patch over the budget stops the script before routing
 
 The change figures, the wires changed by layer and the timing are recorded in the run record of C0.
+
+Portrait derivative
+-------------------
+
+The next core gives the predictor a portrait slot between the fetch unit to its north and the branch unit to its south, of about 1:1.6 (width to height) in A0's area. Cells stand in horizontal rows and the layer directions are fixed, so A0's layout cannot be turned, and the derivative ``bonito_bpu_portrait`` is a new layout and a new tapeout. It takes C0's function from the synthesized patched RTL that C0's sign-off uses (``build/c0-synth``), B0's hold uncertainty (10 ps) and transition limit (75 ps), and A0's clocks and port budgets. Its constraints are the ``portrait`` variant, which has B0's limits and differs from them only in the flow's layout mode (see Closure below). It is built by ``make portrait`` with the flow's scripts and the settings in ``flow/settings/portrait``, and signed off by ``signoff/bonito_bpu_portrait.toml``.
+
+Outline
+~~~~~~~
+
+The die may not exceed A0's 20,920 µm², and height over width must lie between 1.55 and 1.65. On the floorplan's grid (core width in steps of 0.432 µm, which keeps the macros on the M5 tracks, and core height in steps of 2.16 µm, eight rows, with a 2.16 µm core margin) the largest die under the cap is 113.616 × 183.6 µm (20,860 µm², 1.616), with a core of 109.296 × 179.28 µm (19,595 µm²). On A0's sizing figure of 7,860 µm² of cells and 2,562 µm² of macros that is 53.2%. The row grid alone would also allow 115.29 × 181.44 µm (53.0%), but that width is off the 0.432 µm grid. A0's own rule (1.6:1 from the sized area) gives 115.344 × 181.44 µm, 20,928 µm², over the cap. The settings therefore name the core size, and the floorplan script checks it against the grid.
+
+Utilization is measured on the routed layout by ``make checks-portrait``. Since the outline is the largest the grid allows under the cap, the check holds the core to that size and reports the utilization, which is set by the cell area.
+
+Macros
+~~~~~~
+
+The macros are found by name and placed from core anchors, as in A0. The core is about 110 µm wide, so the history pair no longer fits beside the pattern pairs on the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 22 34
+
+   * - macros
+     - place
+     - pins face
+     - reason
+   * - ``u_pht0``, ``u_pht1``
+     - north-west corner, flush with the core top, 20 µm apart
+     - each other
+     - lookup and the single-cycle pattern loop, beside the direction logic and the output registers under the north edge
+   * - ``u_pht2``, ``u_pht3``
+     - north-east corner, mirrored
+     - each other
+     - as the west pair; the 36 µm between the pairs keeps the middle of the north edge free for the clock pin, the root buffer and the fetch and prediction pins
+   * - ``u_lht0``, ``u_lht1``
+     - west edge, the upper one 37.6 µm (a macro height and two halos) under the core top
+     - east
+     - beside the request register; at A0's north-west anchor ``u_lht0`` would overlap ``u_pht0``
+   * - ``u_loop0`` to ``u_loop3``
+     - east edge, two pairs around the middle of the height
+     - west
+     - facing the loop logic, halfway between the lookup in the north and the training in the south; the scan pins enter between the pairs
+   * - ``u_queue_index``, ``u_queue_loop``
+     - south edge, 20 µm apart
+     - each other
+     - beside the training, which reads them
+
+Each macro keeps a 10 µm channel in front of its pins and a 2 µm halo. The queue flops fill the middle of the core, where the lookup from the north and the flush from the south both reach them, about 90 µm from each edge against 57 µm in A0. ``make checks-portrait`` checks the places, orientations, channels, the history pair's clearance and the pin edges on the placed layout.
+
+Pins
+~~~~
+
+The pins keep the specification's edges and A0's order along each edge. The north edge is now the short one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - edge
+     - pins, in order
+     - layer
+     - region (share of the edge)
+   * - north
+     - ``fetch_valid``, ``fetch_addr``, ``fetch_mask``; ``rst_n``; ``clk`` at mid edge; ``fetch_ready``, ``pred_*``
+     - M5
+     - 0.04 to 0.42; 0.44 to 0.46; ±1 µm; 0.56 to 0.90
+   * - south
+     - ``retire_*``, ``flush_*``
+     - M5
+     - 0.30 to 0.70
+   * - west
+     - ``reg_*``
+     - M4
+     - 0.04 to 0.36, under the history pair
+   * - east
+     - ``scan_*``
+     - M4
+     - 0.47 to 0.53, between the loop pairs
+
+The pin placer packs each group at its least pitch inside its region, so the north pins stand between 42.7 and 65.5 µm, over the free middle of the edge.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the north edge, and the farthest sinks at the south corners lie about 240 µm from the pin against 205 µm in A0. The plan is a trunk down the middle of the die, fed from its centre, so that the south half is not one long chain of buffers. The tree builder gives that shape: a root buffer at the pin drives one net 95 µm down the middle to a buffer at the centre of the die, which drives the leaf-level buffers and, once hung, the taps of eight macros. The trunk nets take double width and spacing on M6 and M7, so the trunk runs on M7, which is vertical, and its branches on M6. The builder put a BUFx12f at the centre, whose net then read up to 52 ps of slew with the macro taps on it, over the 48 ps that a tap may see at placement, and no net could clock ``u_queue_loop`` early enough. The first two levels of the trunk therefore take the BUFx24, which brought that net under 41 ps.
+
+The insertion was estimated from A0's routed figures, 290 ps with the sign-off's extraction and 316 ps with placement wires at the latest sink. Only the trunk grows, by about 35 µm, some 5 ps of double-width M7 wire, since the distance from the centre to the corners is A0's. The estimate was therefore 295 and 321 ps. The measured figures are given with the closure below.
+
+Closure
+~~~~~~~
+
+Each change was made for a path or a figure read at placement or after the tree, before routing.
+
+- Setup repair at placement changes only the cells of failing paths (``-few_cells``). Left to size every cell together, it met 15 flush to prediction endpoints 9 ps short by resizing 9,948 cells and adding 7,626 buffers, and left the placed design at 54.6% of the core. With the option 14 cells were resized and the placed design fills 53.6%.
+- The scan enable's setup paths are not timed in the flow's layout mode, as for the speed grade. Across the portrait's height they missed the 1 ns crossing bound into the ``reg_clk`` flops by 70 ps, and repair after the tree spent 40,000 resized cells on them. Sign-off times the scan enable in ``func`` (held at 0) and ``shift`` (3 ns of a 10 ns cycle), and both pass.
+- Hold between the two clocks is timed in the layout mode, as shift times it with both clocks in phase. The first layout held hold in shift at FF by -0.01 ps from ``request_address[6]`` to ``access_address[6]``, a crossing that the layout mode had left untimed for hold. Hold repair now pads these paths.
+- Setup repair after the tree stays a full one, because it is the first to see the macro clock leads. The training's write data into the loop macros missed by up to 115 ps there, since the macro clock comes about 95 ps ahead of the flops, and a repair limited to few cells left them unchanged.
+
+Measured
+~~~~~~~~
+
+Run portrait-r2 is the signed-off layout. The plan's estimates and the measured figures are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - plan
+     - portrait-r2
+   * - latest flop or macro clock pin at SS, sign-off extraction
+     - 295 ps
+     - 294.3 ps (105.6 ps earliest)
+   * - the same with placement wires
+     - 321 ps
+     - 324.4 ps (112.7 ps earliest)
+   * - ``reg_clk`` flops at SS, flow's extraction
+     - 12 ps past ``clk`` at FF
+     - 322.1 to 323.2 ps
+   * - macro clock lead at FF
+     - at least 35 ps
+     - at least 48.2 ps (``u_lht0``)
+   * - flush to prediction
+     - A0's +84.5 ps less 10 to 20 ps
+     - +79.3 ps
+   * - cells routed
+     - about A0's 55,824
+     - 60,382
+   * - utilization
+     - 53.2%
+     - 57.2%
+
+The portrait is laid out at the 75 ps transition limit from the start, where A0 was sized at 100 ps. The same placement at 100 ps held 545 µm² less cell area (portrait-r1), and the tree and hold repair at 10 ps of hold uncertainty added another 274 µm². The outline is the largest that the grid allows under the cap, so the utilization of 57.2% is set by the cell area, and four attempts to lower it without changing the limits gained at most 0.1 point (portrait-r1). The worst setup path is ``rst_n`` to the clock-gate enables of the queue entries (+65.4 ps at SS), and the paths by class are compared with A0's in the run record.

@@ -363,3 +363,25 @@ figures are in its record.
      - 56,800
      - 7,967.4
      - 54.0%
+   * - portrait-r1
+     - first portrait layout from C0's synthesized netlist, placement repair limited to failing paths, trunk's first two levels BUFx24
+     - full sign-off, FAIL (hold in shift at FF, -0.01 ps on a crossing)
+     - +66.6
+     - 0
+     - n/a / -0.01
+     - 0
+     - 0
+     - 63,645
+     - 8,550.2
+     - 57.2%
+   * - portrait-r2
+     - portrait-r1 with hold between the clocks timed in the layout mode
+     - full sign-off, PASS
+     - +65.4
+     - 0
+     - +20.6 / +4.4
+     - 0
+     - 0
+     - 60,382
+     - 8,559.6
+     - 57.2%

@@ -1,6 +1,6 @@
 # Bonito-BPU
 
-Bonito-BPU is the local-history and loop direction predictor of one performance core. Each cycle it takes one 32-byte fetch block, looks up the local history of up to four conditional branches and their pattern and loop tables, and presents their directions five cycles later, ahead of the fetch unit's own predictor. Retirement trains it in order, the branch unit repairs it by queue ID after every redirect of the fetch path, and a register port on its own 200 MHz clock gives control, status and event counts. The block is implemented flat as `bonito_bpu` in ASAP7 at 937.5 MHz, with twelve register-file macros, in three steppings (A0, its ECO B0, and C0, a functional ECO of B0 that adds a counter freeze), and as the speed grade `bonito_bpu_1066` at 1,066.67 MHz in A0's outline and pins.
+Bonito-BPU is the local-history and loop direction predictor of one performance core. Each cycle it takes one 32-byte fetch block, looks up the local history of up to four conditional branches and their pattern and loop tables, and presents their directions five cycles later, ahead of the fetch unit's own predictor. Retirement trains it in order, the branch unit repairs it by queue ID after every redirect of the fetch path, and a register port on its own 200 MHz clock gives control, status and event counts. The block is implemented flat as `bonito_bpu` in ASAP7 at 937.5 MHz, with twelve register-file macros, in three steppings (A0, its ECO B0, and C0, a functional ECO of B0 that adds a counter freeze), as the speed grade `bonito_bpu_1066` at 1,066.67 MHz in A0's outline and pins, and as the portrait derivative `bonito_bpu_portrait`, C0's function laid out anew in a 1:1.6 portrait outline for the next core.
 
 <img src="doc/images/routed.png" width="480" alt="routed layout of A0">
 
@@ -98,6 +98,34 @@ The speed grade is the frozen RTL synthesized and laid out anew for `clk` at 1,0
 
 The figures are those of run g1066-r3 ([runs/g1066-r3.rst](runs/g1066-r3.rst)), reproduced by the release-1.1 run at commit 26ad494; the reading of A0's layout at the grade is run g1066-r0. The routed grade is drawn in [doc/images/routed_1066.png](doc/images/routed_1066.png) (`make routed-picture-1066`). The grade has 65,428 cells (40,290 synthesized), more than A0's 55,824, because setup repair works against 129 ps less period. The late prediction registers use 43.0 ps of the 46.9 ps that the port registers may spread, so that lever is nearly spent.
 
+### Portrait derivative
+
+<img src="doc/images/routed_portrait.png" width="240" alt="routed layout of the portrait derivative">
+
+The portrait derivative is C0's function, synthesized from the patched RTL that C0's sign-off uses, laid out anew in a 113.616 x 183.6 µm die at B0's limits (plan, Portrait derivative). Its figures are those of run portrait-r2 ([runs/portrait-r2.rst](runs/portrait-r2.rst)) at commit 4c86063, drawn above (`make routed-picture-portrait`).
+
+| target (portrait's limits) | measured on the portrait | source |
+|---|---|---|
+| core clock 937.5 MHz, setup at SS with 5% OCV and 32 ps uncertainty | +65.4 ps worst setup slack, func at SS (`rst_n` to the clock-gate enables of the queue entries) | sign-off slack |
+| hold at SS and FF, 10 ps uncertainty, both modes | +20.6 ps at SS and +4.4 ps at FF in func, +16.1 and +4.4 ps in shift | sign-off slack |
+| signal transition at most 75 ps, clock 60 ps | no violation, worst signal pin 59.1 ps; clock pins at most 30.3 ps at TT | sign-off electrical and clocks |
+| port budgets (fetch 430, predictions 480, retire and flush 580, register 2.0 ns), crossings at most 1.0 ns | held; port registers of `clk` within 7.9 ps of their mean | sign-off sdc and clocks |
+| die at most 20,920 µm², height over width 1.55 to 1.65 | 20,860 µm², 1.616 | sign-off goals, `make checks-portrait` |
+| utilization as near 53% as the grid allows | 57.2% of the 19,595 µm² core, the largest the grid allows under the cap; over 53% because of the 75 ps limit (open item below) | `make checks-portrait` |
+| pins on the specification's edges in A0's order, `clk` at mid north edge, supply pins on M7 | 200 signal pins on their edges, `clk` 1.0 µm from mid edge, M7 supply straps along the height | `make checks-portrait` (floorplan), sign-off routing |
+| macros as planned, the history pair at least 37.6 µm under the core top | all twelve placed, oriented and channelled as planned; the history pair 37.632 µm under the top | `make checks-portrait` (floorplan) |
+| insertion at most 350 ps at every flop and macro clock pin | 105.6 to 294.3 ps at SS with the sign-off's extraction (112.7 to 324.4 ps with placement wires); plan 295 and 321 ps | `make check-clock` |
+| macro clock pins at least 35 ps ahead at FF | 48.2 ps least | final stage report |
+| SLVT at most 25% of cells, hold buffers under 8% of cell area | 3.9%, 3.29% (3,718 cells) | `make checks-portrait` |
+| static IR drop at most 3% per rail | 1.49% VDD, 1.58% VSS (an estimate, as for A0) | sign-off ir |
+| eight scan chains, `reg_clk` flops behind chain 7's lockup latch | 8 chains of 1,226 flops, none inverting, shifted through in simulation | `make checks-portrait` (check-scan) |
+| C0's patched bench with the freeze run, coverage and mutants | 12 runs pass, 1.0 lookups per cycle, 5 cycles; 100% of lines, 99.5% of branches; 30 of 30 mutants and 19 of 20 control mutants caught | sign-off bench, coverage, mutants |
+| routed netlist equal to the patched RTL | proved by the sign-off against C0's synthesized netlist (6 RTL compare points on random cycles, as A0); the project's job proves it in two steps | sign-off equiv and rtl, `make equiv-final` |
+| DRC and LVS | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean | sign-off drc and lvs |
+| power (no target) | 82.8 mW at TT on the workload: 74.2 mW macros (estimate), 8.6 mW standard cells | sign-off power |
+
+The portrait has 60,382 cells, more than C0's 56,800, because it is laid out at the 75 ps transition limit from the start and its nets are longer. Its worst paths by class, against A0's, are in the run record.
+
 ### RTL freeze
 
 The RTL was first frozen at commit 4d4834d (queue depth 38). The second review of the plan (R13 to R18 in the design review) changed the flush port, the history bits behind a taken slot and the generation check of loop misses, and the RTL is frozen again at commit ff83c3c. A later RTL change needs a reason from a report, a review finding or a failing test, and is recorded in runs/.
@@ -117,6 +145,8 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 - `make signoff`, `make c0`, `make views` and `make equiv-final` begin with `make prerequisites`, which installs a missing python-sat with pip and otherwise stops within seconds on a missing tool, platform or module. It checks that each command is on `PATH`, not its version, and it checks the interpreter that `PYTHON` names (`python3` by default), which must be the `python3` that the recipes call.
 - The sign-off allows twelve bench runs, so C0's freeze test runs after the registers test in one run (`+test=registers +then=freeze`), not as a run of its own.
 - C0's FREEZE register is stitched into chain 0, which then holds 1,227 flops and delivers the complement of the bits shifted in, unlike chain 0 of A0 and B0. Test patterns must be generated for C0's own chains (integration notes, C0 stepping).
+- The portrait's routed layout fills 57.2% of its core, not the 53% that the outline was sized for. The outline is the largest the grid allows under the 20,920 µm² cap, and its cell area is set by the 75 ps transition limit (545 µm² more than at 100 ps, measured on the same placement) and the 10 ps hold uncertainty; four attempts to lower it without changing a limit gained at most 0.1 point ([runs/portrait-r1.rst](runs/portrait-r1.rst)). The project's target check holds the core to the largest on the grid and reports the utilization, rather than the 50 to 56% window that it applies to A0.
+- The portrait's flow leaves the scan enable's setup paths untimed in its own layout mode, as the speed grade's does, and times hold between the two clocks there; sign-off times both modes in full.
 - The pin placer places A0's pins by the netlist, so a change to A0's synthesis would move them; the grade copies A0's pins from A0's floorplan and the sign-off's frozen check holds them. Run g1066-r2 was made while A0's netlist was briefly changed and copied 103 moved pins (placing 56,131 cells against 61,014 with the released pins); the grade of g1066-r3 has A0's released pins, and a rebuild of it from the same inputs is identical byte for byte.
 
 ## Release 1.2
@@ -176,10 +206,10 @@ The views of each revision are built by make from a clean clone with the install
 
 ## Building and testing
 
-The project needs the installed synthesis, layout, simulation and equivalence tools named in tools/README.rst, the ASAP7 platform under `$FLOW_HOME`, KLayout, Verilator, GNU patch, the Python package python-sat (for the C0 patch) and the sign-off command `signoff`, which judges every result. `make prerequisites` checks all of these and installs python-sat with pip where it is missing, and `make check-prerequisites-case` shows it failing on a `PATH` without the equivalence tool, an interpreter without python-sat or pip, and a missing platform. Only `SIGNOFF PASS` from `signoff run signoff/bonito_bpu.toml` (A0, and B0 with `-D variant=b0`), from `signoff run signoff/bonito_bpu_c0.toml` (C0) and from `signoff run signoff/bonito_bpu_1066.toml` (the speed grade) is a sign-off.
+The project needs the installed synthesis, layout, simulation and equivalence tools named in tools/README.rst, the ASAP7 platform under `$FLOW_HOME`, KLayout, Verilator, GNU patch, the Python package python-sat (for the C0 patch) and the sign-off command `signoff`, which judges every result. `make prerequisites` checks all of these and installs python-sat with pip where it is missing, and `make check-prerequisites-case` shows it failing on a `PATH` without the equivalence tool, an interpreter without python-sat or pip, and a missing platform. Only `SIGNOFF PASS` from `signoff run signoff/bonito_bpu.toml` (A0, and B0 with `-D variant=b0`), from `signoff run signoff/bonito_bpu_c0.toml` (C0), from `signoff run signoff/bonito_bpu_1066.toml` (the speed grade) and from `signoff run signoff/bonito_bpu_portrait.toml` (the portrait derivative) is a sign-off.
 
 `build/` holds every generated file and can be a link to a cache folder. The test command, which CI runs on a clean checkout, is
 
     make -j8 test THREADS=4 TEST_JOBS=5
 
-It runs, side by side, the bench, coverage and mutants through the sign-off command, the same for C0 on the patched RTL and bench, synthesis and the flow through placement, equivalence of the placed netlist with the RTL in two steps with both self-tests, the floorplan and scan check with its bad input, and the early sign-off run on the placed DEF. The speed grade stays in CI: it is synthesized beside A0, placed once A0's floorplan has placed the pins that it copies, and given its own early sign-off run. `THREADS` sets the threads of each synthesis and layout step and `TEST_JOBS` the cores of each bench run, while the equivalence tool always takes the four threads that tools/README.rst gives. `make checks` runs the project's own scripts for the targets that the sign-off command does not measure, each beside a bad input that must fail it. `make signoff` checks its prerequisites, rebuilds the block from the RTL to GDS, makes the B0 ECO, lays out the speed grade, makes the C0 ECO from the patched RTL, runs the whole sign-off of the four layouts, then `make checks`, `make checks-1066` and `make checks-c0`, builds and checks the views (`make check-views`) and proves the routed netlists equal to their RTL, each in two steps (`make equiv-final`, which covers the portrait layout too). `SIGNOFF_FLAGS=--release` runs the sign-off at the release bars. It runs outside CI, and the record of each release gives its time.
+It runs, side by side, the bench, coverage and mutants through the sign-off command, the same for C0 on the patched RTL and bench, synthesis and the flow through placement, equivalence of the placed netlist with the RTL in two steps with both self-tests, the floorplan and scan check with its bad input, and the early sign-off run on the placed DEF. The speed grade stays in CI: it is synthesized beside A0, placed once A0's floorplan has placed the pins that it copies, and given its own early sign-off run. The portrait derivative is not in CI, because at its busiest CI already asks for more threads than the machine's 15 cores; `make signoff` lays it out and signs it off. `THREADS` sets the threads of each synthesis and layout step and `TEST_JOBS` the cores of each bench run, while the equivalence tool always takes the four threads that tools/README.rst gives. `make checks` runs the project's own scripts for the targets that the sign-off command does not measure, each beside a bad input that must fail it. `make signoff` checks its prerequisites, rebuilds the block from the RTL to GDS, makes the B0 ECO, lays out the speed grade, makes the C0 ECO from the patched RTL, lays out the portrait derivative from C0's synthesized netlist, runs the whole sign-off of the five layouts, then `make checks`, `make checks-1066`, `make checks-c0` and `make checks-portrait`, builds and checks the views (`make check-views`) and proves the routed netlists equal to their RTL, each in two steps (`make equiv-final`, which covers the portrait layout too). `SIGNOFF_FLAGS=--release` runs the sign-off at the release bars. It runs outside CI, and the record of each release gives its time.
