@@ -63,6 +63,13 @@ well, because ``make signoff`` now builds it. A fourth run of the target
 one of them, the portrait's in 16.0 s, and rejected both bad netlists. That
 layout was still being closed, so its final netlist must be proved again.
 
+The final portrait netlist of run portrait-r2 (MD5
+c7bd0c8e7f6799bbe323885a893b1bc8) was proved three times by
+``make equiv-portrait`` at commit dd79eb7 (runs equiv-p4 to equiv-p6, 05:44 to
+05:46 UTC, with the release run beside it at eight threads). Each run proved
+C0's synthesized netlist against the patched RTL and the portrait netlist
+against it, with exit 0, in 42, 45 and 44 s for the target.
+
 The direct job is no longer run, so its answers under the fixed thread count
 were not measured beyond one run of the routed A0 netlist at four threads,
 which was proved in 50 s.
