@@ -10,7 +10,8 @@ PORTRAIT_MAKE = BPU_VARIANT=portrait $(MAKE) --no-print-directory FLOW_OUT=$(POR
   GRADE_SETTINGS=flow/settings/portrait -o $(C0_SYNTH_OUT)/bonito_bpu.v
 
 .PHONY: portrait portrait-place portrait-cts portrait-route portrait-final signoff-portrait checks-portrait \
-  check-floorplan-portrait check-floorplan-portrait-case check-targets-portrait-case routed-picture-portrait
+  check-floorplan-portrait check-floorplan-portrait-case check-targets-portrait-case routed-picture-portrait \
+  congestion-map-portrait
 
 portrait: $(C0_SYNTH_OUT)/done
 	$(PORTRAIT_MAKE) gds
@@ -51,3 +52,8 @@ check-targets-portrait-case: portrait
 	  check-targets-case-run CASE_NAME=short-core CASE=tests/cases/portrait_short_core.tcl CASE_LINE='^FAIL  utilization'
 	@BPU_VARIANT=portrait $(MAKE) --no-print-directory CHECK_FLOW=$(PORTRAIT_OUT) CHECKS_OUT=build/checks/portrait-case \
 	  check-targets-case-run CASE_NAME=landscape CASE=tests/cases/portrait_landscape.tcl CASE_LINE='^FAIL  outline'
+
+# routed wire demand against track capacity in 4.32 um tiles
+congestion-map-portrait: doc/images/congestion_portrait.png
+doc/images/congestion_portrait.png: $(PORTRAIT_OUT)/final.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py $< $@ --scale 8

@@ -49,6 +49,19 @@ one timer warning (STA-1010, no common period of ``clk`` and ``reg_clk``)
 while it counted hold endpoints for the B0 headroom, which is only reported
 on the portrait.
 
+Congestion
+----------
+
+The global route used 17.56% of the tracks with no overflow on any layer, and
+placement's estimate had been 16.48%, so the floorplan left room for wiring
+everywhere. The routed wiring, binned in 4.32 µm tiles against each layer's
+tracks in its own direction (``scripts/congestion_map.py``,
+``doc/images/congestion_portrait.png``), peaks at 59% of M6, 53% of M5 and
+52% of M4 in a tile, with no tile at 90% of any layer. A0's routed layout
+peaks at 67% of M6 and 58% of M4 by the same count. The map was drawn from
+the routed layout, after this run, not before routing. It counts signal
+wires only, so tiles under the supply straps carry less than it shows.
+
 Paths by class
 --------------
 
