@@ -664,8 +664,8 @@ Closure
 
 Each change was made for a path or a figure read at placement or after the tree, before routing.
 
-- Setup repair at placement changes only the cells of failing paths (``-few_cells``). Left to size every cell together, it met 15 flush to prediction endpoints 9 ps short by resizing 9,948 cells and adding 7,626 buffers, and left the placed design at 54.6% of the core. With the option 14 cells were resized and the placed design fills 53.6%.
-- The scan enable's setup paths are not timed in the flow's layout mode, as for the speed grade. Across the portrait's height they missed the 1 ns crossing bound into the ``reg_clk`` flops by 70 ps, and repair after the tree spent 40,000 resized cells on them. Sign-off times the scan enable in ``func`` (held at 0) and ``shift`` (3 ns of a 10 ns cycle), and both pass.
+- Setup repair at placement changes only the cells of failing paths (``-few_cells``). Left to size every cell together, it met 15 flush to prediction endpoints 9 ps short by resizing 9,948 cells and adding 7,626 buffers, and left the placed design at 54.6% of the core. With the option, 3 cells were resized in the final placement, which fills 53.6% of the core.
+- The scan enable's setup paths are not timed in the flow's layout mode, as for the speed grade. Across the portrait's height they missed the 1 ns crossing bound into the ``reg_clk`` flops by 70 ps, and repair after the tree resized 44,563 cells and added 8,047 buffers for them. Sign-off times the scan enable in ``func`` (held at 0) and ``shift`` (3 ns of a 10 ns cycle), and both pass.
 - Hold between the two clocks is timed in the layout mode, as shift times it with both clocks in phase. The first layout held hold in shift at FF by -0.01 ps from ``request_address[6]`` to ``access_address[6]``, a crossing that the layout mode had left untimed for hold. Hold repair now pads these paths.
 - Setup repair after the tree stays a full one, because it is the first to see the macro clock leads. The training's write data into the loop macros missed by up to 115 ps there, since the macro clock comes about 95 ps ahead of the flops, and a repair limited to few cells left them unchanged.
 
