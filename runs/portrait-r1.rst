@@ -19,17 +19,17 @@ Trials at placement and after the tree
      - reading
      - decision
    * - flow as for A0 (full setup repair at every stage)
-     - placement 60,871 cells, 54.6%, +38.7 ps under ideal clocks; setup repair started at -8.8 ps on 15 flush to prediction endpoints, resized 9,948 cells and added 7,626 buffers. After the tree 64,937 cells, 57.1%, with repair started at -70 ps on 118 scan enable paths into ``reg_clk`` flops.
-     - repair at placement limited to failing paths; scan enable setup not timed in the layout mode
+     - placement 60,871 cells, 54.6%, +38.7 ps under ideal clocks; setup repair started at -8.8 ps on 15 flush to prediction endpoints, resized 9,948 cells and added 7,626 buffers. After the tree 64,937 cells, 57.1%, +23.5 ps.
+     - repair at placement limited to failing paths
    * - placement repair with ``-few_cells``
      - 55,178 cells, 53.2%, +31.9 ps: 14 cells resized
      - kept
    * - after the tree, ``-few_cells`` there too
      - the training's write data into the loop macros missed by up to 115 ps once the macro clocks led the flops, and the limited repair changed nothing
      - full repair after the tree
-   * - all 30 trunk drivers resized to BUFx24
-     - ``reg_clk`` insertion 352.6 ps at SS, over 350 ps
-     - only the first two levels (root and centre)
+   * - all 30 trunk drivers resized to BUFx24, full repair after the tree
+     - ``reg_clk`` insertion 352.6 ps at SS, over 350 ps. Repair started at -70.1 ps on 118 scan enable paths into ``reg_clk`` flops, which miss the 1 ns crossing bound across the height, resized 44,563 cells and added 8,047 buffers, and left 64,678 cells (57.5%).
+     - only the first two levels (root and centre); scan enable setup not timed in the layout mode
    * - tree with the centre buffer only resized and full repair
      - 62,897 cells, 56.9%, +55.8 ps; insertion 283.8 to 307.7 ps (``clk``), 324.6 ps (``reg_clk``) with placement wires; macro leads at least 45.4 ps at FF
      - this run
