@@ -1,6 +1,102 @@
 Release 1.3
 ===========
 
+Release 1.3 is commit dd79eb7. A clean clone of it was made beside the locked
+limits, with ``build/`` linked to an empty cache folder and ``HOME`` pointing
+to an empty folder, and one command rebuilt and judged everything:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release THREADS=8
+
+It checked its prerequisites first (in about a second), synthesized the
+frozen RTL, took A0 through the flow to GDS, made the B0 ECO, synthesized and
+laid out the speed grade, patched, synthesized and made C0 on B0's routed
+database, laid out the portrait derivative from C0's synthesized netlist, ran
+``signoff run --release`` for the five layouts with the lock compared, ran
+the project's own checks on A0, the grade, C0 and the portrait with their bad
+inputs, built and checked the views of the five layouts, and proved the five
+routed netlists equal to their RTL in two steps. It ended with exit 0 after
+162 minutes 44 seconds at eight threads (05:43 to 08:26 UTC on 2026-12-21).
+For the first three minutes ``make equiv-portrait`` ran beside it at four
+threads, and nothing else ran for the rest.
+
+Sign-off
+--------
+
+``--release`` allows no open item, and ``signoff/pending`` is empty.
+
+.. code-block:: text
+
+   SIGNOFF PASS bonito_bpu-a0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bonito_bpu-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bonito_bpu_1066: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bonito_bpu_c0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bonito_bpu_portrait: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record item of each run passed: no figure moved against
+``runs/signoff.csv`` (19, 21, 19, 21 and 20 figures). A0, B0, the grade and C0
+come out as released. Their routed DEFs, and the portrait's, are byte for byte
+those of the working build from which portrait-r2 was signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup at SS (ps)
+     - hold (ps)
+     - cells
+     - power at TT (mW)
+   * - A0
+     - +84.5
+     - +5.2
+     - 55,824
+     - 82.4
+   * - B0
+     - +85.1
+     - +5.1
+     - 56,758
+     - 82.4
+   * - speed grade 1066
+     - +31.4
+     - +3.0
+     - 65,428
+     - 93.8
+   * - C0
+     - +85.0
+     - +5.1
+     - 56,800
+     - 82.4
+   * - portrait
+     - +65.4
+     - +4.4
+     - 60,382
+     - 82.8
+
+Own checks, views and equivalence
+---------------------------------
+
+``make checks``, ``checks-1066``, ``checks-c0`` and ``checks-portrait`` passed,
+each bad input failing its check, among them the three prerequisite cases,
+the portrait's clearance, short core and landscape die. ``make check-views``
+passed on the five layouts (0 checks failed in each). The worst setup slack
+of the views came within 0.19, 1.18, 0.18, 0.68 and 0.23 ps of the sign-off
+at SS for A0, B0, the grade, C0 and the portrait. Ten bad inputs failed the
+view check, among them A0's LEF with its M5 obstruction cut back, which now
+fails against A0's own routed layout as well as against A0's LEF, and the
+2 ps pessimistic Liberty passed. ``make equiv-final`` proved the synthesized
+netlists of A0, the grade and C0 against their RTL and the five routed
+netlists against those, each with exit 0 in 15 to 21 s at four threads, and
+rejected both bad netlists with exit 1.
+
+After the release commit
+------------------------
+
+Later commits add run records and documents, the congestion map of the
+portrait (``scripts/congestion_map.py`` and its make target, which no other
+target uses), and this record. None changes a layout, a view or a check.
+
+
 Equivalence repeatability
 -------------------------
 

@@ -385,3 +385,14 @@ figures are in its record.
      - 60,382
      - 8,559.6
      - 57.2%
+   * - release-1.3
+     - portrait-r2 rebuilt from a clean checkout of commit dd79eb7, with A0, B0, the grade and C0
+     - full sign-off at the release bars, PASS
+     - +65.4
+     - 0
+     - +20.6 / +4.4
+     - n/a
+     - 0
+     - 60,382
+     - 8,559.6
+     - 57.2%

@@ -8,7 +8,7 @@ The routed A0 of release 1.0: signal wiring in pale grey, the twelve register-fi
 
 ## Status
 
-Release 1.2 is signed off. From a clean checkout of commit b78ffc8, with the locked limits compared, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS for `bonito_bpu-a0`, `bonito_bpu-b0`, the speed grade `bonito_bpu_1066` and the C0 stepping `bonito_bpu_c0` at the release bars, and the project's own checks, the view check and the equivalence of the four routed netlists passed ([runs/release-1.2.rst](runs/release-1.2.rst)). A0 and B0 are the layouts of release 1.0 (runs a0-r9 and b0-r3, from the RTL frozen at commit ff83c3c), rebuilt byte for byte, the grade is that of run g1066-r3 and C0 that of run c0-r1. Their figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the release run reproduced every one of them. Every figure in the A0 and B0 tables below comes from that run and equals release 1.0's, unless its source says otherwise.
+Release 1.3 is signed off. From a clean checkout of commit dd79eb7, with the locked limits compared, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS for `bonito_bpu-a0`, `bonito_bpu-b0`, the speed grade `bonito_bpu_1066`, the C0 stepping `bonito_bpu_c0` and the portrait derivative `bonito_bpu_portrait` at the release bars, and the project's own checks, the view check and the equivalence of the five routed netlists passed ([runs/release-1.3.rst](runs/release-1.3.rst)). A0 and B0 are the layouts of release 1.0 (runs a0-r9 and b0-r3, from the RTL frozen at commit ff83c3c), rebuilt byte for byte, the grade is that of run g1066-r3, C0 that of run c0-r1 and the portrait that of run portrait-r2. Their figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the release run reproduced every one of them. Every figure in the A0 and B0 tables below comes from that run and equals release 1.0's, unless its source says otherwise.
 
 | target (specification) | measured on A0 | source |
 |---|---|---|
@@ -149,9 +149,23 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 - The portrait's flow leaves the scan enable's setup paths untimed in its own layout mode, as the speed grade's does, and times hold between the two clocks there; sign-off times both modes in full.
 - The pin placer places A0's pins by the netlist, so a change to A0's synthesis would move them; the grade copies A0's pins from A0's floorplan and the sign-off's frozen check holds them. Run g1066-r2 was made while A0's netlist was briefly changed and copied 103 moved pins (placing 56,131 cells against 61,014 with the released pins); the grade of g1066-r3 has A0's released pins, and a rebuild of it from the same inputs is identical byte for byte.
 
+## Release 1.3
+
+Release 1.3 is commit dd79eb7. From a clean clone beside the lock, with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release THREADS=8` checked its prerequisites, rebuilt the five layouts, signed them off with the lock compared, ran the project's own checks, built and checked the views and proved the five routed netlists, and ended with exit 0 after 163 minutes ([runs/release-1.3.rst](runs/release-1.3.rst)). No figure moved against runs/signoff.csv.
+
+| layout | verdict | view check | views | run, commit |
+|---|---|---|---|---|
+| A0 | SIGNOFF PASS bonito_bpu-a0 (29 passed, release bars) | 0 checks failed; worst setup within 0.19 ps of the sign-off at SS | `build/views/a0` | release-1.3, dd79eb7 |
+| B0 | SIGNOFF PASS bonito_bpu-b0 (30 passed, release bars) | 0 checks failed; worst setup within 1.18 ps at SS; LEF equal to A0's | `build/views/b0` | release-1.3, dd79eb7 |
+| C0 | SIGNOFF PASS bonito_bpu_c0 (30 passed, release bars) | 0 checks failed; worst setup within 0.68 ps at SS; LEF equal to A0's | `build/views/c0` | release-1.3, dd79eb7 |
+| speed grade 1066 | SIGNOFF PASS bonito_bpu_1066 (30 passed, release bars) | 0 checks failed; worst setup within 0.18 ps at SS; LEF equal to A0's | `build/views/1066` | release-1.3, dd79eb7 |
+| portrait derivative | SIGNOFF PASS bonito_bpu_portrait (29 passed, release bars) | 0 checks failed; worst setup within 0.23 ps at SS; LEF of its own, held to its routed layout | `build/views/portrait` | release-1.3, dd79eb7 |
+
+Closed: every check of the sign-off command for the five layouts, the project's own checks with their bad inputs, the view check, and the equivalence of the five routed netlists, each proved in two steps at four threads; the same proofs gave the same answer in three runs each. Open: nothing in `signoff/pending`; the weaknesses listed above stand, among them the portrait's utilization of 57.2% against the 53% that its outline was sized for, CI not timed on an idle machine, the surviving control mutant, the six compare points that only the own equivalence job proves, and the estimates that rest on the macros' typical-only views. Commits after dd79eb7 add records, documents and the portrait's congestion map, and change no layout, view or check.
+
 ## Release 1.2
 
-Release 1.2 is commit b78ffc8. The four layouts ended in SIGNOFF PASS under `signoff run --release`, with the lock compared, on layouts rebuilt from a clean checkout, and their views passed `make check-views` ([runs/release-1.2.rst](runs/release-1.2.rst)). The run took 121 minutes at eight threads.
+Release 1.2 is commit b78ffc8. The four layouts ended in SIGNOFF PASS under `signoff run --release`, with the lock compared, on layouts rebuilt from a clean checkout, and their views passed `make check-views` ([runs/release-1.2.rst](runs/release-1.2.rst)). The run took 121 minutes at eight threads. Its equivalence job did not repeat. Its record shows the four routed netlists proved, but the same command, tried later from a clean checkout of b78ffc8, ended INCONCLUSIVE on the grade's routed netlist, and `make equiv-final` run again on that build ended INCONCLUSIVE on A0's, which it had proved 17 minutes before; A0's placed netlist was also left undecided at seven threads. The same release command on a machine without python-sat stopped at C0's patch after 75 minutes. Release 1.3 proves every netlist in two steps at a fixed thread count and checks the prerequisites first.
 
 | layout | verdict | view check | views | run, commit |
 |---|---|---|---|---|
