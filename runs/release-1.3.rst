@@ -221,5 +221,11 @@ the steps of the flows were not timed one by one there. In both runs the
 placed netlist was proved and both self-tests rejected their bad netlists.
 
 C0's bench, coverage and mutants set the length of CI, and on a busier
-machine they slow down first: 814 s in ci-r3 against 520 s alone. CI was not
-timed on an idle machine.
+machine they slow down first: 814 s in ci-r3 against 520 s alone.
+
+Run ci-r4 is the CI command (``env -i PATH=$PATH HOME= bash .ci/run``) on a
+clean clone of commit f14ad72 in ``/tmp/ci-alone``, with ``build/`` linked to
+an empty cache folder, after the release run had ended and with nothing else
+running (one-minute load 1.5 at its start). It passed in 583 s (9 min 43 s),
+from 08:27 to 08:40 UTC. C0's mutants ended at 579 s of the sign-off
+command's own count, so they set its length here too.

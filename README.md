@@ -141,7 +141,7 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 - The Liberty views leave the clock-to-output arcs without the 5% derate, which the core applies. The model writer leaves the carry-to-sum arc of a full adder out of the setup arcs; the view flow raises every setup table to the layout's own setup, and the view check holds the Liberty to at most 1 ps of optimism (integration notes, Hand-off views). The views of release 1.0 lacked this correction (up to 3.3 ps short at SS on `fetch_mask[2]`).
 - The speed grade's hold at FF is +3.0 ps with the 10 ps uncertainty, on scan paths into the loop counters, and its worst setup is +31.4 ps. The flush path's late-capture lever is nearly spent (43.0 of 46.9 ps of port register spread); a faster grade needs the RTL change that the plan names (clearing the prediction on `flush_valid` alone).
 - The equivalence tool, asked to compare a placed or routed netlist with the RTL directly, gave answers that changed with its thread count and between runs on the same inputs (exit 2, no relation between the registers found). Every placed and routed netlist is now proved in two steps, the synthesized netlist against the RTL guided by the synthesis stages and the placed or routed netlist against the synthesized one, at four threads in CI and the release alike, and each proof gave the same answer in three runs (runs equiv-r1 to equiv-r3 in [runs/release-1.3.rst](runs/release-1.3.rst)). The direct comparison is no longer run, and why its search fails was not found.
-- CI aims at 20 minutes. With its targets side by side it took 13 min 39 s on a clean clone of commit 3916e6e (run ci-r3), while other runs used about five of the 15 cores, against 32 minutes one target after the other (run ci-r1). C0's bench, coverage and mutants set its length, and they slow down first when the machine is busy (runs/release-1.3.rst, CI).
+- CI aims at 20 minutes. With its targets side by side it took 9 min 43 s alone on the machine, on a clean clone of commit f14ad72 with an empty environment (run ci-r4), and 13 min 39 s on a clean clone of commit 3916e6e while other runs used about five of the 15 cores (run ci-r3), against 32 minutes one target after the other (run ci-r1). C0's bench, coverage and mutants set its length, and they slow down first when the machine is busy (runs/release-1.3.rst, CI).
 - `make signoff`, `make c0`, `make views` and `make equiv-final` begin with `make prerequisites`, which installs a missing python-sat with pip and otherwise stops within seconds on a missing tool, platform or module. It checks that each command is on `PATH`, not its version, and it checks the interpreter that `PYTHON` names (`python3` by default), which must be the `python3` that the recipes call.
 - The sign-off allows twelve bench runs, so C0's freeze test runs after the registers test in one run (`+test=registers +then=freeze`), not as a run of its own.
 - C0's FREEZE register is stitched into chain 0, which then holds 1,227 flops and delivers the complement of the bits shifted in, unlike chain 0 of A0 and B0. Test patterns must be generated for C0's own chains (integration notes, C0 stepping).
@@ -161,7 +161,7 @@ Release 1.3 is commit dd79eb7. From a clean clone beside the lock, with an empty
 | speed grade 1066 | SIGNOFF PASS bonito_bpu_1066 (30 passed, release bars) | 0 checks failed; worst setup within 0.18 ps at SS; LEF equal to A0's | `build/views/1066` | release-1.3, dd79eb7 |
 | portrait derivative | SIGNOFF PASS bonito_bpu_portrait (29 passed, release bars) | 0 checks failed; worst setup within 0.23 ps at SS; LEF of its own, held to its routed layout | `build/views/portrait` | release-1.3, dd79eb7 |
 
-Closed: every check of the sign-off command for the five layouts, the project's own checks with their bad inputs, the view check, and the equivalence of the five routed netlists, each proved in two steps at four threads; the same proofs gave the same answer in three runs each. Open: nothing in `signoff/pending`; the weaknesses listed above stand, among them the portrait's utilization of 57.2% against the 53% that its outline was sized for, CI not timed on an idle machine, the surviving control mutant, the six compare points that only the own equivalence job proves, and the estimates that rest on the macros' typical-only views. Commits after dd79eb7 add records, documents and the portrait's congestion map, and change no layout, view or check.
+Closed: every check of the sign-off command for the five layouts, the project's own checks with their bad inputs, the view check, and the equivalence of the five routed netlists, each proved in two steps at four threads; the same proofs gave the same answer in three runs each. Open: nothing in `signoff/pending`; the weaknesses listed above stand, among them the portrait's utilization of 57.2% against the 53% that its outline was sized for, the surviving control mutant, the six compare points that only the own equivalence job proves, and the estimates that rest on the macros' typical-only views. Commits after dd79eb7 add records, documents and the portrait's congestion map, and change no layout, view or check.
 
 ## Release 1.2
 
