@@ -97,3 +97,6 @@ equiv-selftest: $(SYNTH_OUT)/bonito_bpu.v
 	  status=$$?; \
 	  if [ $$status -eq 1 ]; then echo "equiv-selftest: the bad netlist was rejected"; \
 	  else echo "equiv-selftest: expected exit 1, got $$status"; exit 1; fi
+
+# the router's own options and commands, which the layout scripts name by role
+export FLOW_TOOL_HOOKS := $(abspath tools/layout_hooks.tcl)

@@ -1,0 +1,11 @@
+# Options and commands of laypnr that OpenROAD does not have. The flow's
+# settings and scripts reach them only by the names below, so that another
+# router needs its own version of this file and no other change.
+
+# setup repair that changes the cells of failing paths alone
+set repair_few_cells {-few_cells}
+
+# wire estimates taken from the extraction rules instead of set_wire_rc
+proc estimate_from_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
