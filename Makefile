@@ -17,9 +17,13 @@ GRADE_SETTINGS ?=
 GRADE_PIN_SOURCE ?=
 export FLOW_GRADE_SETTINGS := $(if $(GRADE_SETTINGS),$(abspath $(GRADE_SETTINGS)))
 
-STAGES := setup floorplan power place cts route final
+STAGES := setup floorplan power place cts route route_eco final
 
-.PHONY: all place floorplan cts route final gds routed-picture check check-floorplan check-floorplan-case picture clean-flow cell-counts \
+# A layout may repair its routed transition in a stage of its own before the final one.
+FINAL_FROM ?= route
+export FLOW_FINAL_FROM := $(FINAL_FROM)
+
+.PHONY: all place floorplan cts route route_eco final gds routed-picture check check-floorplan check-floorplan-case picture clean-flow cell-counts \
   signoff signoff-a0 views views-a0 FORCE
 .PRECIOUS: $(FLOW_OUT)/%.sum $(FLOW_OUT)/%.odb
 all: place
@@ -28,6 +32,7 @@ place: $(FLOW_OUT)/place.odb
 floorplan: $(FLOW_OUT)/floorplan.odb
 cts: $(FLOW_OUT)/cts.odb
 route: $(FLOW_OUT)/route.odb
+route_eco: $(FLOW_OUT)/route_eco.odb
 final: $(FLOW_OUT)/final.odb
 gds: $(FLOW_OUT)/final.gds
 
@@ -39,7 +44,8 @@ INPUTS_power := $(FLOW_OUT)/floorplan.odb flow/power.tcl flow/settings/power.tcl
 INPUTS_place := $(FLOW_OUT)/power.odb $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/settings/place.tcl $(wildcard $(GRADE_SETTINGS)/place.tcl)
 INPUTS_cts := $(FLOW_OUT)/place.odb $(SDC) flow/common.tcl flow/cts.tcl flow/clock_tree.tcl flow/settings/cts.tcl $(wildcard $(GRADE_SETTINGS)/cts.tcl)
 INPUTS_route := $(FLOW_OUT)/cts.odb $(SDC) flow/common.tcl flow/route.tcl flow/settings/route.tcl $(wildcard $(GRADE_SETTINGS)/route.tcl)
-INPUTS_final := $(FLOW_OUT)/route.odb $(SDC) flow/final.tcl flow/clock_tree.tcl flow/settings/final.tcl $(wildcard $(GRADE_SETTINGS)/final.tcl)
+INPUTS_route_eco := $(FLOW_OUT)/route.odb $(SDC) flow/common.tcl flow/route_eco.tcl flow/settings/route.tcl $(wildcard $(GRADE_SETTINGS)/route.tcl)
+INPUTS_final := $(FLOW_OUT)/$(FINAL_FROM).odb $(SDC) flow/final.tcl flow/clock_tree.tcl flow/settings/final.tcl $(wildcard $(GRADE_SETTINGS)/final.tcl)
 
 $(FLOW_OUT)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -52,12 +58,13 @@ $(FLOW_OUT)/power.sum: $(FLOW_OUT)/floorplan.odb
 $(FLOW_OUT)/place.sum: $(FLOW_OUT)/power.odb
 $(FLOW_OUT)/cts.sum: $(FLOW_OUT)/place.odb
 $(FLOW_OUT)/route.sum: $(FLOW_OUT)/cts.odb
-$(FLOW_OUT)/final.sum: $(FLOW_OUT)/route.odb
+$(FLOW_OUT)/route_eco.sum: $(FLOW_OUT)/route.odb
+$(FLOW_OUT)/final.sum: $(FLOW_OUT)/$(FINAL_FROM).odb
 
 $(FLOW_OUT)/%.odb: $(FLOW_OUT)/%.sum
 	@test -n "$(PNR)" || { echo "PNR is not set: $(TOOLS_MK) is missing"; exit 1; }
 	$(PNR) -exit flow/$*.tcl > $(FLOW_OUT)/$*.log 2>&1 || { tail -20 $(FLOW_OUT)/$*.log; exit 1; }
-	@grep -E '^(floorplan|scan|power|place|cts|global_route|repaired|route|final):' $(FLOW_OUT)/$*.log || true
+	@grep -E '^(floorplan|scan|power|place|cts|global_route|repaired|route|route_eco|final):' $(FLOW_OUT)/$*.log || true
 
 check: check-floorplan check-floorplan-case
 

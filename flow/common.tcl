@@ -1,3 +1,4 @@
+source $::env(FLOW_TOOL_HOOKS)
 foreach settings [lsort [glob [file join [file dirname [info script]] settings *.tcl]]] {
   source $settings
 }
@@ -62,6 +63,9 @@ proc load_stage {stage {corners {}}} {
   read_db $out/$stage.odb
   read_sdc $::env(FLOW_SDC)
   source $::platform/setRC.tcl
+  if {$::estimates_from_extraction_rules} {
+    estimate_from_extraction_rules $::platform/rcx_patterns.rules
+  }
 }
 
 proc save_stage {stage} {

@@ -1,7 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 set ::clock_tree_built 1
-load_stage route $timing_corners
+set final_from route
+if {[info exists ::env(FLOW_FINAL_FROM)]} {
+  set final_from $::env(FLOW_FINAL_FROM)
+}
+load_stage $final_from $timing_corners
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -2,6 +2,25 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage power
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
+
+# The tree clocks each macro ahead of its flops, which the writes into the
+# macro lose. Placement times that lead as setup uncertainty at the macro's
+# clock pins, which takes the place of the clock's own uncertainty there.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set wrapper [lindex [split [$inst getName] .] 0]
+  foreach {pattern uncertainty} $place_macro_setup_uncertainty {
+    if {[string match $pattern $wrapper]} {
+      set_clock_uncertainty -setup $uncertainty [get_pins [$inst getName]/*clk]
+      break
+    }
+  }
+}
+if {$place_max_transition ne ""} {
+  set_max_transition $place_max_transition [current_design]
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # global placement

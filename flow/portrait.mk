@@ -7,7 +7,7 @@ PORTRAIT_SIGNOFF_OUT ?= build/signoff/portrait
 # make call must not rebuild it from A0's RTL.
 PORTRAIT_MAKE = BPU_VARIANT=portrait $(MAKE) --no-print-directory FLOW_OUT=$(PORTRAIT_OUT) \
   NETLIST=$(C0_SYNTH_OUT)/bonito_bpu.v PLACED_NETLIST=$(PORTRAIT_OUT)/place.v \
-  GRADE_SETTINGS=flow/settings/portrait -o $(C0_SYNTH_OUT)/bonito_bpu.v
+  GRADE_SETTINGS=flow/settings/portrait FINAL_FROM=route_eco -o $(C0_SYNTH_OUT)/bonito_bpu.v
 
 .PHONY: portrait portrait-place portrait-cts portrait-route portrait-final signoff-portrait checks-portrait \
   check-floorplan-portrait check-floorplan-portrait-case check-targets-portrait-case routed-picture-portrait \
@@ -16,7 +16,7 @@ PORTRAIT_MAKE = BPU_VARIANT=portrait $(MAKE) --no-print-directory FLOW_OUT=$(POR
 portrait: $(C0_SYNTH_OUT)/done
 	$(PORTRAIT_MAKE) gds
 
-portrait-place portrait-cts portrait-route portrait-final: portrait-%: $(C0_SYNTH_OUT)/done
+portrait-place portrait-cts portrait-route portrait-route_eco portrait-final: portrait-%: $(C0_SYNTH_OUT)/done
 	$(PORTRAIT_MAKE) $*
 
 signoff-portrait: portrait $(C0_SRC)/tb.patched

@@ -30,6 +30,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage_timing repaired
+write_guides $out/route.guide
 
 # fill
 filler_placement $fill_cells

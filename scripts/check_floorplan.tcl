@@ -1,3 +1,4 @@
+source $::env(FLOW_TOOL_HOOKS)
 foreach settings [lsort [glob [file join [file dirname [info script]] .. flow settings *.tcl]]] {
   source $settings
 }

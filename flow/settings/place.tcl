@@ -4,6 +4,16 @@ set place_density 0.62
 set scan_chains 8
 set lockup_latch DLLx1_ASAP7_75t_L
 
+# wire estimates of every stage from the extraction rules, not the platform's wire values
+set estimates_from_extraction_rules 0
+
+# Placement may repair to a transition target of its own, which the tree
+# stage then repairs to the limit. Empty keeps the limit of the constraints.
+set place_max_transition {}
+
+# setup uncertainty of macro clock pins at placement, as pattern and ps pairs
+set place_macro_setup_uncertainty {}
+
 # extra options of setup repair at placement
 set place_repair_options {}
 

@@ -6,6 +6,9 @@ set route_setup_margin 5
 set route_hold_margin 8
 set route_slew_margin 20
 
+# transition repair on the routed layout, where a layout has that stage
+set route_eco_slew_margin 0
+
 # Decap first, then plain fill for the gaps left. A gap takes fill of the
 # threshold flavour of its neighbours, so every flavour is listed.
 set fill_cells {}

@@ -3,6 +3,15 @@
 # follow.
 set cts_hold_margin 5
 
+# Placement timed the macro leads, so setup repair after the tree is left
+# with a few near misses and changes only their cells.
+set cts_repair_options $repair_few_cells
+
+# On 95% of the nets that placement buffered, the routed slew stayed under
+# 1.11 times the placement estimate, so transition is repaired to 90% of
+# the limit here and finished on global routes and on the routed layout.
+set cts_slew_margin 10
+
 # The trunk runs from the pin at mid north edge to the centre of the die,
 # where the builder put a BUFx12f that drives the branches and, once hung,
 # the taps of eight macros. Its net then read up to 52 ps of slew, over the
