@@ -9,3 +9,8 @@ set repair_few_cells {-few_cells}
 proc estimate_from_extraction_rules {rules} {
   set_extraction_rules_file $rules
 }
+
+# extraction handed to the timer alone, without the list of couplings
+proc extract_for_timing {rules} {
+  extract_parasitics -ext_model_file $rules -for_timing
+}
