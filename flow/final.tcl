@@ -15,7 +15,7 @@ save_stage final
 write_verilog $out/final.v
 
 # extracted timing
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew cap fanout} > $out/final_setup.rpt
 foreach corner $timing_corners {
   report_checks -path_delay min -scenes $corner -group_path_count 10 > $out/final_hold_$corner.rpt
