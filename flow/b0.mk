@@ -1,7 +1,7 @@
 B0_OUT ?= build/b0
 B0_START ?= $(FLOW_OUT)/final.odb
 
-.PHONY: b0 signoff-b0 views-b0 check-b0-case
+.PHONY: b0 signoff-b0 views-b0 check-b0-case check-macro-lead-b0
 
 b0: $(B0_OUT)/final.gds
 
@@ -35,3 +35,9 @@ check-b0-case: $(B0_START)
 
 # the ECO must stop on a change over its budget
 checks: check-b0-case
+
+# B0's tree is A0's after the ECO, so its macro lead is read again on its own routed layout.
+check-macro-lead-b0:
+	@BPU_VARIANT=b0 $(MAKE) --no-print-directory CHECK_FLOW=$(B0_OUT) CHECKS_OUT=build/checks/b0 check-macro-lead
+
+checks: check-macro-lead-b0

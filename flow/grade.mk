@@ -25,7 +25,7 @@ signoff-1066: grade $(FLOW_OUT)/final.gds
 # the own layout checks on the grade's layout
 checks-1066: grade
 	BPU_VARIANT=1066 $(MAKE) --no-print-directory CHECK_FLOW=$(GRADE_OUT) CHECKS_OUT=build/checks/1066 \
-	  check-scan check-clock check-targets
+	  CHECK_SETTINGS=flow/settings/1066/cts.tcl check-scan check-clock check-targets check-macro-lead
 
 
 $(eval $(call layout_views,1066,$(GRADE_OUT)/final.odb,$(GRADE_OUT)/final.gds,$(GRADE_SIGNOFF_OUT)))

@@ -29,7 +29,8 @@ check-floorplan-portrait: portrait-place
 
 checks-portrait: portrait $(C0_SRC)/rtl.patched check-floorplan-portrait check-floorplan-portrait-case check-targets-portrait-case
 	BPU_VARIANT=portrait $(MAKE) --no-print-directory CHECK_FLOW=$(PORTRAIT_OUT) \
-	  CHECKS_OUT=build/checks/portrait CHECK_RTL="$(C0_RTL)" check-scan check-clock check-targets
+	  CHECKS_OUT=build/checks/portrait CHECK_RTL="$(C0_RTL)" CHECK_SETTINGS=flow/settings/portrait/cts.tcl \
+	  check-scan check-clock check-targets check-macro-lead
 
 routed-picture-portrait: doc/images/routed_portrait.png
 doc/images/routed_portrait.png: $(PORTRAIT_OUT)/final.def flow/routed_picture.py
@@ -41,7 +42,7 @@ $(eval $(call layout_views,portrait,$(PORTRAIT_OUT)/final.odb,$(PORTRAIT_OUT)/fi
 $(eval $(call view_checks,portrait,$(PORTRAIT_OUT)/final.def,$(PORTRAIT_SIGNOFF_OUT)/report.json))
 
 # The history pair must fail a clearance over the one it has, a shortened core the
-# utilization check and a turned die the outline check.
+# core check, added cells the utilization window and a turned die the outline check.
 check-floorplan-portrait-case: portrait-place
 	@$(call expect_failure,check-floorplan-portrait-case,CHECK_DEF=$(PORTRAIT_OUT)/place.def \
 	  CHECK_SETTINGS=flow/settings/portrait/floorplan.tcl:tests/cases/portrait_history_high.tcl $(PNR) -exit scripts/check_floorplan.tcl, \
@@ -49,7 +50,9 @@ check-floorplan-portrait-case: portrait-place
 
 check-targets-portrait-case: portrait
 	@BPU_VARIANT=portrait $(MAKE) --no-print-directory CHECK_FLOW=$(PORTRAIT_OUT) CHECKS_OUT=build/checks/portrait-case \
-	  check-targets-case-run CASE_NAME=short-core CASE=tests/cases/portrait_short_core.tcl CASE_LINE='^FAIL  utilization'
+	  check-targets-case-run CASE_NAME=short-core CASE=tests/cases/portrait_short_core.tcl CASE_LINE='^FAIL  core '
+	@BPU_VARIANT=portrait $(MAKE) --no-print-directory CHECK_FLOW=$(PORTRAIT_OUT) CHECKS_OUT=build/checks/portrait-case \
+	  check-targets-case-run CASE_NAME=over-window CASE=tests/cases/portrait_over_window.tcl CASE_LINE='^FAIL  utilization '
 	@BPU_VARIANT=portrait $(MAKE) --no-print-directory CHECK_FLOW=$(PORTRAIT_OUT) CHECKS_OUT=build/checks/portrait-case \
 	  check-targets-case-run CASE_NAME=landscape CASE=tests/cases/portrait_landscape.tcl CASE_LINE='^FAIL  outline'
 

@@ -29,3 +29,10 @@ check-c0-freeze-case: c0-src
 	@sed -f $(C0_FREEZE_CASE) $(C0_SRC)/rtl/bpu_registers.sv > $(C0_FREEZE_CASE_OUT)/src/rtl/bpu_registers.sv
 	@! cmp -s $(C0_SRC)/rtl/bpu_registers.sv $(C0_FREEZE_CASE_OUT)/src/rtl/bpu_registers.sv || { echo "FAIL  check-c0-freeze-case: $(C0_FREEZE_CASE) did not change bpu_registers.sv"; exit 1; }
 	@$(call expect_failure,check-c0-freeze-case,$(call c0_freeze_run,$(C0_FREEZE_CASE_OUT)/src,$(C0_FREEZE_CASE_OUT)),$(C0_FREEZE_CASE_OUT)/check.log,^MISMATCH .*no one cycle inside,$(C0_FREEZE_CASE))
+
+# the macro lead on C0's routed layout, with B0's constraints
+.PHONY: check-macro-lead-c0
+check-macro-lead-c0:
+	@BPU_VARIANT=b0 $(MAKE) --no-print-directory CHECK_FLOW=$(C0_OUT) CHECKS_OUT=build/checks/c0 check-macro-lead
+
+checks-c0: check-macro-lead-c0

@@ -66,9 +66,20 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
 set utilization [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 # The speed grade keeps A0's outline, so its utilization is reported and has no window.
+if {$variant eq "1066"} {
+  puts [format "note  %-14s %.1f%% of %.0f um2 core (cells %.0f, taps %.0f, macros %.0f um2), A0's outline, no window" \
+    utilization $utilization $core_area $cell_area $tap_area $macro_area]
+} else {
+  result utilization [expr {$utilization >= 50 && $utilization <= 56}] \
+    [format "%.1f%% of %.0f um2 core (cells %.0f, taps %.0f, macros %.0f um2, window 50 to 56%%)" \
+      $utilization $core_area $cell_area $tap_area $macro_area]
+}
+
+# portrait core
+# The portrait's outline is capped at 20,920 um2 and sized on the floorplan grid. The window
+# alone would pass a core cut short by a row, so the core must also be the largest that the
+# grid allows under the cap and the ratio window.
 if {$variant eq "portrait"} {
-  # The portrait's outline is capped at 20,920 um2, so its utilization comes nearest 53%
-  # on the largest core that the floorplan grid allows under the cap and the ratio window.
   set margin 2.16
   set largest 0.0
   for {set columns 200} {$columns <= 300} {incr columns} {
@@ -83,16 +94,8 @@ if {$variant eq "portrait"} {
       }
     }
   }
-  result utilization [expr {abs($core_area - $largest) < 0.01}] \
-    [format "%.1f%% of %.0f um2 core (cells %.0f, taps %.0f, macros %.0f um2), the largest core on the grid under the cap is %.0f um2" \
-      $utilization $core_area $cell_area $tap_area $macro_area $largest]
-} elseif {$variant eq "1066"} {
-  puts [format "note  %-14s %.1f%% of %.0f um2 core (cells %.0f, taps %.0f, macros %.0f um2), A0's outline, no window" \
-    utilization $utilization $core_area $cell_area $tap_area $macro_area]
-} else {
-  result utilization [expr {$utilization >= 50 && $utilization <= 56}] \
-    [format "%.1f%% of %.0f um2 core (cells %.0f, taps %.0f, macros %.0f um2, window 50 to 56%%)" \
-      $utilization $core_area $cell_area $tap_area $macro_area]
+  result core [expr {abs($core_area - $largest) < 0.01}] \
+    [format "%.1f um2, the largest core on the grid under the cap is %.1f um2" $core_area $largest]
 }
 
 # threshold voltage mix

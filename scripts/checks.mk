@@ -12,12 +12,19 @@ CHECK_DEF ?= $(firstword $(wildcard $(addprefix $(CHECK_FLOW)/,final.def route.d
 CHECK_NETLIST ?= $(firstword $(wildcard $(addprefix $(CHECK_FLOW)/,final.v route.v cts.v place.v)))
 CHECK_SPEF ?= $(wildcard $(basename $(CHECK_DEF)).spef)
 
+# the routed database, which the lead check extracts itself, and a layout's own tree settings
+CHECK_ODB ?= $(wildcard $(CHECK_FLOW)/final.odb)
+CHECK_SETTINGS ?=
+
 SCAN_OUT ?= $(CHECKS_OUT)/scan
 RESET_X_OUT ?= $(CHECKS_OUT)/reset-x
 CLOCK_OUT ?= $(CHECKS_OUT)/clock
 TARGETS_OUT ?= $(CHECKS_OUT)/targets
+LEAD_OUT ?= $(CHECKS_OUT)/macro-lead
+LEAD_CORNERS ?= FF SS
 
-CHECKS := check-scan check-scan-case check-reset-x check-reset-x-case check-clock check-clock-case check-targets check-targets-case
+CHECKS := check-scan check-scan-case check-reset-x check-reset-x-case check-clock check-clock-case check-targets check-targets-case \
+  check-macro-lead check-macro-lead-case
 
 .PHONY: checks $(CHECKS) check-targets-case-run
 
@@ -56,6 +63,22 @@ mkdir -p $(2) && \
   status=$$?; \
   if grep -q '^database:' $(2)/check.log; then sed -n '/^case:/p; /^database:/,$$p' $(2)/check.log; else tail -20 $(2)/check.log; fi; \
   test $$status -eq 0 && grep -q '^0 checks failed' $(2)/check.log; }
+endef
+
+# $(call lead_check,OUT,CASE,CORNERS)
+define lead_check
+test -n "$(CHECK_ODB)" || { echo "FAIL  macro-lead: no final.odb in $(CHECK_FLOW)"; exit 1; }; \
+test -n "$(PNR)" || { echo "FAIL  PNR is not set"; exit 1; }; \
+mkdir -p $(1) && \
+failed=0; \
+for corner in $(3); do \
+  CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SDC=$(abspath $(CHECK_SDC)) CHECK_CASE=$(2) CHECK_CORNER=$$corner \
+    CHECK_SETTINGS=$(CHECK_SETTINGS) $(PNR) -exit scripts/check_macro_lead.tcl > $(1)/$$corner.log 2>&1; \
+  status=$$?; \
+  if grep -q '^database:' $(1)/$$corner.log; then sed -n '/^case:/p; /^database:/,$$p' $(1)/$$corner.log; else tail -20 $(1)/$$corner.log; fi; \
+  test $$status -eq 0 && grep -q '^0 checks failed' $(1)/$$corner.log || failed=1; \
+done; \
+test $$failed -eq 0
 endef
 
 # $(call expect_failure,NAME,COMMAND,LOG,EXPECTED_LINE,INPUT)
@@ -112,6 +135,14 @@ check-targets:
 check-targets-case:
 	@$(call expect_failure,check-targets-case,$(call layout_check,scripts/check_targets.tcl,$(CHECKS_OUT)/targets-case,tests/cases/targets_slvt.tcl),$(CHECKS_OUT)/targets-case.log,^FAIL  slvt,tests/cases/targets_slvt.tcl)
 
+check-macro-lead:
+	@$(call lead_check,$(LEAD_OUT),$(CHECK_CASE),$(LEAD_CORNERS))
+
+# A macro clocked through a chain of delay buffers must fail the floor at FF.
+check-macro-lead-case:
+	@$(call expect_failure,check-macro-lead-case,$(call lead_check,$(CHECKS_OUT)/macro-lead-case,tests/cases/macro_lead_late_clock.tcl,FF),$(CHECKS_OUT)/macro-lead-case.log,^FAIL  lead:u_lht0 ,tests/cases/macro_lead_late_clock.tcl)
+
 # one bad input of the target check, named by CASE and the line it must print
 check-targets-case-run:
 	@$(call expect_failure,check-targets-case,$(call layout_check,scripts/check_targets.tcl,$(CHECKS_OUT)/$(CASE_NAME),$(CASE)),$(CHECKS_OUT)/$(CASE_NAME).log,$(CASE_LINE),$(CASE))
+
