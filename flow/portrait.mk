@@ -56,7 +56,9 @@ check-targets-portrait-case: portrait
 	@BPU_VARIANT=portrait $(MAKE) --no-print-directory CHECK_FLOW=$(PORTRAIT_OUT) CHECKS_OUT=build/checks/portrait-case \
 	  check-targets-case-run CASE_NAME=landscape CASE=tests/cases/portrait_landscape.tcl CASE_LINE='^FAIL  outline'
 
-# routed wire demand against track capacity in 4.32 um tiles
+# Wire demand against track capacity in 4.32 um tiles, from the global routes
+# that detailed routing follows. The routed DEF of the same stage gives the tracks.
 congestion-map-portrait: doc/images/congestion_portrait.png
-doc/images/congestion_portrait.png: $(PORTRAIT_OUT)/final.def scripts/congestion_map.py
-	python3 scripts/congestion_map.py $< $@ --scale 8
+doc/images/congestion_portrait.png: $(PORTRAIT_OUT)/route.guide $(PORTRAIT_OUT)/route.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(PORTRAIT_OUT)/route.def $@ --guides $< --scale 8 > $(PORTRAIT_OUT)/congestion_global_route.txt
+	@cat $(PORTRAIT_OUT)/congestion_global_route.txt

@@ -146,3 +146,12 @@ check-macro-lead-case:
 check-targets-case-run:
 	@$(call expect_failure,check-targets-case,$(call layout_check,scripts/check_targets.tcl,$(CHECKS_OUT)/$(CASE_NAME),$(CASE)),$(CHECKS_OUT)/$(CASE_NAME).log,$(CASE_LINE),$(CASE))
 
+# A guide line cut short and a file without guides must both stop the congestion map.
+.PHONY: check-congestion-map-case
+checks: check-congestion-map-case
+check-congestion-map-case:
+	@test -n "$(CHECK_DEF)" || { echo "FAIL  check-congestion-map-case: no database in $(CHECK_FLOW)"; exit 1; }
+	@$(call expect_failure,check-congestion-map-case,python3 scripts/congestion_map.py $(CHECK_DEF) $(CHECKS_OUT)/congestion-map-case/map.png --guides tests/cases/congestion_cut_line.guide, \
+	  $(CHECKS_OUT)/congestion-map-case/cut-line.log,^congestion_map: .* line 4: cannot parse,tests/cases/congestion_cut_line.guide)
+	@$(call expect_failure,check-congestion-map-case,python3 scripts/congestion_map.py $(CHECK_DEF) $(CHECKS_OUT)/congestion-map-case/map.png --guides /dev/null, \
+	  $(CHECKS_OUT)/congestion-map-case/empty.log,^congestion_map: no guides in ,an empty guide file)
