@@ -39,3 +39,54 @@ buffer-origins-case:
 	fi
 
 checks: buffer-origins-case
+
+# Area by stage and the correlation of placement's slew estimate with the routed
+# layout, for the stage databases in ACCOUNT_FLOW. Points are given of the
+# layout's own core and of ACCOUNT_REFERENCE_CORE.
+ACCOUNT_FLOW ?= $(or $(FLOW_OUT),build/flow)
+ACCOUNT_NAME ?= $(notdir $(ACCOUNT_FLOW))
+ACCOUNT_VARIANT ?= a0
+ACCOUNT_REFERENCE_CORE ?=
+ACCOUNT_LIMITS ?= 75 100
+ACCOUNT_OUT ?= build/account/$(ACCOUNT_NAME)
+
+.PHONY: area-account area-account-case slew-correlation
+
+# $(call account_session,SCRIPT,LOG,VARIABLES)
+define account_session
+test -n "$(PNR)" || { echo "FAIL  account: PNR is not set"; exit 1; }; \
+mkdir -p $(ACCOUNT_OUT) && \
+FLOW_OUT=$(abspath $(ACCOUNT_FLOW)) FLOW_GRADE_SETTINGS= \
+  BPU_VARIANT=$(ACCOUNT_VARIANT) ACCOUNT_OUT=$(abspath $(ACCOUNT_OUT)) $(3) \
+  $(PNR) -exit $(1) > $(ACCOUNT_OUT)/$(2).log 2>&1
+endef
+
+area-account:
+	@$(call account_session,scripts/area_account.tcl,account,ACCOUNT_REFERENCE_CORE=$(ACCOUNT_REFERENCE_CORE) ACCOUNT_LIMITS="$(ACCOUNT_LIMITS)" ACCOUNT_CASE=$(ACCOUNT_CASE)); \
+	status=$$?; \
+	awk '/^account:/ { shown = 1 } (shown || /^(case:|FAIL)/) && !/^\[/' $(ACCOUNT_OUT)/account.log; \
+	test $$status -eq 0 && grep -q '^account: done' $(ACCOUNT_OUT)/account.log
+
+# A repair buffer with a name that no step of the flow gives must stop the account.
+area-account-case:
+	@$(MAKE) --no-print-directory area-account ACCOUNT_OUT=$(ACCOUNT_OUT)-case \
+	  ACCOUNT_CASE=$(abspath tests/cases/buffer_origins_unknown_name.tcl) > $(ACCOUNT_OUT)-case.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q '^FAIL  account: spare_buffer ' $(ACCOUNT_OUT)-case.log; then \
+	  grep '^FAIL' $(ACCOUNT_OUT)-case.log; echo "pass  area-account-case: the account failed on tests/cases/buffer_origins_unknown_name.tcl"; \
+	else \
+	  tail -20 $(ACCOUNT_OUT)-case.log; echo "FAIL  area-account-case: the account did not fail on tests/cases/buffer_origins_unknown_name.tcl"; exit 1; \
+	fi
+
+# The placed estimates are read in one session and the routed layout in a
+# second, which compares them. The margins are those with which the layouts
+# read here were repaired on global routes and after the tree, in percent.
+ACCOUNT_SLEW_LIMIT ?= $(if $(filter a0,$(ACCOUNT_VARIANT)),100,75)
+ACCOUNT_SLEW_MARGINS ?= 20 25
+
+slew-correlation:
+	@$(call account_session,scripts/slew_correlation.tcl,estimates,CORRELATION_STEP=place CORRELATION_LIMIT=$(ACCOUNT_SLEW_LIMIT) CORRELATION_MARGINS="$(ACCOUNT_SLEW_MARGINS)") \
+	  && grep '^correlation:' $(ACCOUNT_OUT)/estimates.log || { grep -E '^(FAIL|Error)' $(ACCOUNT_OUT)/estimates.log || tail -20 $(ACCOUNT_OUT)/estimates.log; exit 1; }
+	@$(call account_session,scripts/slew_correlation.tcl,correlation,CORRELATION_STEP=final CORRELATION_LIMIT=$(ACCOUNT_SLEW_LIMIT) CORRELATION_MARGINS="$(ACCOUNT_SLEW_MARGINS)"); \
+	status=$$?; \
+	awk '/^correlation:/ { shown = 1 } (shown || /^FAIL/) && !/^\[/' $(ACCOUNT_OUT)/correlation.log; \
+	test $$status -eq 0 && grep -q '^correlation: done' $(ACCOUNT_OUT)/correlation.log
