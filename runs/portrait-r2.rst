@@ -112,4 +112,11 @@ area cap, so the utilization stays over 53%. The trials in portrait-r1
 power recovery on global routes, a lower transition margin after the tree)
 did not lower it by more than 0.1 point.
 
+The account of run portrait-a1 later corrected the reasons given above. On
+the final places the portrait needs about as much transition repair as A0
+(the 75 ps limit costs 0.56 point), and its routed wire and hold cells equal
+C0's. Most of the excess is global placement's own repair on places still
+spreading (1.35 points over A0's share) and the full setup repair after the
+tree (0.93 point). Run portrait-r3 replaces this layout.
+
 Unchecked here: the views (see the release record).

@@ -396,3 +396,36 @@ figures are in its record.
      - 60,382
      - 8,559.6
      - 57.2%
+   * - portrait-a1
+     - no layout: area by stage and slew correlation read on release 1.3's portrait and A0
+     - stage databases only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 60,382
+     - 8,559.6
+     - 57.2%
+   * - portrait-t1
+     - trials pz-e1 to pz-e12 from release 1.3's portrait floorplan; pz-e10 routed
+     - placement and tree; e7, e9, e10, e11 routed (flow's extraction)
+     - +41.5 (e10)
+     - 0
+     - +19.3 / +5.2 (e10)
+     - 0
+     - 0
+     - 55,504 (e10)
+     - 7,885.3 (e10)
+     - 53.8% (e10)
+   * - portrait-r3
+     - portrait with the macro leads timed at placement, placement to 100 ps, tree to 90% and global routes to 95% of 75 ps, transition repair on the routed layout, estimates from the extraction rules
+     - full sign-off, PASS
+     - +44.5
+     - 0
+     - +20.5 / +5.2
+     - 0
+     - 0
+     - 55,504
+     - 7,885.3
+     - 53.8%

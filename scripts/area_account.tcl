@@ -74,6 +74,9 @@ proc def_components {file} {
 }
 
 set stages {power place cts route final}
+if {[file exists $out/route_eco.def]} {
+  set stages {power place cts route route_eco final}
+}
 set components {}
 foreach stage $stages {
   if {$stage eq "place"} {
@@ -326,14 +329,22 @@ row route:resized "resizing on global routes" [dict get $resized count] [dict ge
 row route:removed "removed on global routes" [dict get $removed count] [dict get $removed area]
 
 # Detailed routing shares the route database with the repair before it, so
-# its share is the difference of the two cell areas that the log gives.
+# its share is the routed cell area less the area that the log gives after repair.
 set repaired [log_line route {^repaired: .* cell area ([0-9.]+) um2}]
-set routed [log_line final {^final: .* cell area ([0-9.]+) um2}]
+set routed [format %.1f [dict get [totals [dict get $components route]] cell]]
 row route:detailed "detailed routing" "" [expr {$routed - $repaired}] "log: $repaired um2 after repair, $routed um2 routed"
 
-lassign [stage_changes [dict get $components route] [dict get $components final] final] added removed resized
-set final_changes [expr {[tcl::mathop::+ 0 {*}[lmap {class row} $added {dict get $row count}]] + [dict get $removed count] + [dict get $resized count]}]
-row final "final stage" $final_changes [expr {[dict get [totals [dict get $components final]] cell] - [dict get [totals [dict get $components route]] cell]}]
+# the stages after detailed routing
+set previous route
+foreach {stage title} {route_eco "transition repair on the routed layout" final "final stage"} {
+  if {$stage ni $stages} {
+    continue
+  }
+  lassign [stage_changes [dict get $components $previous] [dict get $components $stage] $stage] added removed resized
+  set changes [expr {[tcl::mathop::+ 0 {*}[lmap {class row} $added {dict get $row count}]] + [dict get $removed count] + [dict get $resized count]}]
+  row $stage $title $changes [expr {[dict get [totals [dict get $components $stage]] cell] - [dict get [totals [dict get $components $previous]] cell]}]
+  set previous $stage
+}
 
 # table
 set final_totals [totals [dict get $components final]]

@@ -8,7 +8,7 @@ set cts_hold_margin 5
 set cts_repair_options $repair_few_cells
 
 # On 95% of the nets that placement buffered, the routed slew stayed under
-# 1.11 times the placement estimate, so transition is repaired to 90% of
+# 1.09 times the placement estimate, so transition is repaired to 90% of
 # the limit here and finished on global routes and on the routed layout.
 set cts_slew_margin 10
 

@@ -4,14 +4,16 @@
 # placed design at 54.6% of the core.
 set place_repair_options $repair_few_cells
 
-# Routed slews came out at 0.99 times the estimate from the extraction rules
-# (median over the nets that placement buffered), against 0.98 times the
-# estimate from the platform's wire values.
+# The platform's one wire value for every layer reads nets that route on M5
+# to M7 up to 12% slow, where the extraction rules price each layer. With
+# the platform's value the trial layout stood 0.3 point larger and 29 ps
+# worse in setup after the tree.
 set estimates_from_extraction_rules 1
 
 # Global placement repairing to 75 ps added 1,341 um2 of buffers on a
-# placement that was still spreading. At A0's 100 ps it adds about 750, and
-# the tree stage takes the rest down to 75 ps on settled places for under 100.
+# placement that was still spreading, 1.7 times what the final places need.
+# At A0's 100 ps it adds about 750, and the tree stage takes the rest down
+# to the limit on settled places for about 120.
 set place_max_transition 100
 
 # 32 ps of clock uncertainty and the lead that the tree gives each macro at
