@@ -102,29 +102,29 @@ The figures are those of run g1066-r3 ([runs/g1066-r3.rst](runs/g1066-r3.rst)), 
 
 <img src="doc/images/routed_portrait.png" width="240" alt="routed layout of the portrait derivative">
 
-The portrait derivative is C0's function, synthesized from the patched RTL that C0's sign-off uses, laid out anew in a 113.616 x 183.6 µm die at B0's limits (plan, Portrait derivative). Its figures are those of run portrait-r2 ([runs/portrait-r2.rst](runs/portrait-r2.rst)) at commit 4c86063, drawn above (`make routed-picture-portrait`).
+The portrait derivative is C0's function, synthesized from the patched RTL that C0's sign-off uses, laid out anew in a 113.616 x 183.6 µm die at B0's limits (plan, Portrait derivative). Its figures are those of run portrait-r3 ([runs/portrait-r3.rst](runs/portrait-r3.rst)), laid out at commit 7a814d6 (later commits rebuild the same layout) and drawn above (`make routed-picture-portrait`). It replaces release 1.3's portrait layout (run portrait-r2), which stays buildable from commit dd79eb7.
 
 | target (portrait's limits) | measured on the portrait | source |
 |---|---|---|
-| core clock 937.5 MHz, setup at SS with 5% OCV and 32 ps uncertainty | +65.4 ps worst setup slack, func at SS (`rst_n` to the clock-gate enables of the queue entries) | sign-off slack |
-| hold at SS and FF, 10 ps uncertainty, both modes | +20.6 ps at SS and +4.4 ps at FF in func, +16.1 and +4.4 ps in shift | sign-off slack |
-| signal transition at most 75 ps, clock 60 ps | no violation, worst signal pin 59.1 ps; clock pins at most 30.3 ps at TT | sign-off electrical and clocks |
-| port budgets (fetch 430, predictions 480, retire and flush 580, register 2.0 ns), crossings at most 1.0 ns | held; port registers of `clk` within 7.9 ps of their mean | sign-off sdc and clocks |
+| core clock 937.5 MHz, setup at SS with 5% OCV and 32 ps uncertainty | +44.5 ps worst setup slack, func at SS (`flush_qid[0]` to `u_lookup.pred_qid[2]`) | sign-off slack |
+| hold at SS and FF, 10 ps uncertainty, both modes | +20.5 ps at SS and +5.2 ps at FF in func, +13.6 and +5.2 ps in shift | sign-off slack |
+| signal transition at most 75 ps, clock 60 ps | no violation, worst signal pin 70.6 ps at SS; clock pins at most 32.2 ps at TT | sign-off electrical and clocks |
+| port budgets (fetch 430, predictions 480, retire and flush 580, register 2.0 ns), crossings at most 1.0 ns | held; port registers of `clk` within 9.9 ps of their mean | sign-off sdc and clocks |
 | die at most 20,920 µm², height over width 1.55 to 1.65 | 20,860 µm², 1.616 | sign-off goals, `make checks-portrait` |
-| utilization as near 53% as the grid allows | 57.2% of the 19,595 µm² core, the largest the grid allows under the cap; over 53% because of the 75 ps limit (open item below) | `make checks-portrait` |
+| utilization 53% (the project's window 50 to 56%), on the largest core that the grid allows under the cap | 53.8% of the 19,595 µm² core, which is the largest the grid allows; over the 53% goal (open item below) | `make checks-portrait` (utilization and core) |
 | pins on the specification's edges in A0's order, `clk` at mid north edge, supply pins on M7 | 200 signal pins on their edges, `clk` 1.0 µm from mid edge, M7 supply straps along the height | `make checks-portrait` (floorplan), sign-off routing |
 | macros as planned, the history pair at least 37.6 µm under the core top | all twelve placed, oriented and channelled as planned; the history pair 37.632 µm under the top | `make checks-portrait` (floorplan) |
-| insertion at most 350 ps at every flop and macro clock pin | 105.6 to 294.3 ps at SS with the sign-off's extraction (112.7 to 324.4 ps with placement wires); plan 295 and 321 ps | `make check-clock` |
-| macro clock pins at least 35 ps ahead at FF | 48.2 ps least | final stage report |
-| SLVT at most 25% of cells, hold buffers under 8% of cell area | 3.9%, 3.29% (3,718 cells) | `make checks-portrait` |
+| insertion at most 350 ps at every flop and macro clock pin | 106.0 to 299.3 ps at SS with the sign-off's extraction (112.9 to 334.9 ps with placement wires); plan 295 and 321 ps | `make check-clock` |
+| macro clock pins at least 35 ps ahead at FF | 45.0 ps least (`u_lht0`), the loop macros 52.2 to 53.7 ps | `make check-macro-lead` |
+| SLVT at most 25% of cells, hold buffers under 8% of cell area | 4.3%, 4.01% (4,257 cells) | `make checks-portrait` |
 | static IR drop at most 3% per rail | 1.49% VDD, 1.58% VSS (an estimate, as for A0) | sign-off ir |
 | eight scan chains, `reg_clk` flops behind chain 7's lockup latch | 8 chains of 1,226 flops, none inverting, shifted through in simulation | `make checks-portrait` (check-scan) |
 | C0's patched bench with the freeze run, coverage and mutants | 12 runs pass, 1.0 lookups per cycle, 5 cycles; 100% of lines, 99.5% of branches; 30 of 30 mutants and 19 of 20 control mutants caught | sign-off bench, coverage, mutants |
 | routed netlist equal to the patched RTL | proved by the sign-off against C0's synthesized netlist (6 RTL compare points on random cycles, as A0); the project's job proves it in two steps | sign-off equiv and rtl, `make equiv-final` |
 | DRC and LVS | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean | sign-off drc and lvs |
-| power (no target) | 82.8 mW at TT on the workload: 74.2 mW macros (estimate), 8.6 mW standard cells | sign-off power |
+| power (no target) | 82.3 mW at TT on the workload: 74.2 mW macros (estimate), 8.1 mW standard cells | sign-off power |
 
-The portrait has 60,382 cells, more than C0's 56,800, because it is laid out at the 75 ps transition limit from the start and its nets are longer. Its worst paths by class, against A0's, are in the run record.
+The portrait has 55,504 cells, against C0's 56,800 and release 1.3's 60,382. The area that each stage added, against release 1.3's portrait and A0, and the worst paths by class, against release 1.3's portrait, are in the run record. Why release 1.3's portrait was larger is accounted for in [runs/portrait-account.rst](runs/portrait-account.rst), and the trials that led to this layout are in [runs/portrait-t1.rst](runs/portrait-t1.rst).
 
 ### RTL freeze
 
@@ -145,7 +145,8 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 - `make signoff`, `make c0`, `make views` and `make equiv-final` begin with `make prerequisites`, which installs a missing python-sat with pip and otherwise stops within seconds on a missing tool, platform or module. It checks that each command is on `PATH`, not its version, and it checks the interpreter that `PYTHON` names (`python3` by default), which must be the `python3` that the recipes call.
 - The sign-off allows twelve bench runs, so C0's freeze test runs after the registers test in one run (`+test=registers +then=freeze`), not as a run of its own.
 - C0's FREEZE register is stitched into chain 0, which then holds 1,227 flops and delivers the complement of the bits shifted in, unlike chain 0 of A0 and B0. Test patterns must be generated for C0's own chains (integration notes, C0 stepping).
-- The portrait's routed layout fills 57.2% of its core, not the 53% that the outline was sized for. The outline is the largest the grid allows under the 20,920 µm² cap, and its cell area is set by the 75 ps transition limit (545 µm² more than at 100 ps, measured on the same placement) and the 10 ps hold uncertainty; four attempts to lower it without changing a limit gained at most 0.1 point ([runs/portrait-r1.rst](runs/portrait-r1.rst)). The project's target check holds the core to the largest on the grid and reports the utilization, rather than the 50 to 56% window that it applies to A0.
+- The portrait's routed layout fills 53.8% of its core, inside the project's 50 to 56% window but over the specification's 53%. The attempts beyond the signed-off settings (the full limit after the tree, placement repairing to 150 ps, a lower price of period in placement) gained at most 0.1 point or broke setup after the tree ([runs/portrait-t1.rst](runs/portrait-t1.rst)). What remains over 53% is the transition repair that the 75 ps limit needs (869 µm²), hold repair at 10 ps of uncertainty (313 µm²) and the tree (211 µm²).
+- The portrait's worst setup path is now flush to prediction (+44.5 ps), 35 ps less than in release 1.3's portrait, since setup repair after the tree changes only the cells of failing paths and no longer sizes up paths that meet.
 - The portrait's flow leaves the scan enable's setup paths untimed in its own layout mode, as the speed grade's does, and times hold between the two clocks there; sign-off times both modes in full.
 - The pin placer places A0's pins by the netlist, so a change to A0's synthesis would move them; the grade copies A0's pins from A0's floorplan and the sign-off's frozen check holds them. Run g1066-r2 was made while A0's netlist was briefly changed and copied 103 moved pins (placing 56,131 cells against 61,014 with the released pins); the grade of g1066-r3 has A0's released pins, and a rebuild of it from the same inputs is identical byte for byte.
 
