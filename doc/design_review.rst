@@ -248,12 +248,46 @@ The findings below concern the plan of the portrait derivative and its limits. E
      - sign-off ``goals`` of the portrait, ``make checks-portrait`` (outline, bad input ``tests/cases/portrait_landscape.tcl``)
    * - P2
      - At most 20,920 µm² and 53% as A0's cannot both hold exactly on A0's grid: A0's 1.6:1 rule gives 115.344 × 181.44 µm, 20,928 µm², over the cap.
-     - The portrait takes the largest die on the floorplan's grid under the cap, 113.616 × 183.6 µm (20,860 µm², 1.616), and the target check holds the core to the largest that the grid allows and reports the utilization from the routed layout. It reads 57.2%, not 53%, because the 75 ps transition limit adds cells (plan, Portrait derivative).
-     - ``make checks-portrait`` (utilization, bad input ``tests/cases/portrait_short_core.tcl``), sign-off ``goals`` (area)
+     - The portrait takes the largest die on the floorplan's grid under the cap, 113.616 × 183.6 µm (20,860 µm², 1.616). The target check holds the core to the largest that the grid allows and the routed utilization to the project's window of 50 to 56%. Release 1.3's layout read 57.2%, and run portrait-r3 reads 53.8%, still over the 53% that the outline was sized for (plan, Portrait derivative, Area).
+     - ``make checks-portrait`` (core with the bad input ``tests/cases/portrait_short_core.tcl``, utilization with ``tests/cases/portrait_over_window.tcl``), sign-off ``goals`` (area)
    * - P3
      - The history pair at A0's north-west anchor overlaps ``u_pht0`` by about 2.3 µm in a 109.3 µm core.
      - The pair stands on the west edge with its top 37.632 µm under the core top (at least 37.6 µm).
      - sign-off ``placement``, ``make checks-portrait`` (clearance, bad input ``tests/cases/portrait_history_high.tcl``)
+
+Portrait area recovery
+----------------------
+
+The findings below concern the plan to lay the portrait out again in its outline at a lower utilization, after release 1.3. Each is answered by a check, a run or a change of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 36 20
+
+   * - finding
+     - case
+     - answer
+     - where
+   * - A1
+     - A goal of 54.0% left 84 µm² for every step after placement. The placement at 75 ps already stood at 53.6% with taps counted, and the portrait grew 3.6 points after placement where A0 grew 2.5. The only support for the pre-route lever was a clock figure on a double-width trunk.
+     - The budget is kept in points of the core with taps counted once. The bar is the project's window (at most 56%), the goal the specification's 53%, with C0's 54.2% to beat. An account of area by stage and by buffered signal, on release 1.3's portrait and on A0, came before the next layout, and the slew correlation was measured on the signal nets that placement buffered. Run portrait-r3 routes at 53.8%.
+     - run record portrait-a1 (the account), ``make checks-portrait`` (utilization on the routed layout)
+   * - A2
+     - Hold cells were named as a lever, but the portrait's 282 µm² equal C0's 291 µm², and the worst routed hold end held only +4.4 ps at FF.
+     - Hold cells are not a lever, and the hold margins stay. Run portrait-r3 holds +5.2 ps at FF, and its hold buffers take 4.01% of the cell area.
+     - sign-off hold at FF of run portrait-r3, ``make checks-portrait`` (hold buffers)
+   * - A3
+     - Lowering the macro clock leads gives at most about 13 ps at FF (48.2 ps at ``u_lht0`` against 35 ps), costs the same on the read paths and on hold at the macro inputs, and a low lead failed nothing, since the final stage only printed it.
+     - The leads are not lowered. Placement times each macro's lead as setup uncertainty at its clock pins, so the training's writes into the loop macros are met before the tree without moving the loop pairs. ``make check-macro-lead`` reads each macro's lead on every routed layout and fails under 35 ps at FF. The least lead in portrait-r3 is 45.0 ps (``u_lht0``).
+     - ``make check-macro-lead`` (bad input ``tests/cases/macro_lead_late_clock.tcl``, which fails at 7.6 ps), sign-off hold at the macro inputs
+   * - A4
+     - A window check alone (50 to 56%) would pass a core cut short by a row, since the core-size test that it replaced would go.
+     - The largest-core test stays beside the window, as a result of its own in the target check.
+     - ``make checks-portrait`` (core with the bad input ``tests/cases/portrait_short_core.tcl``, utilization with ``tests/cases/portrait_over_window.tcl``, 1,400 µm² of added cells)
+   * - A5
+     - B0's 68 µm² were 930 hold buffers and 4 transition buffers on an A0 already repaired to 75 ps at the tree, so B0 does not show what the 75 ps limit costs in a new layout.
+     - The account compares the portrait stage by stage with A0 and cites B0 only for hold.
+     - run record portrait-a1
 
 Checked without a finding
 -------------------------

@@ -383,7 +383,9 @@ The scan chains have the lengths of A0's: chains 0 to 6 hold 1,226 flops each an
 Portrait derivative
 -------------------
 
-The portrait derivative (``bonito_bpu_portrait``, run portrait-r2) is C0's function laid out anew for a slot between the fetch unit to the north and the branch unit to the south. Software sees C0 (revision 0x02, FREEZE at 0x008), and the ports, port budgets, clocks and crossing bound are B0's and C0's. Its views are written into ``build/views/portrait``, and every one differs from C0's.
+The portrait derivative (``bonito_bpu_portrait``, run portrait-r3) is C0's function laid out anew for a slot between the fetch unit to the north and the branch unit to the south. Software sees C0 (revision 0x02, FREEZE at 0x008), and the ports, port budgets, clocks and crossing bound are B0's and C0's. Its views are written into ``build/views/portrait``. Every one of them differs from C0's, since the outline and pins are new.
+
+Run portrait-r3 replaces release 1.3's portrait layout (run portrait-r2). It was laid out again in the same outline, with the same pins, supply straps, macro places and tree plan, and holds 55,504 cells against 60,382. The LEF is unchanged, so the slot in the core's floorplan stays as it is, and every other view must be taken again.
 
 .. list-table::
    :header-rows: 1
@@ -391,21 +393,24 @@ The portrait derivative (``bonito_bpu_portrait``, run portrait-r2) is C0's funct
 
    * - view
      - file in ``build/views/portrait``
-     - against C0
+     - against release 1.3's portrait
    * - LEF
      - ``bonito_bpu.lef``
-     - new outline of 113.616 × 183.6 µm, new pin positions, each layer in use blocked over the die
+     - unchanged, byte for byte
    * - GDS, netlist
      - ``bonito_bpu.gds``, ``bonito_bpu.v``
-     - new layout, 60,382 cells, synthesized from C0's patched RTL
-   * - Liberty, SPEF
-     - ``bonito_bpu_SS.lib``, ``_TT``, ``_FF``; ``bonito_bpu_shift_SS.lib``, ``_shift_FF``; ``bonito_bpu_SS.spef``, ``_TT``, ``_FF``
-     - new, from the portrait's sign-off run
+     - new layout, 55,504 cells, synthesized from C0's patched RTL as before
+   * - Liberty
+     - ``bonito_bpu_SS.lib``, ``_TT``, ``_FF``; ``bonito_bpu_shift_SS.lib``, ``_shift_FF``
+     - new, from the sign-off run of portrait-r3
+   * - SPEF
+     - ``bonito_bpu_SS.spef``, ``_TT``, ``_FF``
+     - new, from the sign-off run of portrait-r3
    * - SDC
      - ``bonito_bpu_func.sdc``, ``bonito_bpu_shift.sdc``
-     - the ``portrait`` variant, which equals B0's in both modes
+     - the ``portrait`` variant with the same port delays, which now count from another reference register (``u_queue.g_entry[35].stored_history[17]`` for ``clk`` and ``u_reg_port.reg_rdata[20]`` for ``reg_clk``)
 
-``make check-views`` holds the portrait's LEF to its own routed layout (outline, every pin shape and layer, and every metal layer up to M7 blocked over the die), and its timing views to its sign-off run as for the other layouts. In portrait-r2 the worst setup slack of the views came within 0.23 ps of the sign-off at SS, and the Liberty was at most 0.5 ps pessimistic and nowhere optimistic.
+The ``portrait`` variant of the constraints equals B0's in both modes. ``make check-views`` holds the portrait's LEF to its own routed layout (outline, every pin shape and layer, and every metal layer up to M7 blocked over the die), and its timing views to its sign-off run as for the other layouts. In portrait-r3 the worst setup slack of the views at SS came 2.92 ps under the sign-off's (41.60 against 44.52 ps, with 3 ps allowed), and the Liberty was at most 0.53 ps pessimistic and nowhere optimistic. That difference is larger than the 2.2 ps that the two effects in section Hand-off views account for, and its cause has not been traced.
 
 The die is 113.616 µm wide and 183.6 µm high, and the core starts 2.16 µm inside each edge. Pins are given from the lower left corner of the die, along the edge.
 
@@ -446,7 +451,7 @@ The die is 113.616 µm wide and 183.6 µm high, and the core starts 2.16 µm ins
      - M7
      - straps along the height, 0.544 µm wide at an 8.64 µm pitch
 
-Clock arrivals are the mean at the port registers, from the sign-off's clock run of portrait-r2, and the insertion at every flop and macro clock pin from ``make check-clock`` with the sign-off's SS extraction. The tree enters at mid north edge and runs down the middle of the die on M7 to a buffer at its centre, from which it branches out.
+Clock arrivals are the mean at the port registers, from the sign-off's clock run of portrait-r3, and the insertion at every flop and macro clock pin from ``make check-clock`` with the sign-off's SS extraction. The tree enters at mid north edge and runs down the middle of the die on M7 to a buffer at its centre, from which it branches out.
 
 .. list-table::
    :header-rows: 1
@@ -458,21 +463,45 @@ Clock arrivals are the mean at the port registers, from the sign-off's clock run
      - FF
      - source
    * - ``clk``, mean at port registers
-     - 271 ps
-     - 204 ps
-     - 166 ps
-     - sign-off clocks, portrait-r2
+     - 275 ps
+     - 208 ps
+     - 171 ps
+     - sign-off clocks, portrait-r3
    * - ``reg_clk``, mean at port registers
-     - 300 ps
-     - 218 ps
-     - 169 ps
-     - sign-off clocks, portrait-r2
+     - 313 ps
+     - 227 ps
+     - 177 ps
+     - sign-off clocks, portrait-r3
    * - ``clk``, all flop and macro pins
-     - 106 to 294 ps
+     - 106 to 299 ps
      -
      -
-     - ``make check-clock`` with the sign-off's SS extraction, portrait-r2
+     - ``make check-clock`` with the sign-off's SS extraction, portrait-r3
 
-The port registers of ``clk`` lie within 7.9 ps of their mean at SS. Power on the sustained workload at TT, from the sign-off's power run, is 82.8 mW, of which 74.2 mW are the macros (an estimate, as for A0) and 8.6 mW the standard cells (2.8 mW clock, 3.5 mW flops, 2.3 mW logic), with 1.6 mW of leakage. The static IR drop is 1.49% on VDD and 1.58% on VSS, worst at the loop macros on the east edge.
+The mean arrivals are 4 ps later for ``clk`` and 8 to 13 ps later for ``reg_clk`` than in release 1.3's portrait, so the core's tree must balance the block against these figures. The port registers of ``clk`` lie within 9.9 ps of their mean at SS.
 
-The scan chains are stitched by location in the portrait's own placement. Each of the eight chains holds 1,226 flops, chain 7 begins with the 53 ``reg_clk`` flops and the lockup latch, the FREEZE register sits in a ``clk`` segment, and no chain inverts. Test patterns of C0 do not carry over, since the chain order differs.
+Power on the sustained workload at TT comes from the sign-off's power run. The macros' share is an estimate, as for A0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - power at TT (mW)
+     - portrait-r2
+     - portrait-r3
+   * - total
+     - 82.8
+     - 82.3
+   * - register-file macros
+     - 74.2
+     - 74.2
+   * - standard cells (clock, flops, logic)
+     - 8.6 (2.8, 3.5, 2.3)
+     - 8.1 (2.7, 3.4, 2.0)
+   * - leakage
+     - 1.6
+     - 1.6
+
+The static IR drop is 1.49% on VDD and 1.58% on VSS, as in release 1.3's portrait, worst at the loop macros on the east edge.
+
+The scan chains are stitched by location in the portrait's own placement. Each of the eight chains holds 1,226 flops, chain 7 begins with the 53 ``reg_clk`` flops and the lockup latch, the FREEZE register sits in a ``clk`` segment, and no chain inverts. The placement of portrait-r3 is new, so the chain order differs from that of release 1.3's portrait, and test patterns must be generated again for it. Test patterns of C0 do not carry over either.

@@ -582,7 +582,7 @@ Outline
 
 The die may not exceed A0's 20,920 µm², and height over width must lie between 1.55 and 1.65. On the floorplan's grid (core width in steps of 0.432 µm, which keeps the macros on the M5 tracks, and core height in steps of 2.16 µm, eight rows, with a 2.16 µm core margin) the largest die under the cap is 113.616 × 183.6 µm (20,860 µm², 1.616), with a core of 109.296 × 179.28 µm (19,595 µm²). On A0's sizing figure of 7,860 µm² of cells and 2,562 µm² of macros that is 53.2%. The row grid alone would also allow 115.29 × 181.44 µm (53.0%), but that width is off the 0.432 µm grid. A0's own rule (1.6:1 from the sized area) gives 115.344 × 181.44 µm, 20,928 µm², over the cap. The settings therefore name the core size, and the floorplan script checks it against the grid.
 
-Utilization is measured on the routed layout by ``make checks-portrait``. Since the outline is the largest the grid allows under the cap, the check holds the core to that size and reports the utilization, which is set by the cell area.
+Utilization is measured on the routed layout by ``make checks-portrait`` as cells, taps and macros over the core, and the check holds it to the project's window of 50 to 56%. Beside the window, the check holds the core to the largest that the grid allows under the cap, because the window alone would pass a core cut short by a row.
 
 Macros
 ~~~~~~
@@ -657,50 +657,189 @@ Clock tree
 
 ``clk`` enters at the middle of the north edge, and the farthest sinks at the south corners lie about 240 µm from the pin against 205 µm in A0. The plan is a trunk down the middle of the die, fed from its centre, so that the south half is not one long chain of buffers. The tree builder gives that shape: a root buffer at the pin drives one net 95 µm down the middle to a buffer at the centre of the die, which drives the leaf-level buffers and, once hung, the taps of eight macros. The trunk nets take double width and spacing on M6 and M7, so the trunk runs on M7, which is vertical, and its branches on M6. The builder put a BUFx12f at the centre, whose net then read up to 52 ps of slew with the macro taps on it, over the 48 ps that a tap may see at placement, and no net could clock ``u_queue_loop`` early enough. The first two levels of the trunk therefore take the BUFx24, which brought that net under 41 ps.
 
-The insertion was estimated from A0's routed figures, 290 ps with the sign-off's extraction and 316 ps with placement wires at the latest sink. Only the trunk grows, by about 35 µm, some 5 ps of double-width M7 wire, since the distance from the centre to the corners is A0's. The estimate was therefore 295 and 321 ps. The measured figures are given with the closure below.
+The insertion was estimated from A0's routed figures, 290 ps with the sign-off's extraction and 316 ps with placement wires at the latest sink. Only the trunk grows, by about 35 µm, some 5 ps of double-width M7 wire, since the distance from the centre to the corners is A0's. The estimate was therefore 295 and 321 ps, and the measured figures are given under Measured below.
 
 Closure
 ~~~~~~~
 
-Each change was made for a path or a figure read at placement or after the tree, before routing.
+Each change below answers a path or a figure of the earlier layouts (runs portrait-r1 and portrait-r2) or of the area account (Area, below), and each was judged in trials at placement, after the tree or after routing before it entered the flow. The portrait's settings name every new value, and the flow's defaults leave A0, B0 and the speed grade as they were. A0 rebuilt with the changed scripts gives release 1.3's routed and final DEF byte for byte.
 
-- Setup repair at placement changes only the cells of failing paths (``-few_cells``). Left to size every cell together, it met 15 flush to prediction endpoints 9 ps short by resizing 9,948 cells and adding 7,626 buffers, and left the placed design at 54.6% of the core. With the option, 3 cells were resized in the final placement, which fills 53.6% of the core.
-- The scan enable's setup paths are not timed in the flow's layout mode, as for the speed grade. Across the portrait's height they missed the 1 ns crossing bound into the ``reg_clk`` flops by 70 ps, and repair after the tree resized 44,563 cells and added 8,047 buffers for them. Sign-off times the scan enable in ``func`` (held at 0) and ``shift`` (3 ns of a 10 ns cycle), and both pass.
-- Hold between the two clocks is timed in the layout mode, as shift times it with both clocks in phase. The first layout held hold in shift at FF by -0.01 ps from ``request_address[6]`` to ``access_address[6]``, a crossing that the layout mode had left untimed for hold. Hold repair now pads these paths.
-- Setup repair after the tree stays a full one, because it is the first to see the macro clock leads. The training's write data into the loop macros missed by up to 115 ps there, since the macro clock comes about 95 ps ahead of the flops, and a repair limited to few cells left them unchanged.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - change
+     - reason
+     - judged
+   * - setup repair at placement limited to the cells of failing paths
+     - Left to size every cell together, it met 15 flush to prediction endpoints 9 ps short by resizing 9,948 cells and adding 7,626 buffers, and placed the design at 54.6% of the core.
+     - first trials (portrait-r1), placed at 53.2%. In portrait-r3 placement found no setup violation.
+   * - wire estimates of every stage from the platform's extraction rules
+     - The platform's single wire value for all layers reads nets on M5 to M7 2% to 12% slow, and the long nets take those layers.
+     - with the single value (trial pz-e9 against pz-e7) the layout routed 0.3 point larger, with 29 ps less setup slack after the tree
+   * - placement repairs transition to 100 ps
+     - Global placement repairing to 75 ps left 1,340.6 µm² in release 1.3, 1.7 times what the final places need, most of it added while the cells were still spreading.
+     - placed at 50.5% against 53.6%, with 753.3 µm² of global placement's repair
+   * - transition finished on settled places, to 90% of 75 ps after the tree, to 95% on global routes, and on the routed layout in a stage of its own
+     - On 95% of the nets that placement buffered, the routed slew stayed within 1.09 times the placement estimate, and it came to 0.995 times the global-route estimate at the median. The routed stage extracts the layout, repairs with the placement locked, legalizes the new cells, routes the touched nets again and prints its change count.
+     - portrait-r3 added 1,509 buffers after the tree and 45 cells on global routes, and one pin over 75 ps after detailed routing was mended by one buffer, with two nets routed again. With the 20% margin of release 1.3 on global routes the layout had routed at 54.6% (pz-e7).
+   * - macro clock leads timed at placement as setup uncertainty at the macro clock pins, 182 ps on the pattern tables and 132 ps on the other macros
+     - The figures are the 32 ps of clock uncertainty and the lead that the tree gives at SS, about 150 ps and 100 ps. Under ideal clocks placement had timed the writes into the macros without the lead, and after the tree the training's writes into the loop macros missed by up to 115 ps.
+     - after the tree one endpoint at -4.5 ps instead of 16 at -64 ps (trial pz-e2 against pz-e1)
+   * - setup repair after the tree limited to the cells of failing paths
+     - With the leads met at placement, only near misses remain after the tree, and a full repair resizes paths that already meet.
+     - portrait-r3 resized 649 cells for -6.4 µm² and added none
+   * - setup paths from ``scan_en`` untimed in the flow's layout mode, as for the speed grade
+     - Across the portrait's height they missed the 1 ns crossing bound into the ``reg_clk`` flops by 70 ps, and repair after the tree resized 44,563 cells and added 8,047 buffers for them. Sign-off times the scan enable in ``func`` (held at 0) and ``shift`` (3 ns of a 10 ns cycle).
+     - first trials (portrait-r1), and both modes pass at sign-off
+   * - hold between the two clocks timed in the layout mode, as shift times it with both clocks in phase
+     - The first layout missed hold in shift at FF by 0.01 ps from ``request_address[6]`` to ``access_address[6]``, a crossing that the layout mode had left untimed for hold.
+     - portrait-r2 and later, with shift hold +5.2 ps at FF in portrait-r3
+
+The placement's lead figures are round values. The tree gave the queue macros about 141 ps at SS and ``u_lht0`` 83 ps, so placement timed the writes into the queue macros about 40 ps more leniently and those into ``u_lht0`` 17 ps more strictly than the tree, and the macro inputs hold +91.4 ps at sign-off.
+
+The macros, pins, outline, supply straps, tree plan and scan are those of portrait-r2, and no macro moved. The writes into the loop macros were met by timing the lead at placement rather than by moving the loop pairs, and the leads stay as the tree gives them.
+
+Area
+~~~~
+
+Area is counted in points of the core. A point is 1% of the 19,594.6 µm² core, 195.9 µm², with cells, taps and macros counted as the utilization check counts them. The specification asks for 53%, the project's window caps the layout at 56%, and C0's cells would fill 54.2% of this core.
+
+Release 1.3's layout placed at 53.57% and routed at 57.24%. Its area account (run portrait-a1) reads each stage database against A0's, whose placement fills 51.36% of A0's own core. The 2.21 points between the two placements come mostly from placement's transition repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - portrait-r2 against A0 at placement
+     - µm²
+     - points
+   * - global placement's repair beyond what the final places need, added while the cells were still spreading
+     - +265.0
+     - 1.35
+   * - transition repair that the final places need at 75 ps, against A0's 100 ps
+     - +109.0
+     - 0.56
+   * - buffers and sizes on nets within the limit
+     - +26.2
+     - 0.13
+   * - synthesized cells removed by placement
+     - +21.6
+     - 0.11
+   * - restructured logic of A0's setup repair at placement
+     - -31.0
+     - -0.16
+   * - port buffers, tie copies and the lockup latch
+     - -0.5
+     - 0.00
+   * - synthesized netlist
+     - +11.5
+     - 0.06
+   * - A0's core, 59.7 µm² larger
+     -
+     - 0.16
+   * - total
+     -
+     - 2.21
+
+On the settled places both layouts need about the same repair at 75 ps (658.2 µm² for the portrait and 666.7 µm² for A0), so the taller outline costs no transition repair. After placement, release 1.3's full setup repair after the tree added a net 183.1 µm² (0.93 point). It was set off by the writes into the loop macros, and most of it sized paths that already met. Its hold repair added 274.8 µm², against C0's 291 µm².
+
+The slew at placement was compared with the routed layout on the nets that placement buffered and whose cells kept their sizes. On those estimated at 30 ps or more, the routed slew is 1.006 times the placement estimate at the median and 1.091 times at the 95th percentile, so 68.7 ps at placement stands for 75 ps routed on 95% of them.
+
+The levers were given figures from the account before the next layout was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - lever
+     - figure before the layout
+     - portrait-r3
+   * - transition repair before routing, set from the correlation (L1)
+     - up to 2.3 points by repairing on settled places, about 1.4 points by placing at 100 ps and finishing at 75 ps, and about 0.2 point from a margin of 10% instead of 25% after the tree
+     - placed 3.04 points lower, with 753.3 µm² of global placement's repair against 1,340.6 µm², and the tree stage's transition repair took back 0.39 point (115.5 µm² against 38.5 µm²)
+   * - the training's writes into the loop macros (L2)
+     - up to 0.93 point, the full setup repair after the tree
+     - met by timing the leads at placement, so that setup repair after the tree changed -6.4 µm² against +183.1 µm² (0.97 point). The leads were not lowered.
+   * - margin of 5% instead of 20% on global routes, with a repair on the routed layout
+     - none, found in the trials
+     - 0.8 point routed in the trials (54.6% in pz-e7, 53.8% in pz-e10). The layout of portrait-r3 took 3.4 µm² on global routes and one buffer after detailed routing.
+   * - hold cells
+     - not a lever, since they equal C0's
+     - 313.3 µm² from the two hold repairs, against 274.8 µm² in portrait-r2, with the margins unchanged. The check counts 4,257 hold buffers, 4.01% of cell area.
+   * - power and area recovery after routing
+     - the last lever, 0.1 point in release 1.3's trials
+     - not used
+
+Routed, portrait-r3 stands 3.45 points under release 1.3's layout and level with A0's cells in this core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - utilization
+     - portrait-r2
+     - portrait-r3
+     - A0, in this core
+   * - placed
+     - 53.57%
+     - 50.53%
+     - 51.52%
+   * - after the tree
+     - 56.90%
+     - 53.46%
+     - 53.29%
+   * - routed
+     - 57.24%
+     - 53.79%
+     - 53.85%
+
+The goal of 53% is not reached. The best layout, portrait-r3, routes at 53.8%, 0.8 point (about 155 µm²) over the goal and under C0's 54.2%. Three further attempts gave no usable gain (run portrait-t1). Repairing to the full 75 ps after the tree (pz-e11) routed at 53.7%, 0.1 point lower, with a target after the tree that the correlation does not support. A placement target of 150 ps (pz-e12) placed at 49.0% but stood at 53.9% after the tree, with -41.5 ps of setup that the limited repair could not close. A lower price of period in placement (pz-e5 and pz-e6) gained nothing. The rest is set by the locked limits. Transition repair holds 869 µm² (753.3 µm² at placement to 100 ps and 115.5 µm² after the tree to 67.5 ps), hold repair at 10 ps of uncertainty 313 µm² (1.6 points), and the clock tree 211 µm² (1.08 points).
 
 Measured
 ~~~~~~~~
 
-Run portrait-r2 is the signed-off layout. The plan's estimates and the measured figures are given below.
+Run portrait-r3 is the signed-off layout, and run portrait-r2 was release 1.3's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - figure
      - plan
      - portrait-r2
+     - portrait-r3
    * - latest flop or macro clock pin at SS, sign-off extraction
      - 295 ps
      - 294.3 ps (105.6 ps earliest)
+     - 299.3 ps (106.0 ps earliest)
    * - the same with placement wires
      - 321 ps
      - 324.4 ps (112.7 ps earliest)
+     - 334.9 ps (112.9 ps earliest)
    * - ``reg_clk`` flops at SS, flow's extraction
      - 12 ps past ``clk`` at FF
      - 322.1 to 323.2 ps
+     - 336.7 to 337.4 ps
    * - macro clock lead at FF
      - at least 35 ps
      - at least 48.2 ps (``u_lht0``)
+     - at least 45.0 ps (``u_lht0``)
    * - flush to prediction
      - A0's +84.5 ps less 10 to 20 ps
      - +79.3 ps
+     - +44.5 ps
+   * - worst setup at SS
+     - at least 0 ps
+     - +65.4 ps, ``rst_n`` to the queue's clock-gate enables
+     - +44.5 ps, flush to prediction
    * - cells routed
      - about A0's 55,824
      - 60,382
+     - 55,504
    * - utilization
      - 53.2%
      - 57.2%
+     - 53.8%
 
-The portrait is laid out at the 75 ps transition limit from the start, where A0 was sized at 100 ps. The same placement at 100 ps held 545 µm² less cell area (portrait-r1), and the tree and hold repair at 10 ps of hold uncertainty added another 274 µm². The outline is the largest that the grid allows under the cap, so the utilization of 57.2% is set by the cell area, and four attempts to lower it without changing the limits gained at most 0.1 point (portrait-r1). The worst setup path is ``rst_n`` to the clock-gate enables of the queue entries (+65.4 ps at SS), and the paths by class are compared with A0's in the run record.
+The tree plan is unchanged, and the latest clock pin comes 5.0 ps later than in portrait-r2 with the sign-off's extraction. The worst setup path is now flush to prediction, from ``flush_qid[0]`` to ``u_lookup.pred_qid[2]`` (+44.5 ps at SS). It lost 35 ps against portrait-r2 and stands 20 ps under the plan's estimate, because the paths into the 19 prediction registers are no longer sized up by a full repair after the tree. The writes into the macros gained 16.5 ps. The run record of portrait-r3 compares every class of path with portrait-r2.
