@@ -3,7 +3,7 @@ portrait-t1: trials for the portrait's area
 
 The trials below were laid out from release 1.3's portrait floorplan
 (``build/portrait`` up to the power grid, C0's synthesized netlist) in
-scratch folders ``build/pz-e1`` to ``build/pz-e12``, with four, six or
+scratch folders ``build/pz-e1`` to ``build/pz-e13``, with four, six or
 eight threads, and judged at placement and after the tree. Each adds one
 change to the trial it names. Four were routed. Release 1.3's portrait (run
 portrait-r2) placed at 53.6%, stood at 56.9% after the tree and routed at
@@ -52,6 +52,9 @@ missed by up to 115 ps).
    * - pz-e12: e10 with placement repairing to 150 ps
      - placed 49.0%, but 53.9% after the tree (3,678 hold buffers) with setup at -41.5 ps, which the limited repair could not close
      - dropped. Slews up to 150 ps at placement leave paths that the tree stage cannot mend on settled places.
+   * - pz-e13: e10 with global placement keeping only its second repair pass (``-keep_resize_below_overflow 0.2``), since the account found the excess in the first pass at about 0.3 overflow
+     - the kept pass added 697.9 um2, placed 50.6%, but 53.6% after the tree with setup at -104.3 ps, which the limited repair could not close
+     - dropped. The first pass also buys the timing that the later, limited repairs rely on.
    * - pz-e11: e10 with the full limit after the tree
      - routed 53.7%, no pin over the limit after detailed routing, hold +4.9 ps at FF
      - dropped. It saves 0.1 point for a tree-stage target above what the correlation supports.
@@ -64,7 +67,7 @@ routes, whose estimate reads 0.995 times the routed slew, 5%. Placing at
 buffers (global placement 753.3, the tree stage 115.5), against 1,379.1 um2
 that release 1.3 spent to reach 56.2 ps.
 
-Toward the specification's 53%, e11 and e12 were the attempts beyond e10,
+Toward the specification's 53%, e11, e12 and e13 were the attempts beyond e10,
 with the price of period in e5 and e6 before them. None gave more than
 0.1 point, so the goal stays open at e10's 53.8%. What remains over 53% is
 the transition repair that 75 ps needs (869 um2), hold repair at 10 ps of

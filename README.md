@@ -145,7 +145,7 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 - `make signoff`, `make c0`, `make views` and `make equiv-final` begin with `make prerequisites`, which installs a missing python-sat with pip and otherwise stops within seconds on a missing tool, platform or module. It checks that each command is on `PATH`, not its version, and it checks the interpreter that `PYTHON` names (`python3` by default), which must be the `python3` that the recipes call.
 - The sign-off allows twelve bench runs, so C0's freeze test runs after the registers test in one run (`+test=registers +then=freeze`), not as a run of its own.
 - C0's FREEZE register is stitched into chain 0, which then holds 1,227 flops and delivers the complement of the bits shifted in, unlike chain 0 of A0 and B0. Test patterns must be generated for C0's own chains (integration notes, C0 stepping).
-- The portrait's routed layout fills 53.8% of its core, inside the project's 50 to 56% window but over the specification's 53%. The attempts beyond the signed-off settings (the full limit after the tree, placement repairing to 150 ps, a lower price of period in placement) gained at most 0.1 point or broke setup after the tree ([runs/portrait-t1.rst](runs/portrait-t1.rst)). What remains over 53% is the transition repair that the 75 ps limit needs (869 µm²), hold repair at 10 ps of uncertainty (313 µm²) and the tree (211 µm²).
+- The portrait's routed layout fills 53.8% of its core, inside the project's 50 to 56% window but over the specification's 53%. The attempts beyond the signed-off settings (the full limit after the tree, placement repairing to 150 ps, global placement keeping only its second repair pass, a lower price of period in placement) gained at most 0.1 point or broke setup after the tree ([runs/portrait-t1.rst](runs/portrait-t1.rst)). What remains over 53% is the transition repair that the 75 ps limit needs (869 µm²), hold repair at 10 ps of uncertainty (313 µm²) and the tree (211 µm²).
 - The view check holds the portrait's views to 2.92 ps of the sign-off's worst setup slack at SS (41.60 against 44.52 ps), within its 3 ps tolerance but more than the 0.23 ps of release 1.3's portrait and the 2.2 ps that the known effects of the model writer explain; the cause was not traced.
 - The portrait's worst setup path is now flush to prediction (+44.5 ps), 35 ps less than in release 1.3's portrait, since setup repair after the tree changes only the cells of failing paths and no longer sizes up paths that meet.
 - The portrait's flow leaves the scan enable's setup paths untimed in its own layout mode, as the speed grade's does, and times hold between the two clocks there; sign-off times both modes in full.
