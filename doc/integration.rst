@@ -64,7 +64,7 @@ The SPEF of the sign-off run is handed off because the flow's own extraction mov
      - setup and hold of ``scan_in`` and ``scan_en`` against each clock, clock-to-output of ``scan_out``
      - 1 ps optimistic, 3 ps pessimistic
 
-The slack tolerance covers two effects of up to 2.2 ps together. The view session's timer computes some cell delays up to 1.6 ps apart from the sign-off's, and the SDC views time every corner's ports from one reference register, where the sign-off picks one per corner. The model writer does not follow the carry-to-sum arc of a full adder when it builds setup arcs, which left the setup of ``fetch_mask[2]`` 3.3 ps short at SS, and its setup tables fall short by up to 1.1 ps at input slews of 40 ps and more. The view flow therefore times each input at every slew of its setup tables and raises the table to the layout's setup. The Liberty views of release 1.0 lacked this correction.
+The slack tolerance covers two effects of up to 2.2 ps together. The view session's timer computes some cell delays up to 1.6 ps apart from the sign-off's on A0, B0, C0 and the grade (4.2 ps on one arc of the portrait, below), and the SDC views time every corner's ports from one reference register, where the sign-off picks one per corner. The model writer does not follow the carry-to-sum arc of a full adder when it builds setup arcs, which left the setup of ``fetch_mask[2]`` 3.3 ps short at SS, and its setup tables fall short by up to 1.1 ps at input slews of 40 ps and more. The view flow therefore times each input at every slew of its setup tables and raises the table to the layout's setup. The Liberty views of release 1.0 lacked this correction.
 
 The shift Liberty serves the core's shift mode. Its setup and hold arcs relate ``scan_in[7]`` to ``reg_clk`` and the other scan inputs to ``clk``, and its clock-to-output arcs relate every ``scan_out`` to ``clk``. The shift constraints hold ``scan_en`` at 1 by case analysis, which would leave the port without arcs, so the model is written with ``scan_en`` free. Its setup and hold arcs against both clocks then cover the scan enable of the flops and the test enable of the clock gates, and the core can time its scan enable net into the block. The check times the scan inputs and outputs of the layout with the case analysis in place and ``scan_en`` without it, and compares every port at each clock that captures or launches it. The tolerances and their reasons are those of the functional Liberty. The shift Liberty also carries the functional ports as the shift constraints time them, with the 500 ps budgets of that mode, and these arcs are not compared with the layout.
 
@@ -410,7 +410,7 @@ Run portrait-r3 replaces release 1.3's portrait layout (run portrait-r2). It was
      - ``bonito_bpu_func.sdc``, ``bonito_bpu_shift.sdc``
      - the ``portrait`` variant with the same port delays, which now count from another reference register (``u_queue.g_entry[35].stored_history[17]`` for ``clk`` and ``u_reg_port.reg_rdata[20]`` for ``reg_clk``)
 
-The ``portrait`` variant of the constraints equals B0's in both modes. ``make check-views`` holds the portrait's LEF to its own routed layout (outline, every pin shape and layer, and every metal layer up to M7 blocked over the die), and its timing views to its sign-off run as for the other layouts. In portrait-r3 the worst setup slack of the views at SS came 2.92 ps under the sign-off's (41.60 against 44.52 ps, with 3 ps allowed), and the Liberty was at most 0.53 ps pessimistic and nowhere optimistic. That difference is larger than the 2.2 ps that the two effects in section Hand-off views account for, and its cause has not been traced.
+The ``portrait`` variant of the constraints equals B0's in both modes. ``make check-views`` holds the portrait's LEF to its own routed layout (outline, every pin shape and layer, and every metal layer up to M7 blocked over the die), and its timing views to its sign-off run as for the other layouts. In portrait-r3 the worst setup slack of the views at SS came 2.92 ps under the sign-off's (41.60 against 44.52 ps, with 3 ps allowed), and the Liberty was at most 0.53 ps pessimistic and nowhere optimistic. That difference is larger than the 2.2 ps of the other layouts, and it comes from one cell. On the AO332x1 cell ``_43998_``, whose inputs B2 and B3 share one net, the view session's timer takes the rise from B2 4.16 ps slower at SS than the sign-off's timer (2.54 ps at FF), so that ``flush_qid[1]`` falling into ``u_lookup.pred_qid[2]`` becomes the worst path of the views, 2.7 ps under the sign-off's worst. The port reference register adds 0.9 ps (Release 1.4 record, The portrait's view check). The views are pessimistic there: the setup of ``flush_qid`` in the portrait's Liberty is up to 4 ps longer than the sign-off's timing of the layout needs.
 
 The die is 113.616 µm wide and 183.6 µm high, and the core starts 2.16 µm inside each edge. Pins are given from the lower left corner of the die, along the edge.
 

@@ -429,3 +429,14 @@ figures are in its record.
      - 55,504
      - 7,885.3
      - 53.8%
+   * - release-1.4
+     - portrait-r3 rebuilt from a clean checkout of commit 036354a, with A0, B0, the grade and C0 as in release 1.3
+     - full sign-off at the release bars, PASS
+     - +44.5
+     - 0
+     - +20.5 / +5.2
+     - n/a
+     - 0
+     - 55,504
+     - 7,885.3
+     - 53.8%

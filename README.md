@@ -8,7 +8,7 @@ The routed A0 of release 1.0: signal wiring in pale grey, the twelve register-fi
 
 ## Status
 
-Release 1.3 is signed off. From a clean checkout of commit dd79eb7, with the locked limits compared, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS for `bonito_bpu-a0`, `bonito_bpu-b0`, the speed grade `bonito_bpu_1066`, the C0 stepping `bonito_bpu_c0` and the portrait derivative `bonito_bpu_portrait` at the release bars, and the project's own checks, the view check and the equivalence of the five routed netlists passed ([runs/release-1.3.rst](runs/release-1.3.rst)). A0 and B0 are the layouts of release 1.0 (runs a0-r9 and b0-r3, from the RTL frozen at commit ff83c3c), rebuilt byte for byte, the grade is that of run g1066-r3, C0 that of run c0-r1 and the portrait that of run portrait-r2. Their figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the release run reproduced every one of them. Every figure in the A0 and B0 tables below comes from that run and equals release 1.0's, unless its source says otherwise.
+Release 1.4 is signed off. From a clean checkout of commit 036354a, with the locked limits compared, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS for `bonito_bpu-a0`, `bonito_bpu-b0`, the speed grade `bonito_bpu_1066`, the C0 stepping `bonito_bpu_c0` and the portrait derivative `bonito_bpu_portrait` at the release bars, and the project's own checks (the macro lead check on the five layouts among them), the view check and the equivalence of the five routed netlists passed ([runs/release-1.4.rst](runs/release-1.4.rst)). A0 and B0 are the layouts of release 1.0 (runs a0-r9 and b0-r3, from the RTL frozen at commit ff83c3c), the grade is that of run g1066-r3 and C0 that of run c0-r1, each rebuilt byte for byte as in release 1.3. The portrait is the new layout of run portrait-r3, at 53.8% of its core, which replaces release 1.3's (run portrait-r2, 57.2%). Their figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the release run reproduced every one of them. Every figure in the A0 and B0 tables below comes from that run and equals release 1.0's, unless its source says otherwise.
 
 | target (specification) | measured on A0 | source |
 |---|---|---|
@@ -17,7 +17,7 @@ Release 1.3 is signed off. From a clean checkout of commit dd79eb7, with the loc
 | register clock 200 MHz, scan shift 100 MHz | met: reg_clk paths and shift setup +4.56 ns | sign-off slack |
 | signal transition at most 100 ps, clock 60 ps | no violation, worst signal pin 76.2 ps; clock pins at most 31 ps at TT | sign-off electrical and clocks |
 | insertion at most 350 ps at every flop and macro clock pin | 108.6 to 315.6 ps at SS with wires estimated from placement (103.8 to 289.5 ps with the sign-off's extraction), skew at the port registers 12.5 ps | `make check-clock`, sign-off clocks |
-| macro clock pins at least 35 ps ahead at FF (R9) | 45.4 ps least | final stage report |
+| macro clock pins at least 35 ps ahead at FF (R9) | 45.4 ps least (`u_queue_loop`), and the same on B0 and C0 | `make check-macro-lead` (the final stage also prints it) |
 | port budgets (fetch 430, predictions 480, retire and flush 580, register 2.0 ns) | held | sign-off sdc and clocks |
 | outline about 1.6:1, frozen at 20,920 µm² | die 182.74 x 114.48 um (20,920 um2), 1.596:1 | sign-off goals, `make check-targets` |
 | utilization 53% (cells and macros over core) | 53.7% of the 19,654 um2 core | `make check-targets` |
@@ -88,6 +88,7 @@ The speed grade is the frozen RTL synthesized and laid out anew for `clk` at 1,0
 | A0's outline, pins, pin order and M7 supply pins | unchanged against A0's routed layout; LEF equal to A0's | sign-off frozen, `make check-views` |
 | die at most 20,920 µm² | 20,920 µm²; utilization 57.1% of the core (reported) | sign-off goals, `make check-targets` |
 | insertion at most 350 ps at every flop and macro clock pin | 110.3 to 304.4 ps at SS with the sign-off's extraction (112.8 to 336.9 ps with placement wires) | `make check-clock` |
+| macro clock pins at least 35 ps ahead at FF | 43.7 ps least (`u_loop1`) | `make check-macro-lead` (checks-1066) |
 | SLVT at most 25% of cells | 6.4% | `make check-targets` |
 | hold buffers under 8% of cell area | 3.04% (3,359 cells) | `make check-targets` |
 | static IR drop at most 3% per rail, macro powers scaled by frequency | 1.69% VDD, 1.79% VSS (an estimate, as for A0) | sign-off ir |
@@ -102,7 +103,7 @@ The figures are those of run g1066-r3 ([runs/g1066-r3.rst](runs/g1066-r3.rst)), 
 
 <img src="doc/images/routed_portrait.png" width="240" alt="routed layout of the portrait derivative">
 
-The portrait derivative is C0's function, synthesized from the patched RTL that C0's sign-off uses, laid out anew in a 113.616 x 183.6 µm die at B0's limits (plan, Portrait derivative). Its figures are those of run portrait-r3 ([runs/portrait-r3.rst](runs/portrait-r3.rst)), laid out at commit 7a814d6 (later commits rebuild the same layout) and drawn above (`make routed-picture-portrait`). It replaces release 1.3's portrait layout (run portrait-r2), which stays buildable from commit dd79eb7.
+The portrait derivative is C0's function, synthesized from the patched RTL that C0's sign-off uses, laid out anew in a 113.616 x 183.6 µm die at B0's limits (plan, Portrait derivative). Its figures are those of run portrait-r3 ([runs/portrait-r3.rst](runs/portrait-r3.rst)), laid out at commit 7a814d6 and reproduced byte for byte by the release-1.4 run at commit 036354a, and it is drawn above (`make routed-picture-portrait`). It replaces release 1.3's portrait layout (run portrait-r2), which stays buildable from commit dd79eb7.
 
 | target (portrait's limits) | measured on the portrait | source |
 |---|---|---|
@@ -141,15 +142,29 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 - The Liberty views leave the clock-to-output arcs without the 5% derate, which the core applies. The model writer leaves the carry-to-sum arc of a full adder out of the setup arcs; the view flow raises every setup table to the layout's own setup, and the view check holds the Liberty to at most 1 ps of optimism (integration notes, Hand-off views). The views of release 1.0 lacked this correction (up to 3.3 ps short at SS on `fetch_mask[2]`).
 - The speed grade's hold at FF is +3.0 ps with the 10 ps uncertainty, on scan paths into the loop counters, and its worst setup is +31.4 ps. The flush path's late-capture lever is nearly spent (43.0 of 46.9 ps of port register spread); a faster grade needs the RTL change that the plan names (clearing the prediction on `flush_valid` alone).
 - The equivalence tool, asked to compare a placed or routed netlist with the RTL directly, gave answers that changed with its thread count and between runs on the same inputs (exit 2, no relation between the registers found). Every placed and routed netlist is now proved in two steps, the synthesized netlist against the RTL guided by the synthesis stages and the placed or routed netlist against the synthesized one, at four threads in CI and the release alike, and each proof gave the same answer in three runs (runs equiv-r1 to equiv-r3 in [runs/release-1.3.rst](runs/release-1.3.rst)). The direct comparison is no longer run, and why its search fails was not found.
-- CI aims at 20 minutes. With its targets side by side it took 9 min 43 s alone on the machine, on a clean clone of commit f14ad72 with an empty environment (run ci-r4), and 13 min 39 s on a clean clone of commit 3916e6e while other runs used about five of the 15 cores (run ci-r3), against 32 minutes one target after the other (run ci-r1). C0's bench, coverage and mutants set its length, and they slow down first when the machine is busy (runs/release-1.3.rst, CI).
-- `make signoff`, `make c0`, `make views` and `make equiv-final` begin with `make prerequisites`, which installs a missing python-sat with pip and otherwise stops within seconds on a missing tool, platform or module. It checks that each command is on `PATH`, not its version, and it checks the interpreter that `PYTHON` names (`python3` by default), which must be the `python3` that the recipes call.
+- CI aims at 20 minutes. With its targets side by side it took 9 min 43 s alone on the machine, on a clean clone of commit f14ad72 with an empty environment (run ci-r4), 9 min 44 s on a clean clone of commit 036354a beside the release-1.4 run at eight threads (run ci-r5), and 13 min 39 s on a clean clone of commit 3916e6e while other runs used about five of the 15 cores (run ci-r3), against 32 minutes one target after the other (run ci-r1). C0's bench, coverage and mutants set its length, and they slow down first when the machine is busy (runs/release-1.3.rst, CI).
+- `make signoff`, `make c0`, `make views` and `make equiv-final` begin with `make prerequisites`, which installs a missing python-sat with pip and otherwise stops within seconds on a missing tool, platform or module. It checks that each command is on `PATH`, not its version, and it checks the interpreter that `PYTHON` names (`python3` by default), which must be the `python3` that the recipes call. On a `python3` whose packages the system manages, pip refuses to install python-sat and the check stops with its message: a first try of release 1.4's command with `PATH` cut down to the system's folders stopped so within a second (runs/release-1.4.rst). Install python-sat for that `python3` first, or put a `python3` that takes pip packages first on `PATH`.
 - The sign-off allows twelve bench runs, so C0's freeze test runs after the registers test in one run (`+test=registers +then=freeze`), not as a run of its own.
 - C0's FREEZE register is stitched into chain 0, which then holds 1,227 flops and delivers the complement of the bits shifted in, unlike chain 0 of A0 and B0. Test patterns must be generated for C0's own chains (integration notes, C0 stepping).
 - The portrait's routed layout fills 53.8% of its core, inside the project's 50 to 56% window but over the specification's 53%. The attempts beyond the signed-off settings (the full limit after the tree, placement repairing to 150 ps, global placement keeping only its second repair pass, a lower price of period in placement) gained at most 0.1 point or broke setup after the tree ([runs/portrait-t1.rst](runs/portrait-t1.rst)). What remains over 53% is the transition repair that the 75 ps limit needs (869 µm²), hold repair at 10 ps of uncertainty (313 µm²) and the tree (211 µm²).
-- The view check holds the portrait's views to 2.92 ps of the sign-off's worst setup slack at SS (41.60 against 44.52 ps), within its 3 ps tolerance but more than the 0.23 ps of release 1.3's portrait and the 2.2 ps that the known effects of the model writer explain; the cause was not traced.
+- The view check holds the portrait's views to 2.92 ps of the sign-off's worst setup slack at SS (41.60 against 44.52 ps) and 2.71 ps at FF, within its 3 ps tolerance but more than the 2.2 ps of the other layouts. The cause is one cell: the view session's timer takes the rise of the AO332x1 cell `_43998_` from B2 4.16 ps slower at SS than the sign-off's timer (state-dependent arcs, with B2 and B3 on one net), which makes `flush_qid[1]` falling into `u_lookup.pred_qid[2]` the views' worst path; 0.9 ps more comes from the port reference register (run views-t1 in [runs/release-1.4.rst](runs/release-1.4.rst)). The views are the pessimistic ones, by up to 4 ps on `flush_qid`. Which arc table each timer takes was not read, and a layout with a worse such cell on its worst path would fail the view check.
 - The portrait's worst setup path is now flush to prediction (+44.5 ps), 35 ps less than in release 1.3's portrait, since setup repair after the tree changes only the cells of failing paths and no longer sizes up paths that meet.
 - The portrait's flow leaves the scan enable's setup paths untimed in its own layout mode, as the speed grade's does, and times hold between the two clocks there; sign-off times both modes in full.
 - The pin placer places A0's pins by the netlist, so a change to A0's synthesis would move them; the grade copies A0's pins from A0's floorplan and the sign-off's frozen check holds them. Run g1066-r2 was made while A0's netlist was briefly changed and copied 103 moved pins (placing 56,131 cells against 61,014 with the released pins); the grade of g1066-r3 has A0's released pins, and a rebuild of it from the same inputs is identical byte for byte.
+
+## Release 1.4
+
+Release 1.4 is commit 036354a. From a clean clone beside the lock, with an empty `HOME`, on a machine without python-sat, `make signoff SIGNOFF_FLAGS=--release THREADS=8` checked its prerequisites and installed python-sat, rebuilt the five layouts, signed them off with the lock compared, ran the project's own checks, built and checked the views and proved the five routed netlists, and ended with exit 0 after 128 minutes ([runs/release-1.4.rst](runs/release-1.4.rst)). No figure moved against runs/signoff.csv. A0, B0, the grade and C0 are release 1.3's layouts: their routed DEFs are byte for byte those of a clean build of release 1.3's commit dd79eb7 on the same machine. The portrait is laid out anew (run portrait-r3).
+
+| layout | verdict | view check | views | run, commit |
+|---|---|---|---|---|
+| A0 | SIGNOFF PASS bonito_bpu-a0 (29 passed, release bars) | 0 checks failed; worst setup within 0.19 ps of the sign-off at SS | `build/views/a0` | release-1.4, 036354a |
+| B0 | SIGNOFF PASS bonito_bpu-b0 (30 passed, release bars) | 0 checks failed; worst setup within 1.18 ps at SS; LEF equal to A0's | `build/views/b0` | release-1.4, 036354a |
+| C0 | SIGNOFF PASS bonito_bpu_c0 (30 passed, release bars) | 0 checks failed; worst setup within 0.68 ps at SS; LEF equal to A0's | `build/views/c0` | release-1.4, 036354a |
+| speed grade 1066 | SIGNOFF PASS bonito_bpu_1066 (30 passed, release bars) | 0 checks failed; worst setup within 0.18 ps at SS; LEF equal to A0's | `build/views/1066` | release-1.4, 036354a |
+| portrait derivative | SIGNOFF PASS bonito_bpu_portrait (29 passed, release bars) | 0 checks failed; worst setup within 2.92 ps at SS (traced to one cell arc, above); LEF of its own, held to its routed layout | `build/views/portrait` | release-1.4, 036354a |
+
+Closed: every check of the sign-off command for the five layouts, the project's own checks with their bad inputs, among them the macro clock lead of at least 35 ps at FF on every layout (least 43.7 ps, on the grade) and the portrait's utilization held to the 50 to 56% window and to the largest core on the grid, the view check, and the equivalence of the five routed netlists. The portrait fills 53.8% of its core, against 57.2% in release 1.3, with 55,504 cells against 60,382; its setup slack is +44.5 ps, its hold +5.2 ps at FF, and its worst signal transition 70.6 ps of 75. Open: nothing in `signoff/pending`; the portrait misses the specification's 53% by 0.8 point after the attempts recorded in [runs/portrait-t1.rst](runs/portrait-t1.rst) (what remains is transition repair at 75 ps, hold repair at 10 ps and the tree), and the weaknesses listed above stand. Changed against release 1.3: the portrait's layout and every one of its views but the LEF (its Liberty, netlist, SDC, SPEF and GDS come from the new layout; integration notes, Portrait derivative); the other four layouts are byte for byte release 1.3's, and their views are written from them by view scripts unchanged since release 1.3 (the view files themselves were not compared with release 1.3's, which are not on this machine). Release 1.3's portrait is superseded and stays buildable from commit dd79eb7.
 
 ## Release 1.3
 
