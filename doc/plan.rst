@@ -794,7 +794,7 @@ Routed, portrait-r3 stands 3.45 points under release 1.3's layout and level with
      - 53.79%
      - 53.85%
 
-The goal of 53% is not reached. The best layout, portrait-r3, routes at 53.8%, 0.8 point (about 155 µm²) over the goal and under C0's 54.2%. Four further attempts gave no usable gain (run portrait-t1). Repairing to the full 75 ps after the tree (pz-e11) routed at 53.7%, 0.1 point lower, with a target after the tree that the correlation does not support. A placement target of 150 ps (pz-e12) placed at 49.0% but stood at 53.9% after the tree, with -41.5 ps of setup that the limited repair could not close. Global placement keeping only its second repair pass (pz-e13) placed at 50.6% and missed setup by 104.3 ps after the tree. A lower price of period in placement (pz-e5 and pz-e6) gained nothing. The rest is set by the locked limits. Transition repair holds 869 µm² (753.3 µm² at placement to 100 ps and 115.5 µm² after the tree to 67.5 ps), hold repair at 10 ps of uncertainty 313 µm² (1.6 points), and the clock tree 211 µm² (1.08 points).
+The goal of 53% is not reached. The best layout, portrait-r3, routes at 53.8%, 0.8 point (about 155 µm²) over the goal and under C0's 54.2%. Five further attempts gave no usable gain (run portrait-t1). Repairing to the full 75 ps after the tree (pz-e11) routed at 53.7%, 0.1 point lower, with a target after the tree that the correlation does not support. A placement target of 150 ps (pz-e12) placed at 49.0% but stood at 53.9% after the tree, with -41.5 ps of setup that the limited repair could not close. Global placement keeping only its second repair pass (pz-e13) placed at 50.6% and missed setup by 104.3 ps after the tree. A lower price of period in placement (pz-e5 and pz-e6) gained nothing. Power and area recovery on the routed layout, the last lever, changed no cell (pz-e14). The rest is set by the locked limits. Transition repair holds 869 µm² (753.3 µm² at placement to 100 ps and 115.5 µm² after the tree to 67.5 ps), hold repair at 10 ps of uncertainty 313 µm² (1.6 points), and the clock tree 211 µm² (1.08 points).
 
 Measured
 ~~~~~~~~

@@ -4,7 +4,7 @@ portrait-t1: trials for the portrait's area
 The trials below were laid out from release 1.3's portrait floorplan
 (``build/portrait`` up to the power grid, C0's synthesized netlist) in
 scratch folders ``build/pz-e1`` to ``build/pz-e13``, with four, six or
-eight threads, and judged at placement and after the tree. Each adds one
+eight threads (pz-e14 from release 1.4's routed portrait), and judged at placement and after the tree. Each adds one
 change to the trial it names. Four were routed. Release 1.3's portrait (run
 portrait-r2) placed at 53.6%, stood at 56.9% after the tree and routed at
 57.2%, and the account of run portrait-a1 traced the difference to global
@@ -58,6 +58,9 @@ missed by up to 115 ps).
    * - pz-e11: e10 with the full limit after the tree
      - routed 53.7%, no pin over the limit after detailed routing, hold +4.9 ps at FF
      - dropped. It saves 0.1 point for a tree-stage target above what the correlation supports.
+   * - pz-e14: power and area recovery on the routed layout of portrait-r3 (``repair_timing -recover_power 100`` on release 1.4's ``route_eco.odb``, eight threads), judged on the routed extraction
+     - 7,872.7 um2 of cells without taps before and after, setup +41.5 ps, hold +5.2 ps at FF: each of the three recovery passes (sizing, buffers, finishing) was taken back, and no cell changed
+     - dropped. The recovery found no change that it could keep; why each pass was taken back was not read.
 
 The correlation of run portrait-a1 puts the routed slew within 1.09 times the
 placement estimate on 95% of the nets that placement buffered, and at 1.006
@@ -68,8 +71,8 @@ buffers (global placement 753.3, the tree stage 115.5), against 1,379.1 um2
 that release 1.3 spent to reach 56.2 ps.
 
 Toward the specification's 53%, e11, e12 and e13 were the attempts beyond e10,
-with the price of period in e5 and e6 before them. None gave more than
-0.1 point, so the goal stays open at e10's 53.8%. What remains over 53% is
+with the price of period in e5 and e6 before them, and e14 tried the last
+lever, recovery on the routed layout. None gave more than 0.1 point, so the goal stays open at e10's 53.8%. What remains over 53% is
 the transition repair that 75 ps needs (869 um2), hold repair at 10 ps of
 uncertainty (313 um2) and the tree (211 um2).
 

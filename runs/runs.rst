@@ -408,7 +408,7 @@ figures are in its record.
      - 8,559.6
      - 57.2%
    * - portrait-t1
-     - trials pz-e1 to pz-e13 from release 1.3's portrait floorplan; pz-e10 routed
+     - trials pz-e1 to pz-e13 from release 1.3's portrait floorplan, pz-e10 routed; pz-e14 on portrait-r3's routed layout
      - placement and tree; e7, e9, e10, e11 routed (flow's extraction)
      - +41.5 (e10)
      - 0

@@ -146,7 +146,7 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 - `make signoff`, `make c0`, `make views` and `make equiv-final` begin with `make prerequisites`, which installs a missing python-sat with pip and otherwise stops within seconds on a missing tool, platform or module. It checks that each command is on `PATH`, not its version, and it checks the interpreter that `PYTHON` names (`python3` by default), which must be the `python3` that the recipes call. On a `python3` whose packages the system manages, pip refuses to install python-sat and the check stops with its message: a first try of release 1.4's command with `PATH` cut down to the system's folders stopped so within a second (runs/release-1.4.rst). Install python-sat for that `python3` first, or put a `python3` that takes pip packages first on `PATH`.
 - The sign-off allows twelve bench runs, so C0's freeze test runs after the registers test in one run (`+test=registers +then=freeze`), not as a run of its own.
 - C0's FREEZE register is stitched into chain 0, which then holds 1,227 flops and delivers the complement of the bits shifted in, unlike chain 0 of A0 and B0. Test patterns must be generated for C0's own chains (integration notes, C0 stepping).
-- The portrait's routed layout fills 53.8% of its core, inside the project's 50 to 56% window but over the specification's 53%. The attempts beyond the signed-off settings (the full limit after the tree, placement repairing to 150 ps, global placement keeping only its second repair pass, a lower price of period in placement) gained at most 0.1 point or broke setup after the tree ([runs/portrait-t1.rst](runs/portrait-t1.rst)). What remains over 53% is the transition repair that the 75 ps limit needs (869 µm²), hold repair at 10 ps of uncertainty (313 µm²) and the tree (211 µm²).
+- The portrait's routed layout fills 53.8% of its core, inside the project's 50 to 56% window but over the specification's 53%. The attempts beyond the signed-off settings (the full limit after the tree, placement repairing to 150 ps, global placement keeping only its second repair pass, a lower price of period in placement, and power and area recovery on the routed layout, which changed no cell) gained at most 0.1 point or broke setup after the tree ([runs/portrait-t1.rst](runs/portrait-t1.rst)). What remains over 53% is the transition repair that the 75 ps limit needs (869 µm²), hold repair at 10 ps of uncertainty (313 µm²) and the tree (211 µm²).
 - The view check holds the portrait's views to 2.92 ps of the sign-off's worst setup slack at SS (41.60 against 44.52 ps) and 2.71 ps at FF, within its 3 ps tolerance but more than the 2.2 ps of the other layouts. The cause is one cell: the view session's timer takes the rise of the AO332x1 cell `_43998_` from B2 4.16 ps slower at SS than the sign-off's timer (state-dependent arcs, with B2 and B3 on one net), which makes `flush_qid[1]` falling into `u_lookup.pred_qid[2]` the views' worst path; 0.9 ps more comes from the port reference register (run views-t1 in [runs/release-1.4.rst](runs/release-1.4.rst)). The views are the pessimistic ones, by up to 4 ps on `flush_qid`. Which arc table each timer takes was not read, and a layout with a worse such cell on its worst path would fail the view check.
 - The portrait's worst setup path is now flush to prediction (+44.5 ps), 35 ps less than in release 1.3's portrait, since setup repair after the tree changes only the cells of failing paths and no longer sizes up paths that meet.
 - The portrait's flow leaves the scan enable's setup paths untimed in its own layout mode, as the speed grade's does, and times hold between the two clocks there; sign-off times both modes in full.
