@@ -219,6 +219,7 @@ sign-off command's own count and set the length of CI.
 After the release commit
 ------------------------
 
-Later commits add this record, the README's release section and the
-traced cause of the portrait's view difference in the documents. None
-changes a layout, a view or a check.
+Later commits add this record, the README's release section, the traced
+cause of the portrait's view difference in the documents, and trial pz-e14
+(power and area recovery on the routed portrait, which changed no cell) in
+the portrait's trial record. None changes a layout, a view or a check.
