@@ -89,8 +89,11 @@ foreach item $macros {
   }
 }
 
-result macros [expr {[llength $macros] > 0 && [llength $leads] == [llength $macros]}] \
-  "[llength $leads] of [llength $macros] macros with a lead at $check_corner"
+# The floorplan places twelve macros, one to each line of macro_places, and each
+# of them must be found and must have a lead.
+set planned [expr {[llength $macro_places] / 6}]
+result macros [expr {$planned == 12 && [llength $macros] == $planned && [llength $leads] == $planned}] \
+  "[llength $leads] of [llength $macros] macros with a lead at $check_corner, $planned in the floorplan's plan"
 if {[llength $leads] > 0} {
   puts [format "FIGURE macro_lead_min_%s_ps %.1f" $check_corner [lindex [lsort -real -index 0 $leads] 0 0]]
 }

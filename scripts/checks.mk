@@ -141,6 +141,8 @@ check-macro-lead:
 # A macro clocked through a chain of delay buffers must fail the floor at FF.
 check-macro-lead-case:
 	@$(call expect_failure,check-macro-lead-case,$(call lead_check,$(CHECKS_OUT)/macro-lead-case,tests/cases/macro_lead_late_clock.tcl,FF),$(CHECKS_OUT)/macro-lead-case.log,^FAIL  lead:u_lht0 ,tests/cases/macro_lead_late_clock.tcl)
+# A database without one of the twelve macros must fail the count.
+	@$(call expect_failure,check-macro-lead-case,$(call lead_check,$(CHECKS_OUT)/macro-lead-missing,tests/cases/macro_lead_missing_macro.tcl,FF),$(CHECKS_OUT)/macro-lead-missing.log,^FAIL  macros ,tests/cases/macro_lead_missing_macro.tcl)
 
 # one bad input of the target check, named by CASE and the line it must print
 check-targets-case-run:
