@@ -60,5 +60,5 @@ check-targets-portrait-case: portrait
 # that detailed routing follows. The routed DEF of the same stage gives the tracks.
 congestion-map-portrait: doc/images/congestion_portrait.png
 doc/images/congestion_portrait.png: $(PORTRAIT_OUT)/route.guide $(PORTRAIT_OUT)/route.def scripts/congestion_map.py
-	python3 scripts/congestion_map.py $(PORTRAIT_OUT)/route.def $@ --guides $< --scale 8 > $(PORTRAIT_OUT)/congestion_global_route.txt
+	python3 scripts/congestion_map.py $(PORTRAIT_OUT)/route.def $@ --guides $< > $(PORTRAIT_OUT)/congestion_global_route.txt
 	@cat $(PORTRAIT_OUT)/congestion_global_route.txt
