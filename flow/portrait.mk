@@ -57,7 +57,8 @@ check-targets-portrait-case: portrait
 	  check-targets-case-run CASE_NAME=landscape CASE=tests/cases/portrait_landscape.tcl CASE_LINE='^FAIL  outline'
 
 # Wire demand against track capacity in 4.32 um tiles, from the global routes
-# that detailed routing follows. The routed DEF of the same stage gives the tracks.
+# that detailed routing follows. The routed DEF of the same stage gives the tracks
+# and the macro places.
 congestion-map-portrait: doc/images/congestion_portrait.png
 doc/images/congestion_portrait.png: $(PORTRAIT_OUT)/route.guide $(PORTRAIT_OUT)/route.def scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(PORTRAIT_OUT)/route.def $@ --guides $< > $(PORTRAIT_OUT)/congestion_global_route.txt
