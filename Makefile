@@ -41,7 +41,7 @@ gds: $(FLOW_OUT)/final.gds
 INPUTS_setup := $(NETLIST) $(SDC) flow/common.tcl flow/setup.tcl flow/settings/setup.tcl $(wildcard $(GRADE_SETTINGS)/setup.tcl)
 INPUTS_floorplan := $(FLOW_OUT)/setup.odb flow/floorplan.tcl flow/scan_swap.tcl flow/settings/floorplan.tcl $(wildcard $(GRADE_SETTINGS)/floorplan.tcl) $(GRADE_PIN_SOURCE)
 INPUTS_power := $(FLOW_OUT)/floorplan.odb flow/power.tcl flow/settings/power.tcl $(wildcard $(GRADE_SETTINGS)/power.tcl)
-INPUTS_place := $(FLOW_OUT)/power.odb $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/settings/place.tcl $(wildcard $(GRADE_SETTINGS)/place.tcl)
+INPUTS_place := $(FLOW_OUT)/power.odb $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/settings/place.tcl $(wildcard $(GRADE_SETTINGS)/place.tcl)
 INPUTS_cts := $(FLOW_OUT)/place.odb $(SDC) flow/common.tcl flow/cts.tcl flow/clock_tree.tcl flow/settings/cts.tcl $(wildcard $(GRADE_SETTINGS)/cts.tcl)
 INPUTS_route := $(FLOW_OUT)/cts.odb $(SDC) flow/common.tcl flow/route.tcl flow/settings/route.tcl $(wildcard $(GRADE_SETTINGS)/route.tcl)
 INPUTS_route_eco := $(FLOW_OUT)/route.odb $(SDC) flow/common.tcl flow/route_eco.tcl flow/settings/route.tcl $(wildcard $(GRADE_SETTINGS)/route.tcl)
@@ -159,6 +159,7 @@ endef
 $(eval $(call layout_views,a0,$(FLOW_OUT)/final.odb,$(FLOW_OUT)/final.gds,build/signoff/full))
 
 include scripts/checks.mk
+include scripts/spares.mk
 include scripts/views.mk
 include scripts/buffers.mk
 -include flow/b0.mk

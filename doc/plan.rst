@@ -843,3 +843,37 @@ Run portrait-r3 is the signed-off layout, and run portrait-r2 was release 1.3's.
      - 53.8%
 
 The tree plan is unchanged, and the latest clock pin comes 5.0 ps later than in portrait-r2 with the sign-off's extraction. The worst setup path is now flush to prediction, from ``flush_qid[0]`` to ``u_lookup.pred_qid[2]`` (+44.5 ps at SS). It lost 35 ps against portrait-r2 and stands 20 ps under the plan's estimate, because the paths into the 19 prediction registers are no longer sized up by a full repair after the tree. The writes into the macros gained 16.5 ps. The run record of portrait-r3 compares every class of path with portrait-r2.
+
+Spare cells
+-----------
+
+A production base must take a late fix in metal alone, and no layout before the portrait's base (P0) had spare cells. P0 is the portrait of ``bonito_bpu_portrait`` with spare cells added by the flow (``flow/spares.tcl``), in the same outline, pins, supply straps, macro places and tree plan as portrait-r3. Its metal steppings are made on its routed database by rewiring spares, with every cell and its place unchanged.
+
+The rule that every cell serves the function governs the RTL and its synthesized logic, which hold no padding, and the equivalence proofs hold the layout to that logic. Spare cells belong to the layout, like taps and fill. They are counted in its utilization, they carry no function until a stepping wires them, and they are the only means of a fix that keeps the base layers. The withdrawn compact derivative ruled spares out under that rule (design review, D4), and that reading no longer applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - plan
+   * - cluster
+     - two inverters, two NAND2, two NOR2, one each of AOI22, OAI22, AO21 and OA21, two BUFx4, one SDFHx1, one tie-high and one tie-low cell, 15 cells on two rows (2.646 and 3.186 µm long), 1.575 µm²
+   * - sizes
+     - drive 1, since the xp33 and xp5 gates rise in 74 to 136 ps into 15 µm of wire at SS, over the 75 ps limit, where AOI22x1 takes 57 ps and AO21x1 50 ps (design review, E2). The library has no OA21x1, so the OA21 is the x2. The BUFx4 pair drives a net across several tiles. All take the flops' flavour (LVT).
+   * - grid
+     - the core cut into 7 × 12 tiles of 15.61 × 14.94 µm, one cluster at each tile's centre, on the centre's row and the row above
+   * - keep-out
+     - the macros with their 2 µm halo and the pin channels. A tile whose centre meets the keep-out takes the nearest point inside it where the cluster fits clear of it, on a grid of 0.432 µm and one row. A tile without such a point gets no cluster.
+   * - count
+     - 84 tiles, 69 clusters (14 of them moved by 1.7 to 6.9 µm), 1,035 cells
+   * - area
+     - 108.7 µm², 1.38% of P0's routed cell area and 0.55 point of the core
+   * - reach
+     - a tile's half diagonal, 10.8 µm, for cells in the open rows. The channels between facing pattern macros run 33.6 µm deep under the north edge and take no cluster, so cells there are held to that depth.
+   * - flops
+     - D on the cluster's tie-low cell, clock from ``clk`` ahead of the tree, scan enable from ``scan_en``. The stitcher puts them on the eight chains by place, like every other ``clk`` flop, so the chains stay balanced. None is clocked by ``reg_clk``.
+
+The spares are placed after global placement and before the chains are stitched, are fixed, and every later step legalizes the logic around them. The gates, buffers, ties and tie nets are kept from repair and resizing. The spare flops are left free, because the tree builder stops on a flop kept from change (design review, E3), and the tree hangs them on ungated leaves as sinks of ``clk``. Each spare records where the script placed it and the point of its cluster.
+
+``make checks-portrait`` runs the spare check (``scripts/check_spares.tcl``) on the routed P0. It holds the count of every spare type to the plan, every spare fixed at its recorded place on its cluster's two rows, every spare input on its own cluster's tie cells and every gate output unloaded, every spare flop on an ungated ``clk`` leaf and on a chain, the spares' dont-touch marks, and the distance from every standard cell to the centre of its nearest cluster, at most 15 µm in the open rows and 33.6 µm in the channels and halos. Each item fails on a bad input of its own (``make check-spares-case``).

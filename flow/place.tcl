@@ -29,6 +29,11 @@ foreach {option value} $optimization_options {
 }
 global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
 
+# spare cells, before the chains so that their flops are stitched too
+if {[llength $spare_tiles] > 0} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect

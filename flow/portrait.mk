@@ -30,7 +30,7 @@ check-floorplan-portrait: portrait-place
 checks-portrait: portrait $(C0_SRC)/rtl.patched check-floorplan-portrait check-floorplan-portrait-case check-targets-portrait-case
 	BPU_VARIANT=portrait $(MAKE) --no-print-directory CHECK_FLOW=$(PORTRAIT_OUT) \
 	  CHECKS_OUT=build/checks/portrait CHECK_RTL="$(C0_RTL)" CHECK_SETTINGS=flow/settings/portrait/cts.tcl \
-	  check-scan check-clock check-targets check-macro-lead
+	  check-scan check-clock check-targets check-macro-lead check-spares check-spares-case
 
 routed-picture-portrait: doc/images/routed_portrait.png
 doc/images/routed_portrait.png: $(PORTRAIT_OUT)/final.def flow/routed_picture.py

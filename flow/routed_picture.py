@@ -12,6 +12,7 @@ options.lefdef_config.lef_files = [lef + "asap7_tech_1x_201209.lef"] \
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_net_names = True
 options.lefdef_config.net_property_name = "net"
+options.lefdef_config.produce_inst_names = True
 
 # the macro LEF names a FOREIGN cell, and without a GDS for it the reader
 # would leave the macros as empty ghost cells
@@ -48,7 +49,7 @@ if os.environ.get("CHANGED_NETS"):
 
 # sort the wires. pins and the trunk are widened to a few pixels, because
 # they are narrower than the 0.23 um pixel of the picture
-groups = ["signal", "macro", "VSS", "VDD", "trunk", "changed", "pin", "die"]
+groups = ["signal", "macro", "VSS", "VDD", "trunk", "changed", "spare", "pin", "die"]
 layers = {name: layout.layer(200 + index, 0) for index, name in enumerate(groups)}
 for name, index in layer_names.items():
     metal = re.fullmatch(r"M(\d)(\.PIN)?", name)
@@ -69,9 +70,12 @@ for name, index in layer_names.items():
         elif net:
             top.shapes(layers["signal"]).insert(shape.polygon)
 
+# spare cells, widened so that each cluster shows
 for instance in top.each_inst():
     if instance.cell.name.startswith("fakeregfile_"):
         top.shapes(layers["macro"]).insert(instance.bbox())
+    elif any(str(name).startswith("spare_") for name in instance.properties().values()):
+        top.shapes(layers["spare"]).insert(instance.bbox().enlarged(600))
 die = top.bbox_per_layer(layer_names["OUTLINE"])
 top.shapes(layers["die"]).insert(die)
 
@@ -87,6 +91,7 @@ colours = {
     "VDD": 0xe88484,
     "trunk": 0x00a000,
     "changed": 0xff6a00,
+    "spare": 0xc000c0,
     "pin": 0x000000,
     "die": 0x000000,
 }
@@ -99,4 +104,7 @@ for name in groups:
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_box(db.DBox(die.enlarged(1000)) * layout.dbu)
-view.save_image(os.environ["PICTURE"], 800, 500)
+if die.width() >= die.height():
+    view.save_image(os.environ["PICTURE"], 800, 500)
+else:
+    view.save_image(os.environ["PICTURE"], 560, 880)

@@ -149,6 +149,9 @@ set placement_start [log_line place {GPL-0018\] Movable instances area:\s+([0-9.
 
 # added cells by the step that names them
 proc added_class {name master stage} {
+  if {[regexp {^spare_[0-9]+_[0-9]+_} $name]} {
+    return spares
+  }
   if {[regexp {^TIE(HI|LO)} $master]} {
     return ties
   }
@@ -275,6 +278,7 @@ row place:placement "global placement repair, its own total" $count $placement_r
 set placement_database [expr {$area + [dict get $removed area] + [dict get $resized area]}]
 set explained [expr {$placement_repair + $dropped}]
 foreach {class key label} {
+  spares place:spares "spare cells"
   ports place:ports "port buffers"
   ties place:ties "tie copies"
   lockup place:lockup "scan lockup latch"

@@ -20,3 +20,8 @@ set place_repair_options {}
 # extra options of global placement, and of sizing and buffering in every stage
 set place_options {}
 set optimization_options {}
+
+# Spare cells in tiles of the core, as tiles across and along it and the
+# cells of each cluster row by row. Empty places none.
+set spare_tiles {}
+set spare_rows {}

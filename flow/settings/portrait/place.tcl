@@ -19,3 +19,19 @@ set place_max_transition 100
 # 32 ps of clock uncertainty and the lead that the tree gives each macro at
 # SS, about 150 ps for the pattern tables and 100 ps for the others
 set place_macro_setup_uncertainty {u_pht* 182 u_* 132}
+
+# One spare cluster at the centre of each of 7 x 12 tiles of the core
+# (15.6 x 14.9 um), on two rows. The OA21 has no drive 1 in the library.
+set spare_tiles {7 12}
+set spare_rows {
+  {SDFHx1_ASAP7_75t_L 1 INVx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 TIELOx1_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L 1}
+  {NOR2x1_ASAP7_75t_L 2 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 AO21x1_ASAP7_75t_L 1 OA21x2_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 2}
+}
+
+# 15 tiles have no room for a cluster clear of the keep-out, so 69 are
+# placed. No cluster stands in a pin channel, so the cells there are held to
+# the depth of the channels between the pattern macros (33.6 um) instead of
+# the 15 um of the open rows.
+set spare_clusters 69
+set spare_reach 15.0
+set spare_channel_reach 33.6
