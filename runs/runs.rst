@@ -440,3 +440,14 @@ figures are in its record.
      - 55,504
      - 7,885.3
      - 53.8%
+   * - p0-r1
+     - the portrait's base P0: portrait-r3's settings with 69 spare clusters (1,035 cells, 108.7 um2) placed after global placement
+     - full sign-off, PASS
+     - +45.0
+     - 0
+     - +18.6 / +4.1
+     - 0
+     - 0
+     - 56,991
+     - 8,036.3
+     - 54.6%

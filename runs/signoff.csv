@@ -75,17 +75,17 @@ bonito_bpu_portrait,bench_direction_latency,5
 bonito_bpu_portrait,bench_lookups_per_cycle,1
 bonito_bpu_portrait,bench_one_block_lookups_per_cycle,1
 bonito_bpu_portrait,bench_one_block_trainings_per_cycle,1
-bonito_bpu_portrait,cell_area_um2,7885.3
+bonito_bpu_portrait,cell_area_um2,8036.28
 bonito_bpu_portrait,core_area_um2,19594.6
 bonito_bpu_portrait,die_area_um2,20859.9
 bonito_bpu_portrait,excepted_endpoints,100
 bonito_bpu_portrait,exceptions,7
-bonito_bpu_portrait,hold_slack_ns,0.005167
+bonito_bpu_portrait,hold_slack_ns,0.004105
 bonito_bpu_portrait,max_delays_ns,1
 bonito_bpu_portrait,period_ns,1.06667
 bonito_bpu_portrait,portrait_aspect,1.61597
-bonito_bpu_portrait,power_mw,82.2827
-bonito_bpu_portrait,setup_slack_ns,0.04452
+bonito_bpu_portrait,power_mw,82.4849
+bonito_bpu_portrait,setup_slack_ns,0.044979
 bonito_bpu_portrait,synth_cells,40309
-bonito_bpu_portrait,timed_endpoints,42252
-bonito_bpu_portrait,wire_length_um,350021
+bonito_bpu_portrait,timed_endpoints,42390
+bonito_bpu_portrait,wire_length_um,352348

@@ -101,31 +101,32 @@ The figures are those of run g1066-r3 ([runs/g1066-r3.rst](runs/g1066-r3.rst)), 
 
 ### Portrait derivative
 
-<img src="doc/images/routed_portrait.png" width="240" alt="routed layout of the portrait derivative">
+<img src="doc/images/routed_portrait.png" width="240" alt="routed layout of the portrait's base P0">
 
-The portrait derivative is C0's function, synthesized from the patched RTL that C0's sign-off uses, laid out anew in a 113.616 x 183.6 µm die at B0's limits (plan, Portrait derivative). Its figures are those of run portrait-r3 ([runs/portrait-r3.rst](runs/portrait-r3.rst)), laid out at commit 7a814d6 and reproduced byte for byte by the release-1.4 run at commit 036354a, and it is drawn above (`make routed-picture-portrait`). It replaces release 1.3's portrait layout (run portrait-r2), which stays buildable from commit dd79eb7.
+The portrait derivative is C0's function, synthesized from the patched RTL that C0's sign-off uses, laid out anew in a 113.616 x 183.6 µm die at B0's limits (plan, Portrait derivative). Its base P0 carries 69 clusters of spare cells (1,035 cells, 108.7 µm², magenta above) for metal-only steppings (plan, Spare cells). Its figures are those of run p0-r1 ([runs/p0-r1.rst](runs/p0-r1.rst)), laid out and signed off at the commit that adds that record, and it is drawn above (`make routed-picture-portrait`). It replaces release 1.4's portrait layout (run portrait-r3, without spares), which stays buildable from commit 036354a.
 
-| target (portrait's limits) | measured on the portrait | source |
+| target (portrait's limits) | measured on P0 | source |
 |---|---|---|
-| core clock 937.5 MHz, setup at SS with 5% OCV and 32 ps uncertainty | +44.5 ps worst setup slack, func at SS (`flush_qid[0]` to `u_lookup.pred_qid[2]`) | sign-off slack |
-| hold at SS and FF, 10 ps uncertainty, both modes | +20.5 ps at SS and +5.2 ps at FF in func, +13.6 and +5.2 ps in shift | sign-off slack |
-| signal transition at most 75 ps, clock 60 ps | no violation, worst signal pin 70.6 ps at SS; clock pins at most 32.2 ps at TT | sign-off electrical and clocks |
-| port budgets (fetch 430, predictions 480, retire and flush 580, register 2.0 ns), crossings at most 1.0 ns | held; port registers of `clk` within 9.9 ps of their mean | sign-off sdc and clocks |
+| core clock 937.5 MHz, setup at SS with 5% OCV and 32 ps uncertainty | +45.0 ps worst setup slack, func at SS (`flush_qid[1]` to `u_lookup.pred_loop[0]`) | sign-off slack |
+| hold at SS and FF, 10 ps uncertainty, both modes | +18.6 ps at SS and +4.1 ps at FF in func, +14.1 and +4.1 ps in shift | sign-off slack |
+| signal transition at most 75 ps, clock 60 ps | no violation, worst signal pin 67.8 ps at SS; clock pins at most 33.1 ps at TT | sign-off electrical and clocks |
+| port budgets (fetch 430, predictions 480, retire and flush 580, register 2.0 ns), crossings at most 1.0 ns | held; port registers of `clk` within 12.0 ps of their mean | sign-off sdc and clocks |
 | die at most 20,920 µm², height over width 1.55 to 1.65 | 20,860 µm², 1.616 | sign-off goals, `make checks-portrait` |
-| utilization 53% (the project's window 50 to 56%), on the largest core that the grid allows under the cap | 53.8% of the 19,595 µm² core, which is the largest the grid allows; over the 53% goal (open item below) | `make checks-portrait` (utilization and core) |
+| utilization 53% (the project's window 50 to 56%), spares counted, on the largest core that the grid allows under the cap | 54.6% of the 19,595 µm² core (0.55 point of it spares), which is the largest the grid allows; over the 53% goal (open item below) | `make checks-portrait` (utilization and core) |
+| spare cells about 1.5% of the cell area on a grid of about 15 µm, each cell within about 15 µm of a cluster | 108.7 µm² (1.38%), 69 clusters on 7 x 12 tiles of 15.6 x 14.9 µm; 10.8 µm at most in the open rows, 30.6 µm in the pin channels (open item below) | `make check-spares` |
 | pins on the specification's edges in A0's order, `clk` at mid north edge, supply pins on M7 | 200 signal pins on their edges, `clk` 1.0 µm from mid edge, M7 supply straps along the height | `make checks-portrait` (floorplan), sign-off routing |
 | macros as planned, the history pair at least 37.6 µm under the core top | all twelve placed, oriented and channelled as planned; the history pair 37.632 µm under the top | `make checks-portrait` (floorplan) |
-| insertion at most 350 ps at every flop and macro clock pin | 106.0 to 299.3 ps at SS with the sign-off's extraction (112.9 to 334.9 ps with placement wires); plan 295 and 321 ps | `make check-clock` |
-| macro clock pins at least 35 ps ahead at FF | 45.0 ps least (`u_lht0`), the loop macros 52.2 to 53.7 ps | `make check-macro-lead` |
-| SLVT at most 25% of cells, hold buffers under 8% of cell area | 4.3%, 4.01% (4,257 cells) | `make checks-portrait` |
+| insertion at most 350 ps at every flop and macro clock pin, spare flops included | 112.9 to 334.3 ps at SS with placement wires | `make check-clock` |
+| macro clock pins at least 35 ps ahead at FF | 50.8 ps least (`u_queue_index`), all twelve macros found | `make check-macro-lead` |
+| SLVT at most 25% of cells, hold buffers under 8% of cell area | 4.2%, 4.38% (4,680 cells) | `make checks-portrait` |
 | static IR drop at most 3% per rail | 1.49% VDD, 1.58% VSS (an estimate, as for A0) | sign-off ir |
-| eight scan chains, `reg_clk` flops behind chain 7's lockup latch | 8 chains of 1,226 flops, none inverting, shifted through in simulation | `make checks-portrait` (check-scan) |
+| eight scan chains, `reg_clk` flops behind chain 7's lockup latch, spare flops on the chains | 8 chains of 1,235 flops (1,232 on chain 7) with 4 to 12 spare flops each, chains 0 to 6 inverting, shifted through in simulation | `make checks-portrait` (check-scan, check-spares) |
 | C0's patched bench with the freeze run, coverage and mutants | 12 runs pass, 1.0 lookups per cycle, 5 cycles; 100% of lines, 99.5% of branches; 30 of 30 mutants and 19 of 20 control mutants caught | sign-off bench, coverage, mutants |
-| routed netlist equal to the patched RTL | proved by the sign-off against C0's synthesized netlist (6 RTL compare points on random cycles, as A0); the project's job proves it in two steps | sign-off equiv and rtl, `make equiv-final` |
+| routed netlist equal to the patched RTL, unused spares in it | proved by the sign-off against C0's synthesized netlist (6 RTL compare points on random cycles, as A0); the project's job proves it in two steps, three runs with one answer | sign-off equiv and rtl, `make equiv-portrait` |
 | DRC and LVS | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean | sign-off drc and lvs |
-| power (no target) | 82.3 mW at TT on the workload: 74.2 mW macros (estimate), 8.1 mW standard cells | sign-off power |
+| power (no target) | 82.5 mW at TT on the workload | sign-off power |
 
-The portrait has 55,504 cells, against C0's 56,800 and release 1.3's 60,382. The area that each stage added, against release 1.3's portrait and A0, and the worst paths by class, against release 1.3's portrait, are in the run record. Why release 1.3's portrait was larger is accounted for in [runs/portrait-account.rst](runs/portrait-account.rst), and the trials that led to this layout are in [runs/portrait-t1.rst](runs/portrait-t1.rst).
+P0 has 56,991 cells with its spares, against 55,504 in release 1.4's portrait. The area that each stage added against release 1.4's portrait, the congestion read at global route and the worst paths by class are in the run record. Why release 1.3's portrait was larger is accounted for in [runs/portrait-account.rst](runs/portrait-account.rst), and the trials that led to release 1.4's settings are in [runs/portrait-t1.rst](runs/portrait-t1.rst).
 
 ### RTL freeze
 
@@ -146,7 +147,9 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 - `make signoff`, `make c0`, `make views` and `make equiv-final` begin with `make prerequisites`, which installs a missing python-sat with pip and otherwise stops within seconds on a missing tool, platform or module. It checks that each command is on `PATH`, not its version, and it checks the interpreter that `PYTHON` names (`python3` by default), which must be the `python3` that the recipes call. On a `python3` whose packages the system manages, pip refuses to install python-sat and the check stops with its message: a first try of release 1.4's command with `PATH` cut down to the system's folders stopped so within a second (runs/release-1.4.rst). Install python-sat for that `python3` first, or put a `python3` that takes pip packages first on `PATH`.
 - The sign-off allows twelve bench runs, so C0's freeze test runs after the registers test in one run (`+test=registers +then=freeze`), not as a run of its own.
 - C0's FREEZE register is stitched into chain 0, which then holds 1,227 flops and delivers the complement of the bits shifted in, unlike chain 0 of A0 and B0. Test patterns must be generated for C0's own chains (integration notes, C0 stepping).
-- The portrait's routed layout fills 53.8% of its core, inside the project's 50 to 56% window but over the specification's 53%. The attempts beyond the signed-off settings (the full limit after the tree, placement repairing to 150 ps, global placement keeping only its second repair pass, a lower price of period in placement, and power and area recovery on the routed layout, which changed no cell) gained at most 0.1 point or broke setup after the tree ([runs/portrait-t1.rst](runs/portrait-t1.rst)). What remains over 53% is the transition repair that the 75 ps limit needs (869 µm²), hold repair at 10 ps of uncertainty (313 µm²) and the tree (211 µm²).
+- The portrait's base P0 fills 54.6% of its core with its spares (0.55 point), inside the project's 50 to 56% window but over the specification's 53%; release 1.4's portrait without spares filled 53.8%. The attempts beyond release 1.4's settings (the full limit after the tree, placement repairing to 150 ps, global placement keeping only its second repair pass, a lower price of period in placement, and power and area recovery on the routed layout, which changed no cell) gained at most 0.1 point or broke setup after the tree ([runs/portrait-t1.rst](runs/portrait-t1.rst)). What remains over 53% is the transition repair that the 75 ps limit needs (869 µm²), hold repair at 10 ps of uncertainty (313 µm² in release 1.4's portrait, 345 µm² in P0, where the extra 36 µm² were not traced to their paths) and the tree (211 µm²).
+- No spare cluster stands in the macros' pin channels, as the plan's grid sets, so about 4,100 cells in the channels (the macro input buffers and the `fetch_*` port buffers between the north pattern pairs among them) lie up to 30.6 µm from a cluster, where the open rows have 10.8 µm. A fix there needs the longer wire or a spare buffer.
+- P0's chains hold an odd number of flops, so chains 0 to 6 deliver the complement of the bits shifted in; test patterns must be generated for P0's own chains.
 - The view check holds the portrait's views to 2.92 ps of the sign-off's worst setup slack at SS (41.60 against 44.52 ps) and 2.71 ps at FF, within its 3 ps tolerance but more than the 2.2 ps of the other layouts. The cause is one cell: the view session's timer takes the rise of the AO332x1 cell `_43998_` from B2 4.16 ps slower at SS than the sign-off's timer (state-dependent arcs, with B2 and B3 on one net), which makes `flush_qid[1]` falling into `u_lookup.pred_qid[2]` the views' worst path; 0.9 ps more comes from the port reference register (run views-t1 in [runs/release-1.4.rst](runs/release-1.4.rst)). The views are the pessimistic ones, by up to 4 ps on `flush_qid`. Which arc table each timer takes was not read, and a layout with a worse such cell on its worst path would fail the view check.
 - The portrait's worst setup path is now flush to prediction (+44.5 ps), 35 ps less than in release 1.3's portrait, since setup repair after the tree changes only the cells of failing paths and no longer sizes up paths that meet.
 - The portrait's flow leaves the scan enable's setup paths untimed in its own layout mode, as the speed grade's does, and times hold between the two clocks there; sign-off times both modes in full.
