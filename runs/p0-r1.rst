@@ -10,7 +10,9 @@ planned cluster count and the two reaches) sit beside the grid in the
 placement settings, so editing them placed the design again, twice. Each time
 placement wrote the same database, the later stages were not run again, and
 ``final.def`` stayed the signed-off one (MD5 caf287768827621659a64a8fafe59262,
-netlist 2aa9622c23f1e71f02a3dc6d799bae2b).
+netlist 2aa9622c23f1e71f02a3dc6d799bae2b). The spare grid, its flow and its
+check landed in commit 681d107 and this record in b2b74ba, before any patch
+of the P1 stepping was written.
 
 Spares
 ------
