@@ -55,7 +55,13 @@ elif [ "$kind" = netlist ]; then
   # Once the chains are stitched, scan_out carries the chain ends, which the
   # synthesized netlist ties low, so the port is taken off both designs and
   # scan_en is held at 0.
-  python3 "$tools_dir/remove_port.py" scan_out < $rtl_files > in/reference.v
+  # A register that an ECO moved into a spare flop takes the spare's name in
+  # the reference, a renaming that leaves its function as it is.
+  if [ -n "${EQUIV_REGISTER_NAMES:-}" ]; then
+    python3 "$tools_dir/remove_port.py" scan_out < $rtl_files | python3 "$tools_dir/rename_registers.py" "$EQUIV_REGISTER_NAMES" > in/reference.v
+  else
+    python3 "$tools_dir/remove_port.py" scan_out < $rtl_files > in/reference.v
+  fi
   echo "/* no boxes beyond the libraries */" > in/reference.v.boxes
   python3 "$tools_dir/remove_port.py" scan_out < "$netlist" > in/netlist.v
   constants="constants: {scan_en: 0}"

@@ -2,6 +2,7 @@ SYNTH := gatesyn
 PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
+ECO_MAP := tools/map_patch.sh
 
 THREADS ?= 4
 DESIGN_JSON ?= design.json
@@ -16,7 +17,7 @@ RTL_FILES ?= $(filter-out rtl/macros/%,$(if $(wildcard $(DESIGN_JSON)),$(shell p
 # the flow writes this netlist after global placement
 PLACED_NETLIST ?= build/flow/place.v
 
-.PHONY: synth equiv equiv-placed equiv-final equiv-portrait equiv-selftest equiv-netlist-selftest
+.PHONY: synth equiv equiv-placed equiv-final equiv-portrait equiv-p1 equiv-selftest equiv-netlist-selftest
 
 synth: $(SYNTH_OUT)/bonito_bpu.v
 
@@ -55,7 +56,8 @@ equiv-placed: $(PLACED_NETLIST) equiv
 C0_RTL_FILES = $(filter-out %/macros/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design_c0.json))
 
 equiv-final: prerequisites build/synth/bonito_bpu.v build/g1066-synth/bonito_bpu.v build/c0-synth/bonito_bpu.v \
-  build/flow/final.v build/b0/final.v build/g1066/final.v build/c0/final.v build/portrait/final.v
+  build/flow/final.v build/b0/final.v build/g1066/final.v build/c0/final.v build/portrait/final.v \
+  build/p1-synth/bonito_bpu.v build/p1/final.v
 	$(call equiv_synth,synth-a0,build/synth/bonito_bpu.v,$(RTL_FILES))
 	$(call equiv_synth,synth-1066,build/g1066-synth/bonito_bpu.v,$(RTL_FILES))
 	$(call equiv_synth,synth-c0,build/c0-synth/bonito_bpu.v,$(C0_RTL_FILES))
@@ -64,8 +66,17 @@ equiv-final: prerequisites build/synth/bonito_bpu.v build/g1066-synth/bonito_bpu
 	$(call equiv_netlist,final-1066,build/g1066/final.v,build/g1066-synth/bonito_bpu.v)
 	$(call equiv_netlist,final-c0,build/c0/final.v,build/c0-synth/bonito_bpu.v)
 	$(call equiv_netlist,final-portrait,build/portrait/final.v,build/c0-synth/bonito_bpu.v)
+	$(call equiv_synth,synth-p1,build/p1-synth/bonito_bpu.v,$(P1_RTL_FILES))
+	EQUIV_REGISTER_NAMES=$(abspath build/p1/registers.txt) $(call equiv_netlist,final-p1,build/p1/final.v,build/p1-synth/bonito_bpu.v)
 	$(MAKE) --no-print-directory equiv-selftest
 	$(MAKE) --no-print-directory equiv-netlist-selftest EQUIV_CASE_NETLIST=build/c0/final.v EQUIV_CASE_GOLDEN=build/c0-synth/bonito_bpu.v
+
+# the P1 stepping alone, against its own patched RTL
+P1_RTL_FILES = $(filter-out %/macros/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design_p1.json))
+
+equiv-p1: build/p1/final.v build/p1-synth/bonito_bpu.v
+	$(call equiv_synth,synth-p1,build/p1-synth/bonito_bpu.v,$(P1_RTL_FILES))
+	EQUIV_REGISTER_NAMES=$(abspath build/p1/registers.txt) $(call equiv_netlist,final-p1,build/p1/final.v,build/p1-synth/bonito_bpu.v)
 
 # the portrait layout alone
 equiv-portrait: build/portrait/final.v build/c0-synth/bonito_bpu.v
