@@ -244,7 +244,7 @@ For each active slot *k*:
 
 - the pattern direction is bit 1 of the counter at index *P* (from *H*) in pattern table *k*;
 - the loop entry (*k*, *T*\ [4:0]) hits when it is valid and its tag equals *T*\ [31:6]; its direction is the exit direction when *I* + 1 equals the trip count (compared in 11 bits), and the opposite direction otherwise;
-- the slot is loop-decided (``pred_loop``) when the entry hits, its confidence is 15, and CTRL enables both prediction and loop override;
+- the slot is loop-decided (``pred_loop``) when the entry hits, its confidence is 15 (at least 8 on P1 while OVERRIDE bit 0 is 1), and CTRL enables both prediction and loop override;
 - the direction is 0 when CTRL disables prediction, the loop direction when the slot is loop-decided, and the pattern direction otherwise.
 
 Every active slot is predicted, including a slot behind a slot predicted taken.
@@ -390,7 +390,7 @@ Every access is performed once in the ``clk`` domain. A transfer needs ``reg_rst
    * - 0x000
      - ID
      - RO
-     - 0x4250_5501 (A0, B0), 0x4250_5502 (C0)
+     - 0x4250_5501 (A0, B0), 0x4250_5502 (C0, P0), 0x4250_5503 (P1)
      - block identifier 0x425055, revision in bits 7:0
    * - 0x001
      - CTRL
@@ -431,9 +431,14 @@ Every access is performed once in the ``clk`` domain. A transfer needs ``reg_rst
      - FREEZE
      - RW
      - 0
-     - C0 only: bit 0 freezes the four counters
+     - C0, P0 and P1: bit 0 freezes the four counters
+   * - 0x009
+     - OVERRIDE
+     - RW
+     - 0x1
+     - P1 only: bit 0 lowers the loop override threshold to 8 (section Early loop override)
 
-Unlisted bits read zero. Other addresses read zero, ignore writes and are acknowledged. On A0 and B0 that includes 0x008, so software that runs on both can test the revision in ID before it relies on FREEZE. The counters are 32 bits wide and wrap. An error event wins over a clear of the same ERROR bit in the same cycle. A read returns the value of some cycle between the request and the acknowledge, so counts and STATUS are exact only when the block is idle or the counters are frozen. CTRL must be written while no request, retirement or flush is in flight, because a block in flight may see either value.
+Unlisted bits read zero. Other addresses read zero, ignore writes and are acknowledged. On A0 and B0 that includes 0x008, and on every revision before P1 0x009, so software that runs on several can test the revision in ID before it relies on FREEZE or OVERRIDE. The counters are 32 bits wide and wrap. An error event wins over a clear of the same ERROR bit in the same cycle. A read returns the value of some cycle between the request and the acknowledge, so counts and STATUS are exact only when the block is idle or the counters are frozen. CTRL must be written while no request, retirement or flush is in flight, because a block in flight may see either value.
 
 Event counters
 ~~~~~~~~~~~~~~
@@ -465,6 +470,31 @@ Counter freeze (C0)
 While FREEZE bit 0 is 1, no counter changes, and the events that the counters take in those cycles are never counted. Every FREEZE write takes effect in one cycle *f* inside its window, from the first cycle in which ``reg_req`` is high to the cycle in which ``reg_ack`` rises. FREEZE holds its new value from cycle *f* on, and *f* is the same cycle for all four counters. So a counter frozen by a write with cycle *f* holds the events that it took before *f*, and after an unfreeze with cycle *u* it counts again the events that it takes from *u* on.
 
 FREEZE may be written at any time, also while requests, retirements and flushes are in flight. Its other bits ignore writes and read zero. ``rst_n`` clears it with the other registers. A typical sequence writes 1 to FREEZE, reads the four counters, which are then consistent with one another, and writes 0.
+
+Early loop override (P1)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+P1 lets a loop entry decide its slot once the entry's confidence reaches 8, where the earlier revisions wait for 15. The register OVERRIDE selects the rule, and ID reads 0x4250_5503. The portrait's base P0 has the function of C0 and reads 0x4250_5502.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x009
+     - OVERRIDE
+     - RW
+     - 0x1
+     - bit 0 early override
+
+While OVERRIDE bit 0 is 1, a slot is loop-decided when its loop entry hits, its confidence is at least 8, and CTRL enables both prediction and loop override. While bit 0 is 0, the confidence must be 15, as in Direction. Only this threshold changes. Training still counts the confidence up to 15, and a loop-decided slot takes the loop direction and is counted in OVERRIDES as before.
+
+OVERRIDE must be written like CTRL, while no request, retirement or flush is in flight, because a block in flight may see either value. Its other bits ignore writes and read zero. ``rst_n`` sets bit 0 with the other registers.
+
+On A0, B0, C0 and P0, 0x009 reads zero and ignores writes. Software therefore reads ID first and uses OVERRIDE only when the revision is 0x03. To keep the rule of the earlier revisions on P1, it writes 0 to OVERRIDE after every ``rst_n``.
 
 Scan
 ----
