@@ -102,7 +102,8 @@ clean-flow:
 # Every revision is signed off on its own layout, one run at a time, and the
 # project's own checks follow.
 .NOTPARALLEL: signoff
-signoff: prerequisites signoff-a0 signoff-b0 signoff-1066 signoff-c0 signoff-portrait checks checks-1066 checks-c0 checks-portrait check-views equiv-final
+signoff: prerequisites signoff-a0 signoff-b0 signoff-1066 signoff-c0 signoff-portrait signoff-p1 checks checks-1066 checks-c0 \
+  checks-portrait checks-p1 check-views equiv-final mask-list-p1
 
 signoff-a0: $(FLOW_OUT)/final.gds
 	signoff run signoff/bonito_bpu.toml --out build/signoff/full $(SIGNOFF_FLAGS)
@@ -166,6 +167,8 @@ include scripts/buffers.mk
 include flow/grade.mk
 include flow/c0.mk
 include flow/portrait.mk
+include flow/p1.mk
+include scripts/p1_checks.mk
 include test.mk
 
 # cells of each stage by origin, for the planned size in the plan

@@ -5,9 +5,9 @@ SIGNOFF_OUT := build/signoff
 # cores of each bench, coverage and mutant run
 TEST_JOBS ?= $(THREADS)
 
-.PHONY: test test-function test-c0 test-flow test-early test-grade test-grade-synth
+.PHONY: test test-function test-c0 test-p1 test-flow test-early test-grade test-grade-synth
 
-test: test-function test-c0 test-flow test-early test-grade
+test: test-function test-c0 test-p1 test-flow test-early test-grade
 
 # bench on the RTL, coverage and mutants
 test-function:
@@ -16,6 +16,10 @@ test-function:
 # the C0 bench, coverage and mutants on the patched RTL
 test-c0: c0-src
 	signoff run signoff/bonito_bpu_c0.toml --only lock,design,bench,coverage,mutants -j $(TEST_JOBS) --out $(SIGNOFF_OUT)/test-function-c0
+
+# the P1 bench, coverage and mutants on its patched RTL
+test-p1: p1-src
+	signoff run signoff/bonito_bpu_portrait_p1.toml --only lock,design,bench,coverage,mutants -j $(TEST_JOBS) --out $(SIGNOFF_OUT)/test-function-p1
 
 # The placed netlist is written with the placed database, so that parallel
 # make waits for placement before it compares the netlist.
