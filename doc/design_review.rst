@@ -289,6 +289,46 @@ The findings below concern the plan to lay the portrait out again in its outline
      - The account compares the portrait stage by stage with A0 and cites B0 only for hold.
      - run record portrait-a1
 
+Spare cells and the P1 metal stepping
+-------------------------------------
+
+The findings below concern the plan for the portrait's base with spare cells (P0) and its first metal stepping (P1), and release 1.4's portrait. Each is answered by a check, a run or a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 40 20
+
+   * - finding
+     - case
+     - answer
+     - where
+   * - E1
+     - Keeping M6 and M7 unchanged fails with the flow's incremental routing, which reroutes untouched nets and moves clock wires. OVERRIDE's net runs about 80 µm across the die, signals route on M2 to M7, and C0's change of the same kind rerouted 147 nets, 50 of them on M6 or M7. P1's frozen table named no layers.
+     - P1's frozen table holds M6, M7, V5 and V6. The changed nets are routed on M2 to M5 in a session in which every other net is held as special wiring, and the new wires are spliced into the DEF. The ECO stops on a change that would take out wiring on M6 or M7, and a net of P0 that reaches them is read from a copy below them. 104 nets changed, none on M6 or M7, and the GDS of P0 and P1 differ on M2 to M5 and V1 to V4 alone.
+     - sign-off frozen of P1 (layers), the mask list of run p1-r1, ``make check-p1-upper-case``
+   * - E2
+     - Small spare gates cannot drive 15 µm within 75 ps at SS (98 ps for AOI22xp5, 136 ps for NOR2xp33), and P0's worst pin is already near the limit.
+     - The spare gates have drive 1 and each cluster two BUFx4. The ECO also keeps P0's own nets under the limit: a tap goes behind a spare buffer unless its driver has room for the new wire, and a net still over the limit after routing is split behind a spare buffer in a second round.
+     - P0's spare list (plan, Spare cells); sign-off electrical of P1 (slew at SS)
+   * - E3
+     - Keeping the spare flops from change stops the tree builder, so P0 never reaches its tree.
+     - Only the spare gates, buffers, ties and tie nets are kept from change. The spare flops are fixed and free, and the tree hangs them on ungated ``clk`` leaves.
+     - run p0-r1, ``make check-spares`` (flops, dont-touch, each with a bad input)
+   * - G1
+     - The view check held the portrait at 2.92 ps of its 3 ps tolerance, because the view session's timer took a rise of the AO332x1 cell ``_43998_`` (B2 and B3 on one net) 4.16 ps slower than the sign-off's, and which arc table each took was not read.
+     - Both timers keep all 19 arcs from B2 to Y of the cell and take the same worst one (28.39 ps at the instance's slew and load at SS). The view session's timer then adds a term for inputs that switch together (3.95 ps), which the sign-off's timer leaves out. A SPICE simulation of the cell from the kit's netlist put the effect of B2 and B3 switching together at +2.75 to +2.96 ps on the rise at SS (+1.5 to +1.7 ps at FF) and −3.9 to −5.2 ps on the fall. The views are therefore the nearer to the cell and err on the safe side for setup, and the view flow was not changed. The sign-off's timing is about 2 ps optimistic on such paths for setup and a few ps optimistic for hold on tied falls; 10,859 cells of the portrait have two inputs on one net.
+     - the view check of P0 and P1 (``make check-views-p1``), the record of run views-t2 in the P1 run record
+   * - G2
+     - The portrait's congestion map was 210 pixels wide, with no die outline, macros, layer or scale.
+     - The map is drawn from the global router's guides before detailed routing, one panel per layer from M2 to M7, with the outline, the macros by name, a colour legend, the tile size and a scale bar.
+     - ``make congestion-map-portrait`` (run p0-r1)
+   * - G3
+     - The lead check passed a database with fewer than twelve macros.
+     - The check counts the macros against the floorplan's twelve.
+     - ``make check-macro-lead-case`` (bad input ``tests/cases/macro_lead_missing_macro.tcl``)
+
+D4 of the withdrawn compact derivative is read again: the rule that every cell serves the function governs the RTL and its synthesized logic, and spare cells, like taps and fill, belong to the layout (plan, Spare cells).
+
 Checked without a finding
 -------------------------
 

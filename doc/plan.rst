@@ -877,3 +877,33 @@ The rule that every cell serves the function governs the RTL and its synthesized
 The spares are placed after global placement and before the chains are stitched, are fixed, and every later step legalizes the logic around them. The gates, buffers, ties and tie nets are kept from repair and resizing. The spare flops are left free, because the tree builder stops on a flop kept from change (design review, E3), and the tree hangs them on ungated leaves as sinks of ``clk``. Each spare records where the script placed it and the point of its cluster.
 
 ``make checks-portrait`` runs the spare check (``scripts/check_spares.tcl``) on the routed P0. It holds the count of every spare type to the plan, every spare fixed at its recorded place on its cluster's two rows, every spare input on its own cluster's tie cells and every gate output unloaded, every spare flop on an ungated ``clk`` leaf and on a chain, the spares' dont-touch marks, and the distance from every standard cell to the centre of its nearest cluster, at most 15 µm in the open rows and 33.6 µm in the channels and halos. Each item fails on a bad input of its own (``make check-spares-case``).
+
+P1 stepping
+-----------
+
+P1 is the first metal stepping of P0. It lowers the loop override threshold to a confidence of 8 under a new register OVERRIDE at 0x009 (reset 1), and its ID revision is 0x03 (interface specification, Early loop override). Its RTL and bench are patches over C0's (``eco/p1_rtl.patch``, ``eco/p1_tb.patch``), and its level ``bonito_bpu_portrait_p1`` keeps the portrait's limits. ``make p1`` makes it on P0's routed database with every cell and its place unchanged.
+
+The change
+~~~~~~~~~~
+
+The change is written on P0's netlist in ``eco/p1_change.tcl``, in terms of P0's nets. The patch that the functional ECO tool computes between P0's netlist and P1's synthesized one copies P1's synthesized cones, 34 cells that map onto 64 spare gates, so the change was written from the RTL instead:
+
+- a slot decided at confidence 15 stays decided, so each slot's decide term becomes P0's term OR the new term OVERRIDE & CTRL[1:0] & hit & active & confidence bit 3, taken at the input of ``u_lookup.f4_decide[k]``;
+- OVERRIDE's decode takes FREEZE's terms for address bits 9 to 2 and 3, with bit 0 set and bit 1 clear, and its next state is set by ``rst_n`` and loaded from the held write-data bit 0 on a write;
+- read-data bit 0 takes an OR term for reads of ID (the revision's new low bit) and of OVERRIDE.
+
+That is 22 cells of the library, mapped by synthesis onto 33 spare gates (9 NAND2, 9 NOR2, 7 inverters, 6 AO21, an AOI22 and an OA21) and one spare flop for OVERRIDE. The register proofs of the routed P1 against its patched RTL check the change.
+
+The ECO
+~~~~~~~
+
+``flow/eco_spares.py`` maps the change onto the free spares and writes the rewiring for the layout:
+
+- each mapped gate takes the free spare of its type nearest to the middle of its connections, in two passes, and in the second each input of P0 is read from the copy of its net, behind buffers and inverters, whose driver lies nearest the spares that read it and has room under the transition limit at the new length;
+- a net of P0 with wiring on M6 or M7 is never tapped, since that would change those masks, and is read from a copy below them (the held data bit 0, ``confidence`` bits 0 and 2 of slot 0);
+- P0's nets of 30 to 64 ps (SS) can take only a few micrometres of new wire from a gate of drive 1, at about 3 ps/um. A tap that would pass 72 ps at the driver goes behind a spare BUFx4 next to it, and a spare gate drives at most two loads within 20 µm itself;
+- a round whose routed layout still has a net of P0 over the limit at its driver is run again, with that net split behind a spare buffer that then takes P0's own loads as well.
+
+``flow/eco_p1.tcl`` rewires the spares and the five endpoints, moves their inputs off the ties, and takes out the wires of every net that lost or gained a pin. It stops if any of them has wiring on M6 or M7. ``flow/held_route.py`` and ``flow/held_route.tcl`` then route those nets on M2 to M5 in a scratch session in which every other net is a special net with its own shapes, and splice the new wires into the DEF, so that no other net moves on any layer. ``flow/p1_final.tcl`` reads the spliced DEF, times it with the extraction at SS and FF and writes the database.
+
+The first round left eight nets of P0 over the limit (up to 108.5 ps at ``_44421_``, the held write strobe), and the second split them and met the limit everywhere. The figures are in the run record of P1.

@@ -451,3 +451,14 @@ figures are in its record.
      - 56,991
      - 8,036.3
      - 54.6%
+   * - p1-r1
+     - P1 in metal alone on P0's routed database: 33 spare gates, 22 spare buffers and a spare flop rewired, 104 nets routed on M2 to M5 with the others held, two rounds
+     - full sign-off with the frozen table, PASS
+     - +43.8
+     - 0
+     - +18.6 / +4.1
+     - n/a
+     - 0
+     - 56,991
+     - 8,036.3
+     - 54.6%

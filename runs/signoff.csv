@@ -89,3 +89,21 @@ bonito_bpu_portrait,setup_slack_ns,0.044979
 bonito_bpu_portrait,synth_cells,40309
 bonito_bpu_portrait,timed_endpoints,42390
 bonito_bpu_portrait,wire_length_um,352348
+bonito_bpu_portrait_p1,bench_direction_latency,5
+bonito_bpu_portrait_p1,bench_lookups_per_cycle,1
+bonito_bpu_portrait_p1,bench_one_block_lookups_per_cycle,1
+bonito_bpu_portrait_p1,bench_one_block_trainings_per_cycle,1
+bonito_bpu_portrait_p1,cell_area_um2,8036.28
+bonito_bpu_portrait_p1,core_area_um2,19594.6
+bonito_bpu_portrait_p1,die_area_um2,20859.9
+bonito_bpu_portrait_p1,excepted_endpoints,100
+bonito_bpu_portrait_p1,exceptions,7
+bonito_bpu_portrait_p1,hold_slack_ns,0.004105
+bonito_bpu_portrait_p1,max_delays_ns,1
+bonito_bpu_portrait_p1,period_ns,1.06667
+bonito_bpu_portrait_p1,portrait_aspect,1.61597
+bonito_bpu_portrait_p1,power_mw,82.4557
+bonito_bpu_portrait_p1,setup_slack_ns,0.04382
+bonito_bpu_portrait_p1,synth_cells,40233
+bonito_bpu_portrait_p1,timed_endpoints,42392
+bonito_bpu_portrait_p1,wire_length_um,353535
