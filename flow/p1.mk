@@ -131,3 +131,12 @@ routed-picture-p1: doc/images/routed_p1.png
 doc/images/routed_p1.png: $(P1_OUT)/final.def $(P1_OUT)/wire_changes.rpt flow/routed_picture.py
 	@mkdir -p $(@D)
 	DEF=$(P1_OUT)/final.def CHANGED_NETS=$(P1_OUT)/wire_changes.nets PICTURE=$@ klayout -zz -r flow/routed_picture.py
+
+# P1 keeps P0's pins, pin order, outline and layers, which its sign-off holds,
+# so its LEF is P0's. The view session reads P1 from its DEF and so lists the
+# supply pins first, which is the only difference. The view check still holds
+# the LEF to P1's own routed layout.
+.PHONY: views-p1-lef
+views-p1: views-p1-lef
+views-p1-lef: $(VIEWS_OUT)/p1/bonito_bpu.v views-portrait
+	cp $(VIEWS_OUT)/portrait/bonito_bpu.lef $(VIEWS_OUT)/p1/bonito_bpu.lef
