@@ -4,10 +4,11 @@ set views $::env(CHECK_VIEWS)
 set check_dir $::env(CHECK_OUT)
 
 # tolerances in ps
-# The router's timer calculates some cell delays up to 1.6 ps apart from the
-# sign-off timer, and the views time the ports against one reference register
-# for every corner, where sign-off picks one per corner. Together these came
-# to 2.2 ps at most on both revisions.
+# The router's timer adds a delay for inputs of one cell that switch together,
+# which the sign-off's timer leaves out (up to 4 ps on a rise of an AO332 with
+# two inputs on one net), and the views time the ports against one reference
+# register for every corner, where sign-off picks one per corner. Together
+# these came to 2.9 ps at most.
 set slack_tolerance 3.0
 
 # The model is compared with the layout one way. It is optimistic where it
