@@ -8,7 +8,9 @@ The routed A0 of release 1.0: signal wiring in pale grey, the twelve register-fi
 
 ## Status
 
-Release 1.4 is signed off. From a clean checkout of commit 036354a, with the locked limits compared, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS for `bonito_bpu-a0`, `bonito_bpu-b0`, the speed grade `bonito_bpu_1066`, the C0 stepping `bonito_bpu_c0` and the portrait derivative `bonito_bpu_portrait` at the release bars, and the project's own checks (the macro lead check on the five layouts among them), the view check and the equivalence of the five routed netlists passed ([runs/release-1.4.rst](runs/release-1.4.rst)). A0 and B0 are the layouts of release 1.0 (runs a0-r9 and b0-r3, from the RTL frozen at commit ff83c3c), the grade is that of run g1066-r3 and C0 that of run c0-r1, each rebuilt byte for byte as in release 1.3. The portrait is the new layout of run portrait-r3, at 53.8% of its core, which replaces release 1.3's (run portrait-r2, 57.2%). Their figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the release run reproduced every one of them. Every figure in the A0 and B0 tables below comes from that run and equals release 1.0's, unless its source says otherwise.
+Release 1.4 is the last recorded release. Since then the portrait's base P0, with spare cells, and its metal stepping P1 have each been laid out and signed off with their figures recorded (runs p0-r1 and p1-r1, sections below). Release 1.5, which builds all six layouts from one clean checkout, is described in its own section.
+
+Release 1.4: from a clean checkout of commit 036354a, with the locked limits compared, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS for `bonito_bpu-a0`, `bonito_bpu-b0`, the speed grade `bonito_bpu_1066`, the C0 stepping `bonito_bpu_c0` and the portrait derivative `bonito_bpu_portrait` at the release bars, and the project's own checks (the macro lead check on the five layouts among them), the view check and the equivalence of the five routed netlists passed ([runs/release-1.4.rst](runs/release-1.4.rst)). A0 and B0 are the layouts of release 1.0 (runs a0-r9 and b0-r3, from the RTL frozen at commit ff83c3c), the grade is that of run g1066-r3 and C0 that of run c0-r1, each rebuilt byte for byte as in release 1.3. The portrait is the new layout of run portrait-r3, at 53.8% of its core, which replaces release 1.3's (run portrait-r2, 57.2%). Their figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the release run reproduced every one of them. Every figure in the A0 and B0 tables below comes from that run and equals release 1.0's, unless its source says otherwise.
 
 | target (specification) | measured on A0 | source |
 |---|---|---|
@@ -128,6 +130,28 @@ The portrait derivative is C0's function, synthesized from the patched RTL that 
 
 P0 has 56,991 cells with its spares, against 55,504 in release 1.4's portrait. The area that each stage added against release 1.4's portrait, the congestion read at global route and the worst paths by class are in the run record. Why release 1.3's portrait was larger is accounted for in [runs/portrait-account.rst](runs/portrait-account.rst), and the trials that led to release 1.4's settings are in [runs/portrait-t1.rst](runs/portrait-t1.rst).
 
+### P1 metal stepping of the portrait
+
+<img src="doc/images/routed_p1.png" width="240" alt="routed layout of P1 with the changed nets">
+
+P1 (`bonito_bpu_portrait_p1`) is P0 with the early loop override: OVERRIDE at 0x009 (reset 1) lets a loop entry decide its slot from a confidence of 8, and ID reads revision 0x03 (interface specification, Early loop override). It is made by `make p1` on P0's routed database, by rewiring spare cells alone, and its nets are drawn in orange above (`make routed-picture-p1`). Its figures are those of run p1-r1 ([runs/p1-r1.rst](runs/p1-r1.rst)), made and signed off at the commit that adds that record.
+
+| target (P1's limits and plan) | measured on P1 | source |
+|---|---|---|
+| a metal-only change: no cell added, removed, resized or moved, fill included; clock tree, pins, pin order and outline kept | 0 changes to ports, clock tree, base layers, pins, pin order and outline | sign-off frozen |
+| M6, M7 and the vias to them unchanged | 0 changes on M6, M7, V5 and V6; masks that differ from P0: M2, M3, M4, M5, V1, V2, V3, V4 | sign-off frozen (layers), `make mask-list-p1` |
+| the change mapped onto spares, about 20 gates | 33 spare gates (9 NAND2, 9 NOR2, 7 INV, 6 AO21, 1 AOI22, 1 OA21), 22 spare BUFx4, 1 spare flop for OVERRIDE; 104 nets routed again on M2 to M5, 336 µm of wire before and 1,524 µm after | `make p1` (run p1-r1) |
+| core clock 937.5 MHz, setup at SS | +43.8 ps worst (flush to prediction, as P0); the new decide terms +458 to +521 ps, OVERRIDE's input +178.8 ps | sign-off slack |
+| hold at SS and FF, 10 ps uncertainty, both modes | +18.6 / +4.1 ps in func, +14.1 / +4.1 ps in shift; the new logic at least +49.3 ps at FF without hold buffers | sign-off slack |
+| signal transition at most 75 ps, clock 60 ps | worst signal pin 68.95 ps at SS (a tap of the patch); clock pins at most 33.1 ps at TT | sign-off electrical and clocks |
+| insertion at most 350 ps, macro leads at least 35 ps at FF, hold buffers under 8%, SLVT at most 25% | 112.9 to 334.3 ps; 50.8 ps least; 4.38%; 4.2% | `make checks-p1` |
+| eight scan chains, OVERRIDE's flop on its chain | 8 chains as P0's, traced and shifted through | `make checks-p1` (check-scan) |
+| P1's bench: released runs at revision 0x03, entries at each confidence from 7 to 15 with OVERRIDE at 1 and 0, OVERRIDE's reset, read and write | 12 runs pass (the override step after the loop run); 100% of lines, 99.5% of branches; 30 of 30 mutants and 19 of 20 control mutants caught; P1's RTL with the threshold left at 15 fails | sign-off bench, coverage, mutants; `make check-p1-threshold-case` |
+| routed netlist equal to P1's patched RTL | proved by the sign-off, and by the project's job in two steps three times with one answer | sign-off equiv and rtl, `make equiv-p1` |
+| DRC, LVS, IR drop, power | clean; 1.49% VDD, 1.58% VSS; 82.46 mW at TT on the workload | sign-off drc, lvs, ir, power |
+
+The change is written on P0's nets in `eco/p1_change.tcl`. The functional patch that the ECO tool computed from P1's synthesized netlist copied its cones, 34 cells that mapped onto 64 spare gates and needed 87 spare buffers in its layout, so the change was written from the RTL instead (plan, P1 stepping).
+
 ### RTL freeze
 
 The RTL was first frozen at commit 4d4834d (queue depth 38). The second review of the plan (R13 to R18 in the design review) changed the flush port, the history bits behind a taken slot and the generation check of loop misses, and the RTL is frozen again at commit ff83c3c. A later RTL change needs a reason from a report, a review finding or a failing test, and is recorded in runs/.
@@ -150,10 +174,13 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 - The portrait's base P0 fills 54.6% of its core with its spares (0.55 point), inside the project's 50 to 56% window but over the specification's 53%; release 1.4's portrait without spares filled 53.8%. The attempts beyond release 1.4's settings (the full limit after the tree, placement repairing to 150 ps, global placement keeping only its second repair pass, a lower price of period in placement, and power and area recovery on the routed layout, which changed no cell) gained at most 0.1 point or broke setup after the tree ([runs/portrait-t1.rst](runs/portrait-t1.rst)). What remains over 53% is the transition repair that the 75 ps limit needs (869 µm²), hold repair at 10 ps of uncertainty (313 µm² in release 1.4's portrait, 345 µm² in P0, where the extra 36 µm² were not traced to their paths) and the tree (211 µm²).
 - No spare cluster stands in the macros' pin channels, as the plan's grid sets, so about 4,100 cells in the channels (the macro input buffers and the `fetch_*` port buffers between the north pattern pairs among them) lie up to 30.6 µm from a cluster, where the open rows have 10.8 µm. A fix there needs the longer wire or a spare buffer.
 - P0's chains hold an odd number of flops, so chains 0 to 6 deliver the complement of the bits shifted in; test patterns must be generated for P0's own chains.
-- The view check holds the portrait's views to 2.92 ps of the sign-off's worst setup slack at SS (41.60 against 44.52 ps) and 2.71 ps at FF, within its 3 ps tolerance but more than the 2.2 ps of the other layouts. The cause is one cell: the view session's timer takes the rise of the AO332x1 cell `_43998_` from B2 4.16 ps slower at SS than the sign-off's timer (state-dependent arcs, with B2 and B3 on one net), which makes `flush_qid[1]` falling into `u_lookup.pred_qid[2]` the views' worst path; 0.9 ps more comes from the port reference register (run views-t1 in [runs/release-1.4.rst](runs/release-1.4.rst)). The views are the pessimistic ones, by up to 4 ps on `flush_qid`. Which arc table each timer takes was not read, and a layout with a worse such cell on its worst path would fail the view check.
+- The sign-off's timer leaves out the delay of inputs of one cell that switch together, which the view session's timer adds. On release 1.4's portrait this put the views 2.92 ps under the sign-off's worst setup at SS, within the 3 ps tolerance: on the AO332x1 cell `_43998_` (B2 and B3 on one net) both timers take the same worst arc, and the view session adds 3.95 ps. A simulation of the cell put the real effect at +2.8 to +3.0 ps on that rise at SS and -3.9 to -5.2 ps on the fall, so the sign-off is about 2 ps optimistic for setup and a few ps for hold on such paths, and the views are the nearer (run views-t2 in [runs/p1-r1.rst](runs/p1-r1.rst)). 10,859 cells of the portrait have two inputs on one net. A layout whose worst path carries a larger such term would fail the view check; P0's views came within 0.67 ps at SS.
 - The portrait's worst setup path is now flush to prediction (+44.5 ps), 35 ps less than in release 1.3's portrait, since setup repair after the tree changes only the cells of failing paths and no longer sizes up paths that meet.
 - The portrait's flow leaves the scan enable's setup paths untimed in its own layout mode, as the speed grade's does, and times hold between the two clocks there; sign-off times both modes in full.
 - The pin placer places A0's pins by the netlist, so a change to A0's synthesis would move them; the grade copies A0's pins from A0's floorplan and the sign-off's frozen check holds them. Run g1066-r2 was made while A0's netlist was briefly changed and copied 103 moved pins (placing 56,131 cells against 61,014 with the released pins); the grade of g1066-r3 has A0's released pins, and a rebuild of it from the same inputs is identical byte for byte.
+- P1's change is written by hand on P0's nets; the proofs of the routed netlist against P1's RTL and P1's bench check it. The functional patch that the ECO tool computes copies the synthesized cones and came to about three times the spare gates.
+- A tap from a spare cluster 5 to 15 µm away does not fit under the 75 ps limit on many of P0's nets, which stand at 30 to 64 ps, so P1 split eight of P0's nets behind spare buffers in a second round, and the four BUFx4 of the two clusters next to the register block are now used (22 of 138 BUFx4 in all). A later stepping that touches the register block has no spare buffer within 15 µm of it.
+- Where the changed nets pass held nets with a non-default rule (the clock trunk), the router keeps only the default spacing to them, since a special net carries no rule. The sign-off's routing check holds such nets to the LEF's spacing and passed.
 
 ## Release 1.4
 
