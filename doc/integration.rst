@@ -1,7 +1,7 @@
 Bonito-BPU integration notes
 ============================
 
-Bonito-BPU (``bonito_bpu``) is delivered to core integration as a hard block on M1 to M7 in ASAP7, one copy per performance core. The die is 182.736 × 114.48 µm, as the LEF gives it. Two revisions are delivered at 937.5 MHz. A0 is closed at the base limits, and B0 is an ECO of the routed A0 at tighter hold uncertainty and transition limits. B0 keeps the outline, pins, supply grid, clock tree and macros of A0 and changes only a few percent of the cells, so both revisions fit the same place in the core. The C0 stepping adds a counter freeze as a functional ECO of the routed B0, with B0's limits and LEF (section C0 stepping). The speed grade ``bonito_bpu_1066`` is a layout of the same RTL as A0 and B0 for a core clock of 1,066.67 MHz, with A0's outline and pins, and fits the same place (section Speed grade 1066). The portrait derivative ``bonito_bpu_portrait`` carries C0's function in a new layout of 113.616 × 183.6 µm for a portrait slot in the next core (section Portrait derivative). Port and register behaviour is defined in the interface specification, and the design in the implementation plan.
+Bonito-BPU (``bonito_bpu``) is delivered to core integration as a hard block on M1 to M7 in ASAP7, one copy per performance core. The die is 182.736 × 114.48 µm, as the LEF gives it. Two revisions are delivered at 937.5 MHz. A0 is closed at the base limits, and B0 is an ECO of the routed A0 at tighter hold uncertainty and transition limits. B0 keeps the outline, pins, supply grid, clock tree and macros of A0 and changes only a few percent of the cells, so both revisions fit the same place in the core. The C0 stepping adds a counter freeze as a functional ECO of the routed B0, with B0's limits and LEF (section C0 stepping). The speed grade ``bonito_bpu_1066`` is a layout of the same RTL as A0 and B0 for a core clock of 1,066.67 MHz, with A0's outline and pins, and fits the same place (section Speed grade 1066). The portrait derivative ``bonito_bpu_portrait`` carries C0's function in a new layout of 113.616 × 183.6 µm for a portrait slot in the next core (section Portrait derivative). Its base P0 carries spare cells, and its stepping P1, made in metal alone, adds the early loop override (section Portrait base P0 and stepping P1). Port and register behaviour is defined in the interface specification, and the design in the implementation plan.
 
 Hand-off views
 --------------
@@ -505,3 +505,51 @@ Power on the sustained workload at TT comes from the sign-off's power run. The m
 The static IR drop is 1.49% on VDD and 1.58% on VSS, as in release 1.3's portrait, worst at the loop macros on the east edge.
 
 The scan chains are stitched by location in the portrait's own placement. Each of the eight chains holds 1,226 flops, chain 7 begins with the 53 ``reg_clk`` flops and the lockup latch, the FREEZE register sits in a ``clk`` segment, and no chain inverts. The placement of portrait-r3 is new, so the chain order differs from that of release 1.3's portrait, and test patterns must be generated again for it. Test patterns of C0 do not carry over either.
+
+Portrait base P0 and stepping P1
+--------------------------------
+
+The portrait's base P0 (``bonito_bpu_portrait``, run p0-r1) replaces portrait-r3 as the portrait's layout. It has C0's function, pins, outline, supply straps, macro places and constraints, and carries 69 clusters of spare cells for metal steppings. Its LEF is portrait-r3's byte for byte, so the slot in the core's floorplan stays as it is, and its other views are taken from the new layout. Its first stepping P1 (``bonito_bpu_portrait_p1``, run p1-r1) changes metal and vias on M2 to M5 alone, so integration sees nothing new at the pins, and the hand-off of P1 is a new set of masks for those layers on P0's base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - P0
+     - P1
+   * - software
+     - C0: revision 0x02, FREEZE at 0x008; 0x009 reads zero
+     - revision 0x03, FREEZE at 0x008, OVERRIDE at 0x009 (reset 1, early loop override on); software that wants the rule of the earlier revisions writes 0 to OVERRIDE after every ``rst_n``
+   * - pins, outline, LEF
+     - portrait-r3's, byte for byte
+     - P0's, byte for byte
+   * - masks against P0
+     - new base
+     - M2, M3, M4, M5, V1, V2, V3, V4; every other layer P0's (``make mask-list-p1``)
+   * - views in ``build/views``
+     - ``portrait``: Liberty, netlist, SDC, SPEF and GDS of the new layout
+     - ``p1``: Liberty, netlist, SDC, SPEF and GDS of its own, LEF P0's
+   * - view check, worst setup at SS against the sign-off
+     - 44.31 against 44.98 ps
+     - 44.25 against 43.82 ps
+   * - power at TT on the workload
+     - 82.48 mW
+     - 82.46 mW
+   * - insertion at every flop and macro clock pin, SS
+     - 112.9 to 334.3 ps with placement wires
+     - the same
+   * - mean arrival at the port registers, ``clk`` / ``reg_clk``
+     - 280.4 / 313.2 ps at SS, 212.4 / 227.4 ps at TT, 173.9 / 177.0 ps at FF
+     - the same within 0.1 ps
+   * - port registers of ``clk`` within their mean at SS
+     - 12.0 ps
+     - 11.9 ps
+   * - static IR drop, VDD / VSS
+     - 1.49% / 1.58%
+     - 1.49% / 1.58%
+   * - scan
+     - eight chains of 1,235 flops (1,232 on chain 7, behind its 53 ``reg_clk`` flops and lockup latch), 4 to 12 spare flops on each; chains 0 to 6 invert
+     - P0's chains; OVERRIDE is one of the spare flops and keeps its place in its chain
+
+The mean arrivals at the port registers of ``clk`` are 5 ps later at SS than portrait-r3's, since the spare flops hang on the tree, so the core's tree must balance the block against these figures. Test patterns must be generated for P0's chains, whose lengths and order differ from portrait-r3's. A P1 part differs from a P0 part in metal alone. The chain tests of P0 serve P1, since the chains are the same, but capture patterns must be generated for P1's logic: the flop that holds OVERRIDE captures the new register's next state in P1 and 0 in P0.
