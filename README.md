@@ -1,6 +1,6 @@
 # Bonito-BPU
 
-Bonito-BPU is the local-history and loop direction predictor of one performance core. Each cycle it takes one 32-byte fetch block, looks up the local history of up to four conditional branches and their pattern and loop tables, and presents their directions five cycles later, ahead of the fetch unit's own predictor. Retirement trains it in order, the branch unit repairs it by queue ID after every redirect of the fetch path, and a register port on its own 200 MHz clock gives control, status and event counts. The block is implemented flat as `bonito_bpu` in ASAP7 at 937.5 MHz, with twelve register-file macros, in three steppings (A0, its ECO B0, and C0, a functional ECO of B0 that adds a counter freeze), as the speed grade `bonito_bpu_1066` at 1,066.67 MHz in A0's outline and pins, and as the portrait derivative `bonito_bpu_portrait`, C0's function laid out anew in a 1:1.6 portrait outline for the next core.
+Bonito-BPU is the local-history and loop direction predictor of one performance core. Each cycle it takes one 32-byte fetch block, looks up the local history of up to four conditional branches and their pattern and loop tables, and presents their directions five cycles later, ahead of the fetch unit's own predictor. Retirement trains it in order, the branch unit repairs it by queue ID after every redirect of the fetch path, and a register port on its own 200 MHz clock gives control, status and event counts. The block is implemented flat as `bonito_bpu` in ASAP7 at 937.5 MHz, with twelve register-file macros, in three steppings (A0, its ECO B0, and C0, a functional ECO of B0 that adds a counter freeze), as the speed grade `bonito_bpu_1066` at 1,066.67 MHz in A0's outline and pins, and as the portrait derivative `bonito_bpu_portrait`, C0's function laid out anew in a 1:1.6 portrait outline for the next core, whose base P0 carries spare cells and whose stepping P1 adds an early loop override in metal alone.
 
 <img src="doc/images/routed.png" width="480" alt="routed layout of A0">
 
@@ -267,10 +267,10 @@ The views of each revision are built by make from a clean clone with the install
 
 ## Building and testing
 
-The project needs the installed synthesis, layout, simulation and equivalence tools named in tools/README.rst, the ASAP7 platform under `$FLOW_HOME`, KLayout, Verilator, GNU patch, the Python package python-sat (for the C0 patch) and the sign-off command `signoff`, which judges every result. `make prerequisites` checks all of these and installs python-sat with pip where it is missing, and `make check-prerequisites-case` shows it failing on a `PATH` without the equivalence tool, an interpreter without python-sat or pip, and a missing platform. Only `SIGNOFF PASS` from `signoff run signoff/bonito_bpu.toml` (A0, and B0 with `-D variant=b0`), from `signoff run signoff/bonito_bpu_c0.toml` (C0), from `signoff run signoff/bonito_bpu_1066.toml` (the speed grade) and from `signoff run signoff/bonito_bpu_portrait.toml` (the portrait derivative) is a sign-off.
+The project needs the installed synthesis, layout, simulation and equivalence tools named in tools/README.rst, the ASAP7 platform under `$FLOW_HOME`, KLayout, Verilator, GNU patch, the Python package python-sat (for the C0 patch) and the sign-off command `signoff`, which judges every result. `make prerequisites` checks all of these and installs python-sat with pip where it is missing, and `make check-prerequisites-case` shows it failing on a `PATH` without the equivalence tool, an interpreter without python-sat or pip, and a missing platform. Only `SIGNOFF PASS` from `signoff run signoff/bonito_bpu.toml` (A0, and B0 with `-D variant=b0`), from `signoff run signoff/bonito_bpu_c0.toml` (C0), from `signoff run signoff/bonito_bpu_1066.toml` (the speed grade) from `signoff run signoff/bonito_bpu_portrait.toml` (the portrait's base P0) and from `signoff run signoff/bonito_bpu_portrait_p1.toml` (its stepping P1) is a sign-off.
 
 `build/` holds every generated file and can be a link to a cache folder. The test command, which CI runs on a clean checkout, is
 
     make -j8 test THREADS=4 TEST_JOBS=5
 
-It runs, side by side, the bench, coverage and mutants through the sign-off command, the same for C0 on the patched RTL and bench, synthesis and the flow through placement, equivalence of the placed netlist with the RTL in two steps with both self-tests, the floorplan and scan check with its bad input, and the early sign-off run on the placed DEF. The speed grade stays in CI: it is synthesized beside A0, placed once A0's floorplan has placed the pins that it copies, and given its own early sign-off run. The portrait derivative is not in CI, because at its busiest CI already asks for more threads than the machine's 15 cores; `make signoff` lays it out and signs it off. `THREADS` sets the threads of each synthesis and layout step and `TEST_JOBS` the cores of each bench run, while the equivalence tool always takes the four threads that tools/README.rst gives. `make checks` runs the project's own scripts for the targets that the sign-off command does not measure, each beside a bad input that must fail it. `make signoff` checks its prerequisites, rebuilds the block from the RTL to GDS, makes the B0 ECO, lays out the speed grade, makes the C0 ECO from the patched RTL, lays out the portrait derivative from C0's synthesized netlist, runs the whole sign-off of the five layouts, then `make checks`, `make checks-1066`, `make checks-c0` and `make checks-portrait`, builds and checks the views (`make check-views`) and proves the routed netlists equal to their RTL, each in two steps (`make equiv-final`, which covers the portrait layout too). `SIGNOFF_FLAGS=--release` runs the sign-off at the release bars. It runs outside CI, and the record of each release gives its time.
+It runs, side by side, the bench, coverage and mutants through the sign-off command, the same for C0 and for P1 on their patched RTL and bench, synthesis and the flow through placement, equivalence of the placed netlist with the RTL in two steps with both self-tests, the floorplan and scan check with its bad input, and the early sign-off run on the placed DEF. The speed grade stays in CI: it is synthesized beside A0, placed once A0's floorplan has placed the pins that it copies, and given its own early sign-off run. The portrait's layouts are not in CI, because at its busiest CI already asks for more threads than the machine's 15 cores; `make signoff` lays them out and signs them off. With P1's bench added, CI took 10 min 8 s on a clean clone of commit e7061c7 with an empty environment, beside a release run (run ci-r6). `THREADS` sets the threads of each synthesis and layout step and `TEST_JOBS` the cores of each bench run, while the equivalence tool always takes the four threads that tools/README.rst gives. `make checks` runs the project's own scripts for the targets that the sign-off command does not measure, each beside a bad input that must fail it. `make signoff` checks its prerequisites, rebuilds the block from the RTL to GDS, makes the B0 ECO, lays out the speed grade, makes the C0 ECO from the patched RTL, lays out the portrait's base P0 from C0's synthesized netlist and makes P1 on it in metal alone (`make p1`), runs the whole sign-off of the six layouts, then `make checks`, `make checks-1066`, `make checks-c0`, `make checks-portrait` (with the spare check) and `make checks-p1`, builds and checks the views (`make check-views`), proves the routed netlists equal to their RTL, each in two steps (`make equiv-final`, which covers P0 and P1 too), and writes P1's mask list (`make mask-list-p1`). `SIGNOFF_FLAGS=--release` runs the sign-off at the release bars. It runs outside CI, and the record of each release gives its time.
