@@ -462,3 +462,14 @@ figures are in its record.
      - 56,991
      - 8,036.3
      - 54.6%
+   * - release-1.5
+     - the six layouts rebuilt from a clean checkout of commit 3b87d9d; A0, B0, the grade and C0 as in release 1.4, P0 and P1 as recorded
+     - full sign-off at the release bars, PASS
+     - +43.8 (P1)
+     - 0
+     - +18.6 / +4.1 (P1)
+     - n/a
+     - 0
+     - 56,991 (P0, P1)
+     - 8,036.3
+     - 54.6%

@@ -8,9 +8,7 @@ The routed A0 of release 1.0: signal wiring in pale grey, the twelve register-fi
 
 ## Status
 
-Release 1.4 is the last recorded release. Since then the portrait's base P0, with spare cells, and its metal stepping P1 have each been laid out and signed off with their figures recorded (runs p0-r1 and p1-r1, sections below). Release 1.5, which builds all six layouts from one clean checkout, is described in its own section.
-
-Release 1.4: from a clean checkout of commit 036354a, with the locked limits compared, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS for `bonito_bpu-a0`, `bonito_bpu-b0`, the speed grade `bonito_bpu_1066`, the C0 stepping `bonito_bpu_c0` and the portrait derivative `bonito_bpu_portrait` at the release bars, and the project's own checks (the macro lead check on the five layouts among them), the view check and the equivalence of the five routed netlists passed ([runs/release-1.4.rst](runs/release-1.4.rst)). A0 and B0 are the layouts of release 1.0 (runs a0-r9 and b0-r3, from the RTL frozen at commit ff83c3c), the grade is that of run g1066-r3 and C0 that of run c0-r1, each rebuilt byte for byte as in release 1.3. The portrait is the new layout of run portrait-r3, at 53.8% of its core, which replaces release 1.3's (run portrait-r2, 57.2%). Their figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the release run reproduced every one of them. Every figure in the A0 and B0 tables below comes from that run and equals release 1.0's, unless its source says otherwise.
+Release 1.5 is signed off. From a clean checkout of commit 3b87d9d, with the locked limits compared, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS for `bonito_bpu-a0`, `bonito_bpu-b0`, the speed grade `bonito_bpu_1066`, the C0 stepping `bonito_bpu_c0`, the portrait's base P0 `bonito_bpu_portrait` and its metal stepping P1 `bonito_bpu_portrait_p1` at the release bars, and the project's own checks (the spare check and the lead check among them), the view check, the equivalence of the six routed netlists and P1's mask list passed ([runs/release-1.5.rst](runs/release-1.5.rst)). A0, B0, the grade and C0 are byte for byte release 1.4's layouts. P0 is the layout of run p0-r1, the portrait with 69 spare clusters, which replaces release 1.4's portrait (run portrait-r3), and P1 that of run p1-r1. Their figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the release run reproduced every one of them. Every figure in the A0 and B0 tables below comes from release 1.4's run and equals release 1.0's, unless its source says otherwise.
 
 | target (specification) | measured on A0 | source |
 |---|---|---|
@@ -181,6 +179,21 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 - P1's change is written by hand on P0's nets; the proofs of the routed netlist against P1's RTL and P1's bench check it. The functional patch that the ECO tool computes copies the synthesized cones and came to about three times the spare gates.
 - A tap from a spare cluster 5 to 15 µm away does not fit under the 75 ps limit on many of P0's nets, which stand at 30 to 64 ps, so P1 split eight of P0's nets behind spare buffers in a second round, and the four BUFx4 of the two clusters next to the register block are now used (22 of 138 BUFx4 in all). A later stepping that touches the register block has no spare buffer within 15 µm of it.
 - Where the changed nets pass held nets with a non-default rule (the clock trunk), the router keeps only the default spacing to them, since a special net carries no rule. The sign-off's routing check holds such nets to the LEF's spacing and passed.
+
+## Release 1.5
+
+Release 1.5 is commit 3b87d9d. From a clean clone beside the lock, with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release THREADS=8` rebuilt the six layouts, made P1 on P0's routed database in metal alone, signed them off with the lock compared, ran the project's own checks, built and checked the views, proved the six routed netlists and wrote P1's mask list, and ended with exit 0 after 156 minutes ([runs/release-1.5.rst](runs/release-1.5.rst)). No figure moved against runs/signoff.csv.
+
+| layout | verdict | view check | routed DEF | run |
+|---|---|---|---|---|
+| A0 | SIGNOFF PASS bonito_bpu-a0 (29 passed) | worst setup within 0.19 ps at SS | release 1.4's, byte for byte | release-1.5 |
+| B0 | SIGNOFF PASS bonito_bpu-b0 (30 passed) | within 1.18 ps; LEF A0's | release 1.4's | release-1.5 |
+| C0 | SIGNOFF PASS bonito_bpu_c0 (30 passed) | within 0.68 ps; LEF A0's | release 1.4's | release-1.5 |
+| speed grade 1066 | SIGNOFF PASS bonito_bpu_1066 (30 passed) | within 0.18 ps; LEF A0's | release 1.4's | release-1.5 |
+| P0, the portrait's base | SIGNOFF PASS bonito_bpu_portrait (29 passed) | within 0.67 ps; LEF release 1.4's portrait's | run p0-r1's | release-1.5 |
+| P1, metal stepping of P0 | SIGNOFF PASS bonito_bpu_portrait_p1 (30 passed, frozen with M6, M7, V5, V6) | within 0.43 ps; LEF P0's | run p1-r1's | release-1.5 |
+
+Closed: every check of the sign-off command for the six layouts, P1's frozen table (no change to P0's cells, places, fill, clock tree, pins, outline, M6, M7 and their vias), the project's own checks with their bad inputs, the view check, and the equivalence of the six routed netlists. Open: nothing in `signoff/pending`; P0 fills 54.6% of its core against the specification's 53% (0.55 point of it spares); P1's change was written by hand on P0's nets; and the weaknesses listed above stand. Changed against release 1.4: the portrait's layout (now P0, with spare cells) and its views but the LEF, and the new P1 with its views and mask list; release 1.4's portrait is superseded and stays buildable from commit 036354a.
 
 ## Release 1.4
 
