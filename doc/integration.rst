@@ -199,7 +199,7 @@ The fetch unit is reset by the same ``rst_n``. ``fetch_ready`` is low from the f
 Register port
 -------------
 
-The register port uses a four-phase handshake on ``reg_clk``. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack`` rises, then lowers ``reg_req`` and waits for ``reg_ack`` to fall before the next request. ``reg_rdata`` is valid while ``reg_ack`` is high. An access is acknowledged only while both ``rst_n`` and ``reg_rst_n`` are high. The ``reg_*`` ports are registered in or driven from flops at the west edge. The register map is given in the interface specification.
+The register port uses a four-phase handshake on ``reg_clk``. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack`` rises, then lowers ``reg_req`` and waits for ``reg_ack`` to fall before the next request. ``reg_rdata`` is valid while ``reg_ack`` is high. No access is performed while ``rst_n`` is low, and the interface specification (Register port) gives when an access is acknowledged around either reset. The ``reg_*`` ports are registered in or driven from flops at the west edge. The register map is given in the interface specification.
 
 Power
 -----

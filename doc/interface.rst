@@ -177,7 +177,7 @@ Ports
      -
      - scan chain outputs
 
-Every ``pred_*`` output is zero in a cycle in which ``pred_valid`` is low. The queue depth *D* is the parameter ``QUEUE_DEPTH`` (48, legal 32 to 64). Queue IDs run from 0 to *D*-1 and wrap from *D*-1 to 0.
+Every ``pred_*`` output is zero in a cycle in which ``pred_valid`` is low. The queue depth *D* is the parameter ``QUEUE_DEPTH`` (38, legal 32 to 64). Queue IDs run from 0 to *D*-1 and wrap from *D*-1 to 0.
 
 Lookup
 ------
@@ -377,7 +377,7 @@ Register port
 
 The port uses a four-phase handshake on ``reg_clk``. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack`` rises. It then lowers ``reg_req``, and ``reg_ack`` falls a few cycles later. A new request may be raised once ``reg_ack`` is low. ``reg_rdata`` holds the read data while ``reg_ack`` is high and is zero otherwise. A write returns zero read data.
 
-Every access is performed once in the ``clk`` domain. A transfer needs ``reg_rst_n`` high, and no access is acknowledged while ``rst_n`` is low. After ``reg_rst_n`` the ``reg_clk`` side forwards no new request for three ``reg_clk`` cycles and then only once the synchronized acknowledge reads low, so that an acknowledge still in the synchronizer cannot answer it. ``reg_ack`` answers only a forwarded request, and a request raised in the first cycle after ``reg_rst_n`` rises is performed once and then acknowledged. A write that the ``clk`` side performed before ``reg_rst_n`` stands, and one that it had not yet seen is lost. When ``rst_n`` is asserted during an access, the ``clk`` side forgets it, and performs it after ``rst_n`` rises if ``reg_req`` is still high.
+Every access is performed once in the ``clk`` domain. A transfer needs ``reg_rst_n`` high. No access is performed while ``rst_n`` is low. An access that the ``clk`` side performed before the first edge that samples ``rst_n`` low can still be acknowledged within four ``reg_clk`` cycles of that edge. From the cycle after the first ``reg_clk`` edge that samples ``reg_rst_n`` low, ``reg_ack`` and ``reg_rdata`` are zero. After ``reg_rst_n`` the ``reg_clk`` side forwards no new request for three ``reg_clk`` cycles and then only once the synchronized acknowledge reads low, so that an acknowledge still in the synchronizer cannot answer it. ``reg_ack`` answers only a forwarded request, and a request raised in the first cycle with ``reg_rst_n`` high, or later, is performed once and then acknowledged. A write that the ``clk`` side performed before ``reg_rst_n`` stands, and one that it had not yet seen is lost. ``reg_req`` is ignored while ``reg_rst_n`` is low. A requester reset with ``reg_rst_n`` withdraws the cut request, and ``reg_req`` high in the first cycle with ``reg_rst_n`` high raises a new access. When ``rst_n`` is asserted during an access, the ``clk`` side forgets it, and performs it after ``rst_n`` rises if ``reg_req`` is still high.
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +438,7 @@ Every access is performed once in the ``clk`` domain. A transfer needs ``reg_rst
      - 0x1
      - P1 only: bit 0 lowers the loop override threshold to 8 (section Early loop override)
 
-Unlisted bits read zero. Other addresses read zero, ignore writes and are acknowledged. On A0 and B0 that includes 0x008, and on every revision before P1 0x009, so software that runs on several can test the revision in ID before it relies on FREEZE or OVERRIDE. The counters are 32 bits wide and wrap. An error event wins over a clear of the same ERROR bit in the same cycle. A read returns the value of some cycle between the request and the acknowledge, so counts and STATUS are exact only when the block is idle or the counters are frozen. CTRL must be written while no request, retirement or flush is in flight, because a block in flight may see either value.
+Unlisted bits read zero. Other addresses read zero, ignore writes and are acknowledged. On A0 and B0 that includes 0x008, and on every revision before P1 0x009, so software that runs on several can test the revision in ID before it relies on FREEZE or OVERRIDE. The counters are 32 bits wide and wrap. ERROR takes an illegal retirement or flush of cycle *c* in cycle *c* + 2, and such an event wins over a clear of the same bit in that cycle. A read returns the value of some cycle between the request and the acknowledge, so counts and STATUS are exact only when the block is idle or the counters are frozen. CTRL must be written while no request, retirement or flush is in flight, because a block in flight may see either value. Blocks that wait in the queue for their retirement are not in flight in this sense. Each keeps the prediction it was presented with, and its retirement trains with the training enable in force when it retires.
 
 Event counters
 ~~~~~~~~~~~~~~
@@ -492,7 +492,7 @@ P1 lets a loop entry decide its slot once the entry's confidence reaches 8, wher
 
 While OVERRIDE bit 0 is 1, a slot is loop-decided when its loop entry hits, its confidence is at least 8, and CTRL enables both prediction and loop override. While bit 0 is 0, the confidence must be 15, as in Direction. Only this threshold changes. Training still counts the confidence up to 15, and a loop-decided slot takes the loop direction and is counted in OVERRIDES as before.
 
-OVERRIDE must be written like CTRL, while no request, retirement or flush is in flight, because a block in flight may see either value. Its other bits ignore writes and read zero. ``rst_n`` sets bit 0 with the other registers.
+OVERRIDE must be written under the same rule as CTRL (see Register port). Its other bits ignore writes and read zero. ``rst_n`` sets bit 0 with the other registers.
 
 On A0, B0, C0 and P0, 0x009 reads zero and ignores writes. Software therefore reads ID first and uses OVERRIDE only when the revision is 0x03. To keep the rule of the earlier revisions on P1, it writes 0 to OVERRIDE after every ``rst_n``.
 
