@@ -14,3 +14,8 @@ proc estimate_from_extraction_rules {rules} {
 proc extract_for_timing {rules} {
   extract_parasitics -ext_model_file $rules -for_timing
 }
+
+# nets that the routers and repairs keep to a range of layers
+proc keep_nets_on_layers {range nets} {
+  set_net_routing -layers $range $nets
+}
