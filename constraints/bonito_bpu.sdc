@@ -60,20 +60,17 @@ set_load 10 [all_outputs]
 
 # test mode
 if {$mode eq "layout" && $variant in {1066 portrait}} {
-  # The scan enable is held low in func and has 3 ns of a 10 ns cycle in shift,
-  # and sign-off times both modes. The layout mode leaves it free for hold repair
-  # of the shift paths, where its setup paths to the reg_clk flops missed the
-  # crossing bound (by 135 ps at the grade's 0.9 ns, and by 70 ps at 1 ns across
-  # the portrait's height), so they are not timed there. A0 and B0 were laid out
-  # with them timed, and met the 1 ns bound.
-  set_false_path -setup -from [get_ports scan_en]
+  # The layout mode times scan_en at the functional clocks. Its setup paths into the
+  # reg_clk flops missed the crossing bound there (by 135 ps at the grade's 0.9 ns,
+  # and by 70 ps at 1 ns across the portrait's height), so they are cut in this mode
+  # only. Shift times them at the tester's clocks.
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks reg_clk]
 } elseif {$mode eq "func"} {
   # Functional operation holds the scan enable low, so every clock gate follows its enable.
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  # Shift holds the scan enable high, so the clock gates are open and the flops take scan_in.
-  set_case_analysis 1 [get_ports scan_en]
 }
+# Shift leaves scan_en free, so that its tree to the flops and clock gates is timed
+# against its 3 ns budget.
 
 # budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
@@ -168,8 +165,11 @@ if {$mode ne "shift"} {
 }
 
 if {$mode eq "shift"} {
-  # The scan enable selects SI in shift, so the first stage of each synchronizer takes
-  # nothing from D. Both clocks run from the tester at one period there, and the
-  # crossing into D would otherwise get a hold check that no shift cycle uses.
-  set_false_path -hold -to [get_pins {u_registers.u_request_sync.stage1*/D u_reg_port.u_acknowledge_sync.stage1*/D}]
+  # The scan enable selects SI in every shift cycle, so no flop takes D from the
+  # other clock there, and hold between the clocks into D is not defined, as in
+  # func. The chains' own crossings into SI, through the lockup latch, stay timed.
+  set clk_data [get_pins -of_objects [all_registers -clock clk -cells -edge_triggered] -filter "name == D"]
+  set reg_clk_data [get_pins -of_objects [all_registers -clock reg_clk -cells -edge_triggered] -filter "name == D"]
+  set_false_path -hold -from [get_clocks reg_clk] -to $clk_data
+  set_false_path -hold -from [get_clocks clk] -to $reg_clk_data
 }

@@ -68,7 +68,7 @@ Findings
    * - R11
      - With ``scan_en`` held at 1 by case analysis, the timer passes no edge through the clock gates, so the flow leaves the shift hold paths of about 7,500 flops unrepaired while sign-off times them.
      - minor
-     - The flow's SDC leaves ``scan_en`` free. Only the sign-off shift mode holds it at 1.
+     - The flow's layout mode and the sign-off shift mode leave ``scan_en`` free, so that shift times the scan enable against its 3 ns budget. Only ``func`` holds it, at 0.
      - shift-mode hold in the full sign-off of run a0-r6 (one miss on a synchronizer's D pin, answered in a0-r7) and later
    * - R12
      - The 60 ps clock transition limit with the specified port driver puts the root buffer within about 38 µm of the ``clk`` pin, and a pattern macro at the middle of the north edge would push it farther.

@@ -26,7 +26,7 @@ Each view is written by make from the committed RTL, patches, constraints and fl
      - timing model in functional mode, one session for each corner, read with that corner's SPEF and with constraints that leave out the input drivers; each setup table is raised to the layout's own setup (see below)
    * - Liberty, shift mode
      - ``bonito_bpu_shift_SS.lib``, ``_shift_FF.lib``
-     - timing model in shift mode (libraries ``bonito_bpu_shift_SS`` and ``bonito_bpu_shift_FF``), written as the functional one from the shift constraints, with ``scan_en`` freed from its case analysis (see below)
+     - timing model in shift mode (libraries ``bonito_bpu_shift_SS`` and ``bonito_bpu_shift_FF``), written as the functional one from the shift constraints (see below)
    * - netlist
      - ``bonito_bpu.v``
      - routed netlist with the scan chains stitched; it names only kit cells and the three register-file macros
@@ -66,7 +66,7 @@ The SPEF of the sign-off run is handed off because the flow's own extraction mov
 
 The slack tolerance covers two effects of up to 2.2 ps together. The view session's timer computes some cell delays up to 1.6 ps apart from the sign-off's on A0, B0, C0 and the grade (4.2 ps on one arc of the portrait, below), and the SDC views time every corner's ports from one reference register, where the sign-off picks one per corner. The model writer does not follow the carry-to-sum arc of a full adder when it builds setup arcs, which left the setup of ``fetch_mask[2]`` 3.3 ps short at SS, and its setup tables fall short by up to 1.1 ps at input slews of 40 ps and more. The view flow therefore times each input at every slew of its setup tables and raises the table to the layout's setup. The Liberty views of release 1.0 lacked this correction.
 
-The shift Liberty serves the core's shift mode. Its setup and hold arcs relate ``scan_in[7]`` to ``reg_clk`` and the other scan inputs to ``clk``, and its clock-to-output arcs relate every ``scan_out`` to ``clk``. The shift constraints hold ``scan_en`` at 1 by case analysis, which would leave the port without arcs, so the model is written with ``scan_en`` free. Its setup and hold arcs against both clocks then cover the scan enable of the flops and the test enable of the clock gates, and the core can time its scan enable net into the block. The check times the scan inputs and outputs of the layout with the case analysis in place and ``scan_en`` without it, and compares every port at each clock that captures or launches it. The tolerances and their reasons are those of the functional Liberty. The shift Liberty also carries the functional ports as the shift constraints time them, with the 500 ps budgets of that mode, and these arcs are not compared with the layout.
+The shift Liberty serves the core's shift mode. Its setup and hold arcs relate ``scan_in[7]`` to ``reg_clk`` and the other scan inputs to ``clk``, and its clock-to-output arcs relate every ``scan_out`` to ``clk``. The shift constraints leave ``scan_en`` free, so its setup and hold arcs against both clocks cover the scan enable of the flops and the test enable of the clock gates, and the core can time its scan enable net into the block. The check times the scan ports of the layout with the same constraints and compares every port at each clock that captures or launches it. The tolerances and their reasons are those of the functional Liberty. The shift Liberty also carries the functional ports as the shift constraints time them, with the 500 ps budgets of that mode, and these arcs are not compared with the layout.
 
 What the views leave out or estimate:
 

@@ -391,7 +391,7 @@ The ``clk`` tree is built from a planned trunk that runs from the middle of the 
 
 Clock gates are instantiated through ``bpu_clock_gate``, which wraps the ASAP7 ICG with its test enable on ``scan_en``. They gate the queue entries, the loop counters and the pipeline stages. A gate whose enable is low would stop a synchronous reset, so each gate enable is forced on while its reset is asserted.
 
-All flops are plain rising-edge flops with a synchronous reset or none, and each maps to a scan flop. Eight chains (``scan_in[i]`` to ``scan_out[i]``) are stitched by location after the first global placement, about 9,000 / 8 ≈ 1,125 flops each. The ``reg_clk`` flops start chain 7, followed by a lockup latch, and no chain ends on the first stage of a synchronizer. In shift mode ``scan_en`` is 1 by case analysis and both clocks run at 100 MHz. The flow's SDC leaves ``scan_en`` free, because case analysis would stop the timer at the clock gates and leave the shift hold paths behind them unrepaired.
+All flops are plain rising-edge flops with a synchronous reset or none, and each maps to a scan flop. Eight chains (``scan_in[i]`` to ``scan_out[i]``) are stitched by location after the first global placement, about 9,000 / 8 ≈ 1,125 flops each. The ``reg_clk`` flops start chain 7, followed by a lockup latch, and no chain ends on the first stage of a synchronizer. In shift mode both clocks run at 100 MHz and ``scan_en`` is left free, so that its tree to the flops and clock gates is timed against its 3 ns budget. Functional mode holds it at 0. The flow's SDC leaves it free too, because case analysis at 1 would stop the timer at the clock gates and leave the shift hold paths behind them unrepaired.
 
 Cells
 -----
@@ -527,8 +527,8 @@ Each change below answers a failing or narrow path of the reading or of the firs
    * - prediction registers and ``u_queue.error_flush`` clocked 40 ps late
      - the flush path (-34.8 ps at the tree of g1066-r1), paid from the prediction outputs' margin (+89 ps at the grade on A0's layout)
      - tree of g1066-r2: +30.6 ps
-   * - setup paths from ``scan_en`` untimed in the flow's own mode
-     - ``scan_en`` to the register port's flops, timed there as a crossing against 0.9 ns (-135 ps), which no sign-off mode times so
+   * - setup paths from ``scan_en`` into the ``reg_clk`` flops untimed in the flow's own mode
+     - ``scan_en`` to the register port's flops, timed there as a crossing against 0.9 ns (-135 ps). Shift times them at its own clocks.
      - tree of g1066-r2, with the late prediction registers: +30.6 ps
    * - hold margins of 5 ps after the tree and 3 ps on global routes
      - the 10 ps hold uncertainty is in the grade's constraints, so the margins only cover the later steps, as A0's did
@@ -689,8 +689,8 @@ Each change below answers a path or a figure of the earlier layouts (runs portra
    * - setup repair after the tree limited to the cells of failing paths
      - With the leads met at placement, only near misses remain after the tree, and a full repair resizes paths that already meet.
      - portrait-r3 resized 649 cells for -6.4 µm² and added none
-   * - setup paths from ``scan_en`` untimed in the flow's layout mode, as for the speed grade
-     - Across the portrait's height they missed the 1 ns crossing bound into the ``reg_clk`` flops by 70 ps, and repair after the tree resized 44,563 cells and added 8,047 buffers for them. Sign-off times the scan enable in ``func`` (held at 0) and ``shift`` (3 ns of a 10 ns cycle).
+   * - setup paths from ``scan_en`` into the ``reg_clk`` flops untimed in the flow's layout mode, as for the speed grade
+     - Across the portrait's height they missed the 1 ns crossing bound into the ``reg_clk`` flops by 70 ps, and repair after the tree resized 44,563 cells and added 8,047 buffers for them. Sign-off times them in ``shift`` (3 ns of a 10 ns cycle).
      - first trials (portrait-r1), and both modes pass at sign-off
    * - hold between the two clocks timed in the layout mode, as shift times it with both clocks in phase
      - The first layout missed hold in shift at FF by 0.01 ps from ``request_address[6]`` to ``access_address[6]``, a crossing that the layout mode had left untimed for hold.

@@ -21,12 +21,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# The shift constraints hold scan_en at 1, which would leave it without arcs.
-# It is freed here, so that the core can time its scan enable against the
-# flops and clock gates at the shift clocks.
 set model_name ${design}_$view_corner
 if {$view_mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
   set model_name ${design}_shift_$view_corner
 }
 

@@ -387,16 +387,6 @@ switch $step {
     write_commands $check_dir/drivers_${mode}_$view_corner.sdc $later
     read_sdc $check_dir/bare_${mode}_$view_corner.sdc
     set figures [port_figures $port_groups]
-
-    # The shift view frees scan_en from its case analysis, so it is timed
-    # here the same way, and the case analysis is put back for the slack.
-    if {$mode eq "shift"} {
-      set cases [lmap command $first { if {[command_name $command] ne "set_case_analysis"} continue; set command }]
-      write_commands $check_dir/cases_${mode}_$view_corner.sdc $cases
-      unset_case_analysis [get_ports scan_en]
-      set figures [dict merge $figures [port_figures {scan_en input}]]
-      read_sdc $check_dir/cases_${mode}_$view_corner.sdc
-    }
     write_figures $check_dir/ports_${mode}_$view_corner.tsv $figures
     read_sdc $check_dir/drivers_${mode}_$view_corner.sdc
 
