@@ -104,8 +104,9 @@ proc macro_lead {inst corner} {
 # Each macro gets two buffers of its own: a tap buffer beside the nearest
 # pin of a net of the ungated tree, so that the net keeps its slew, and a
 # strong buffer beside the clock pins, which carry 50 fF. Arrival at the
-# macro is estimated from the tap, both buffers and the wire between them,
-# and the nets that give the wanted lead are tried from the latest, until
+# macro is estimated from the tap, both buffers and the wire between them.
+# The nets that give the wanted lead are tried from the latest, and then the
+# others from the nearest to it, since the estimate is only a guess, until
 # the lead holds at both corners.
 proc hang_macro_clock {inst tree_nets} {
   global block db macro_clock_buffer macro_tap_buffer macro_lead_aim macro_lead_floor \
@@ -144,14 +145,16 @@ proc hang_macro_clock {inst tree_nets} {
     set time [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] $setup_corner]
     set distance [microns [nearest_pin_distance $tap $pin_x $pin_y]]
     set estimate [expr {$time + $macro_buffer_delay + $macro_wire_delay * $distance}]
-    if {$estimate <= $wanted} {
-      lappend candidates [list [expr {$wanted - $estimate}] [$tap getName] $time $distance]
+    set excess [expr {$wanted - $estimate}]
+    if {$excess >= -40} {
+      set order [expr {$excess >= 0 ? $excess : 1e6 - $excess}]
+      lappend candidates [list $order [$tap getName] $time $distance]
     }
   }
 
   set chosen {}
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
-    lassign $candidate excess tap_name time distance
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate order tap_name time distance
     set tap [$block findNet $tap_name]
     lassign [nearest_pin $tap $pin_x $pin_y] tap_x tap_y
     $tap_buffer setLocation $tap_x $tap_y
@@ -169,10 +172,59 @@ proc hang_macro_clock {inst tree_nets} {
     }
   }
   if {$chosen eq ""} {
-    error "cts: no tree net gives $wrapper a lead of $macro_lead_floor ps at FF"
+    puts "cts: no tree net gives $wrapper a lead of $macro_lead_floor ps at FF"
+    return 0
   }
   set_dont_touch [get_cells [list [$buffer getName] [$tap_buffer getName]]]
   puts [format "cts: %-14s fed from %s (%.1f um away), lead %.1f ps at SS, %.1f ps at FF" $wrapper {*}$chosen]
+  return 1
+}
+
+proc unhang_macro_clock {inst} {
+  global block
+  set wrapper [lindex [split [$inst getName] .] 0]
+  foreach pin {rclk wclk} {
+    [$inst findITerm $pin] disconnect
+  }
+  foreach name [list ${wrapper}_clock_buffer ${wrapper}_tap_buffer] {
+    set buffer [$block findInst $name]
+    if {$buffer ne "NULL"} {
+      unset_dont_touch [get_cells $name]
+      odb::dbInst_destroy $buffer
+    }
+  }
+  foreach name [list ${wrapper}_clock ${wrapper}_clock_tap] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# Taps share the slew of the early tree nets, so the order of the macros
+# matters. A macro that finds no tap is hung first in the next attempt.
+proc hang_macro_clocks {macros tree_nets} {
+  set order $macros
+  foreach attempt $macros {
+    set failed {}
+    set hung {}
+    foreach inst $order {
+      lappend hung $inst
+      if {![hang_macro_clock $inst $tree_nets]} {
+        set failed $inst
+        break
+      }
+    }
+    if {$failed eq ""} {
+      return
+    }
+    foreach inst $hung {
+      unhang_macro_clock $inst
+    }
+    puts "cts: [$failed getName] is hung first in the next attempt"
+    set order [concat [list $failed] [lsearch -all -inline -not -exact $order $failed]]
+  }
+  error "cts: no order of the macros gives each a tree net with a lead of $::macro_lead_floor ps at FF"
 }
 
 proc output_of_net {net} {

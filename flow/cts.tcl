@@ -42,7 +42,7 @@ foreach net [trunk_nets clk] {
   assign_ndr -ndr $trunk_rule -net [$net getName]
   lappend trunk [$net getName]
 }
-set_net_routing -layers $trunk_layers $trunk
+keep_nets_on_layers $trunk_layers $trunk
 puts "cts: [llength $trunk] trunk nets on $trunk_layers with rule $trunk_rule"
 
 # A trunk that crosses most of the die takes the strongest buffer in its
@@ -71,9 +71,7 @@ estimate_parasitics -placement
 
 # macro clocks
 set tree_nets [ungated_tree_nets clk]
-foreach inst $macros {
-  hang_macro_clock $inst $tree_nets
-}
+hang_macro_clocks $macros $tree_nets
 estimate_parasitics -placement
 foreach inst $macros {
   report_macro_lead cts $inst

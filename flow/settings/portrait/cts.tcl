@@ -18,3 +18,7 @@ set cts_slew_margin 10
 # 48 ps that a tap allows.
 set trunk_buffer BUFx24_ASAP7_75t_L
 set trunk_buffer_levels 2
+
+# Twelve taps share the slew of the trunk's two first nets here. A tap buffer
+# with half the input load of the default leaves room for all of them.
+set macro_tap_buffer BUFx12_ASAP7_75t_L
