@@ -362,8 +362,7 @@ proc delay_clock_root {port reference lag} {
 # group's mean arrival at the slow corner is the given lag past the mean of
 # all flops, within half a buffer delay.
 proc delay_clock_sinks {pattern lag} {
-  global block clock_delay_buffer setup_corner
-  set groups {}
+  global block clock_delay_buffer clock_delay_fanout setup_corner
   foreach inst [$block getInsts] {
     if {![string match $pattern [$inst getName]]} {
       continue
@@ -372,10 +371,22 @@ proc delay_clock_sinks {pattern lag} {
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
       error "cts: $pattern matches [$inst getName], which has no clock pin"
     }
-    dict lappend groups [[$clock_pin getNet] getName] [string map {[ \\[ ] \\]} [$inst getName]]/CLK
+    lassign [pin_centre $clock_pin] pin_x pin_y
+    dict lappend sinks [[$clock_pin getNet] getName] [list $pin_x $pin_y [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
   }
-  if {[dict size $groups] == 0} {
+  if {![info exists sinks]} {
     error "cts: $pattern matches no flop"
+  }
+
+  # A delay buffer drives at most clock_delay_fanout of the flops of a leaf
+  # net, the nearest together, so that it keeps the clock slew.
+  set groups {}
+  dict for {net places} $sinks {
+    set index 0
+    foreach place [lsort -integer -index 0 [lsort -integer -index 1 $places]] {
+      dict lappend groups $net:[expr {$index / $clock_delay_fanout}] [lindex $place 2]
+      incr index
+    }
   }
   set pins [concat {*}[dict values $groups]]
 
@@ -405,7 +416,7 @@ proc delay_clock_sinks {pattern lag} {
     set now $later
     incr count
   }
-  puts [format "cts: %d flops of %s delayed by %d buffers on %d nets from %.1f to %.1f ps at %s, against %.1f ps of lag" \
+  puts [format "cts: %d flops of %s delayed by %d buffers in %d groups from %.1f to %.1f ps at %s, against %.1f ps of lag" \
     [llength $pins] $pattern $count [dict size $groups] $before $now $setup_corner $lag]
 }
 

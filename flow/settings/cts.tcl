@@ -8,6 +8,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_tap_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_fanout 8
 
 # tree targets in ps, against 60 ps of clock slew and 350 ps of insertion
 set clock_max_skew 35
