@@ -29,7 +29,7 @@
  
      longint cycle;
      bonito_bpu_block    blocks [$];
-@@ -126,6 +141,8 @@
+@@ -127,6 +142,8 @@
        clear_cycles = 0;
        occupancy = 0;
        fetch_ready = 0;
@@ -38,7 +38,7 @@
        clear_outputs();
      endfunction
  
-@@ -214,6 +231,8 @@
+@@ -215,6 +232,8 @@
  
        if (!rst_n) begin
          reset();
@@ -47,7 +47,7 @@
          cycle++;
          return;
        end
-@@ -306,6 +325,18 @@
+@@ -307,6 +326,18 @@
        end
        fetch_ready = clear_done && occupied <= depth - 3;
  
@@ -66,7 +66,7 @@
        cycle++;
  
        // drop blocks that no rule reads any more
-@@ -528,25 +559,66 @@
+@@ -537,25 +568,66 @@
        end
      endfunction
  
@@ -152,7 +152,7 @@
  
    logic        clk = 0;
    logic        rst_n = 0;
-@@ -635,12 +635,16 @@
+@@ -655,12 +655,16 @@
              {17'b0, value[14:8], 8'b0} < window_min[2] || {17'b0, value[14:8], 8'b0} > window_max[2];
      else if (address >= 4 && address <= 7)
        bad = value < window_min[address] || value > window_max[address];
@@ -169,7 +169,7 @@
        else
          fail($sformatf("reg_rdata of a %s of 0x%03h: seen 0x%08h, expected 0", write ? "write" : "read", address, value));
      end
-@@ -883,6 +887,17 @@
+@@ -956,6 +960,17 @@
      if (bench_running)
        cycle_step();
  
@@ -187,7 +187,7 @@
    // register port monitor
    bit        reg_checking = 0;
    bit        req_sampled = 0;
-@@ -937,6 +952,8 @@
+@@ -1010,6 +1025,8 @@
    bit        command_release = 0;
    bit        command_unchecked = 0;
    bit [31:0] command_value = 0;
@@ -196,7 +196,7 @@
  
    initial forever begin
      int waited;
-@@ -955,6 +972,7 @@
+@@ -1028,6 +1045,7 @@
      reg_addr = command_address;
      reg_wdata = command_data;
      reg_req = 1;
@@ -204,7 +204,7 @@
      open_window();
      waited = 0;
      do begin
-@@ -968,11 +986,12 @@
+@@ -1041,11 +1059,12 @@
        fail($sformatf("no reg_ack for a %s of 0x%03h", command_write ? "write" : "read", command_address));
      end else begin
        command_value = reg_rdata;
@@ -218,7 +218,7 @@
      end
      window_open = 0;
      reg_req = 0;
-@@ -1812,9 +1831,12 @@
+@@ -2053,9 +2072,12 @@
      register_write(10'h000, 32'h0);
      register_write(10'h002, 32'hffff_ffff);
      register_write(10'h004, 32'h1234_5678);
@@ -232,7 +232,7 @@
      expect_register(10'h3ff, 0);
      expect_register(10'h200, 0);
      expect_register(10'h000, BLOCK_ID);
-@@ -1824,6 +1846,19 @@
+@@ -2065,6 +2087,19 @@
      register_write(10'h001, 32'h7);
      expect_register(10'h001, 7);
  
@@ -252,7 +252,7 @@
      always_taken = add_block(32'h0055_aa01, 8'h03);
      always_taken.set(1, NEVER);
      always_taken.set(0, ALWAYS);
-@@ -2597,6 +2632,352 @@
+@@ -2842,6 +2877,352 @@
      expect_error(0, "stale generations");
    endtask
  
@@ -605,7 +605,7 @@
    // random mixes
    task automatic test_random();
      int phases;
-@@ -2707,13 +3088,8 @@
+@@ -2952,13 +3333,8 @@
      finish_bench();
    end
  
@@ -621,7 +621,7 @@
        "workload":       test_workload();
        "flush_phases":   test_flush_phases();
        "loop_learn":     test_loop_learn();
-@@ -2725,8 +3101,25 @@
+@@ -2970,8 +3346,25 @@
        "registers":      test_registers();
        "tables":         test_tables();
        "random":         test_random();

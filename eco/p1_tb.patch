@@ -8,7 +8,7 @@
  
      // Every counter takes the events of a step (lookups, flushes, overrides, trainings) two cycles later, so each
      // step's totals are kept and the counters are derived from them with the FREEZE writes.
-@@ -143,6 +144,7 @@
+@@ -144,6 +145,7 @@
        fetch_ready = 0;
        freeze = 0;
        freeze_writes.delete();
@@ -16,7 +16,7 @@
        clear_outputs();
      endfunction
  
-@@ -428,7 +430,7 @@
+@@ -429,7 +431,7 @@
          block.generation[k] = generation_seen[k][loop_row];
  
          loop_direction = ({1'b0, iteration} + 11'd1 == {1'b0, entry.trip}) ? entry.exit_direction : !entry.exit_direction;
@@ -25,7 +25,7 @@
          block.loop_decided[k] = decided;
          if (!block.slots[k] || !control[0])
            block.presented[k] = 0;
-@@ -443,6 +445,11 @@
+@@ -444,6 +446,11 @@
        accepted_block = block;
      endfunction
  
@@ -37,7 +37,7 @@
      function void train(bonito_bpu_block block, bit [3:0] retire_slots, bit [3:0] taken);
        bonito_bpu_training training;
        bit [4:0] row;
-@@ -596,7 +603,7 @@
+@@ -605,7 +612,7 @@
  
      function bit [31:0] read_register(bit [9:0] address);
        case (address)
@@ -46,7 +46,7 @@
          10'h001: return {29'b0, control};
          10'h002: return {17'b0, 7'(occupancy), 7'b0, clear_done};
          10'h003: return {30'b0, error};
-@@ -605,6 +612,7 @@
+@@ -614,6 +621,7 @@
          10'h006: return counter_value(2, cycle);
          10'h007: return counter_value(3, cycle);
          10'h008: return {31'b0, freeze};
@@ -54,7 +54,7 @@
          default: return 0;
        endcase
      endfunction
-@@ -618,6 +626,8 @@
+@@ -627,6 +635,8 @@
        end else if (address == 10'h008 && data[0] != freeze) begin
          freeze = data[0];
          freeze_writes.push_back('{freeze, first, last, -1});
@@ -74,7 +74,7 @@
  
    logic        clk = 0;
    logic        rst_n = 0;
-@@ -637,6 +637,8 @@
+@@ -657,6 +657,8 @@
        bad = value < window_min[address] || value > window_max[address];
      else if (address == 8)
        bad = value != {31'b0, model.freeze};
@@ -83,7 +83,7 @@
      else
        bad = value != 0;
      if (bad) begin
-@@ -645,6 +647,8 @@
+@@ -665,6 +667,8 @@
                         address, value, window_min[address], window_max[address], window_and[address], window_or[address]));
        else if (address == 8 && !write)
          fail($sformatf("reg_rdata of a read of FREEZE: seen 0x%08h, expected %0d", value, model.freeze));
@@ -92,7 +92,7 @@
        else
          fail($sformatf("reg_rdata of a %s of 0x%03h: seen 0x%08h, expected 0", write ? "write" : "read", address, value));
      end
-@@ -692,7 +696,7 @@
+@@ -712,7 +716,7 @@
          history_bypass[writer_tag[0]][writer_tag[position]][position] = 1;
      end
      entry = model.loop_table[bypass_slot][writer_tag[4:0]];
@@ -101,7 +101,7 @@
        loop_bypass[bypass_slot][writer_tag[position]][position] = 1;
    endfunction
  
-@@ -1831,11 +1835,11 @@
+@@ -2072,11 +2076,11 @@
      register_write(10'h000, 32'h0);
      register_write(10'h002, 32'hffff_ffff);
      register_write(10'h004, 32'h1234_5678);
@@ -115,7 +115,7 @@
      expect_register(10'h108, 0);
      expect_register(10'h3ff, 0);
      expect_register(10'h200, 0);
-@@ -1851,7 +1855,7 @@
+@@ -2092,7 +2096,7 @@
      expect_register(10'h008, 1);
      register_write(10'h008, 32'h0000_0001);
      expect_register(10'h008, 1);
@@ -124,7 +124,7 @@
      register_write(10'h088, 32'h0000_0000);
      expect_register(10'h008, 1);
      register_write(10'h008, 32'hffff_fffe);
-@@ -2978,6 +2982,160 @@
+@@ -3223,6 +3227,160 @@
        goal(lost_events[k] > 0, $sformatf("%s events while frozen", counter_names[k]));
    endtask
  
@@ -285,7 +285,7 @@
    // random mixes
    task automatic test_random();
      int phases;
-@@ -3102,6 +3260,7 @@
+@@ -3347,6 +3505,7 @@
        "tables":         test_tables();
        "random":         test_random();
        "freeze":         test_freeze();

@@ -224,9 +224,11 @@ module bpu_training (
   logic [3:0][45:0] loop_entry;
   logic [3:0]       loop_entry_write;
   logic [3:0]       loop_age_write;
+  logic [3:0][3:0]  age_down;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
+      age_down[k] = (t3_age[k] == 4'd0) ? 4'd0 : t3_age[k] - 4'd1;
       generation_match[k] = t3_generation[k] == current_generation[k];
       same_generation[k] = t3_hit[k] && generation_match[k];
       count_next[k] = saturate_increment(current_count[k]);
@@ -243,13 +245,20 @@ module bpu_training (
       end else if (same_generation[k]) begin
         count_write[k] = executed[k];
         loop_entry_write[k] = executed[k];
-        if (trip_reached[k]) begin
+        loop_entry[k][4:1] = age_down[k];
+        loop_entry[k][0] = t3_exit[k];
+        if (current_count[k] == 10'd0) begin
+          // Two exits without an iteration between: the entry took a body outcome
+          // for its exit, so it is turned round under a new generation.
+          generation_toggle[k] = executed[k];
+          loop_entry[k][0] = !t3_exit[k];
+        end else if (trip_reached[k]) begin
           loop_entry[k][18:9] = t3_trip[k];
           loop_entry[k][8:5] = (t3_confidence[k] == 4'd15) ? 4'd15 : t3_confidence[k] + 4'd1;
+          loop_entry[k][4:1] = 4'd15;
         end else begin
           loop_entry[k][18:9] = count_next[k];
         end
-        loop_entry[k][0] = t3_exit[k];
       end else if (generation_match[k] && t3_taken[k] != t3_presented[k]) begin
         if (t3_age[k] == 4'd0) begin
           count_write[k] = executed[k];
@@ -257,7 +266,7 @@ module bpu_training (
           loop_entry_write[k] = executed[k];
         end else begin
           loop_age_write[k] = executed[k];
-          loop_entry[k][4:1] = t3_age[k] - 4'd1;
+          loop_entry[k][4:1] = age_down[k];
         end
       end
     end

@@ -96,6 +96,7 @@ package bonito_bpu_model_pkg;
     int stale_misses;
     int age_writes;
     int loop_exits;
+    int turnarounds;
     int history_aliases;
     int loop_aliases;
     bit [3:0] high_age_misses [64];
@@ -460,11 +461,19 @@ package bonito_bpu_model_pkg;
             loop_entry_t entry;
             entry.valid = 1;
             entry.tag = block.tag[31:6];
-            entry.age = 4'd15;
+            entry.age = (block.age[k] == 4'd0) ? 4'd0 : block.age[k] - 4'd1;
             entry.exit_direction = block.exit_direction[k];
-            if ({1'b0, count} + 11'd1 == {1'b0, block.trip[k]}) begin
+            if (count == 10'd0) begin
+              // the exit direction came twice without an iteration, so the entry is turned round
+              entry.trip = 0;
+              entry.confidence = 0;
+              entry.exit_direction = !block.exit_direction[k];
+              generation_now[k][row] = !generation_now[k][row];
+              turnarounds++;
+            end else if ({1'b0, count} + 11'd1 == {1'b0, block.trip[k]}) begin
               entry.trip = block.trip[k];
               entry.confidence = (block.confidence[k] == 4'd15) ? 4'd15 : block.confidence[k] + 4'd1;
+              entry.age = 4'd15;
             end else begin
               entry.trip = (count == 10'd1023) ? 10'd1023 : count + 10'd1;
               entry.confidence = 0;

@@ -1,6 +1,6 @@
 package bonito_bpu_program_pkg;
 
-  typedef enum int {NEVER, ALWAYS, LOOP, EXIT_TAKEN, RANDOM, PERIODIC, CONTRARY} behaviour_t;
+  typedef enum int {NEVER, ALWAYS, LOOP, EXIT_TAKEN, RANDOM, PERIODIC, CONTRARY, FIRST_TAKEN} behaviour_t;
 
   // xorshift, so that every simulator draws the same outcomes
   class bonito_bpu_random;
@@ -39,6 +39,10 @@ package bonito_bpu_program_pkg;
     bit [15:0]  outcomes [4];
     int         count [4];
 
+    // blocks that the program goes on to, when it follows its predictions
+    bonito_bpu_program_block taken_target;
+    bonito_bpu_program_block fall_through;
+
     function new(bit [42:0] block_address, bit [7:0] block_mask);
       address = block_address;
       mask = block_mask;
@@ -59,14 +63,15 @@ package bonito_bpu_program_pkg;
     function bit outcome(int slot, bonito_bpu_random random, bit predicted);
       bit taken;
       case (behaviour[slot])
-        NEVER:      taken = 0;
-        ALWAYS:     taken = 1;
-        LOOP:       taken = (count[slot] % length[slot]) != length[slot] - 1;
-        EXIT_TAKEN: taken = (count[slot] % length[slot]) == length[slot] - 1;
-        RANDOM:     taken = random.chance(length[slot]);
-        PERIODIC:   taken = outcomes[slot][count[slot] % length[slot]];
-        CONTRARY:   taken = !predicted;
-        default:    taken = 0;
+        NEVER:       taken = 0;
+        ALWAYS:      taken = 1;
+        LOOP:        taken = (count[slot] % length[slot]) != length[slot] - 1;
+        EXIT_TAKEN:  taken = (count[slot] % length[slot]) == length[slot] - 1;
+        RANDOM:      taken = random.chance(length[slot]);
+        PERIODIC:    taken = outcomes[slot][count[slot] % length[slot]];
+        CONTRARY:    taken = !predicted;
+        FIRST_TAKEN: taken = (count[slot] == 0) || random.chance(length[slot]);
+        default:     taken = 0;
       endcase
       count[slot]++;
       return taken;

@@ -153,11 +153,12 @@ module bonito_bpu_tb;
   int        held_position = 0;
   int        fetched_position [64];
 
-  // a reader presented two cycles after the writer retires
+  // a reader presented two cycles after a retirement of the writer that writes its loop entry
   bonito_bpu_program_block bypass_writer;
   bonito_bpu_program_block bypass_reader;
   int        bypass_slot = 0;
-  bit [7:0]  writer_retired = 0;
+  bit [7:0]  writer_exited = 0;
+  bit [9:0]  writer_history = 0;
 
   bit        bu_enabled = 0;
   int        bu_retire_percent = 100;
@@ -236,6 +237,19 @@ module bonito_bpu_tb;
     return block;
   endfunction
 
+  // A followed program requests each block in the cycle in which the prediction of the block before it is shown,
+  // and after a flush the block that the resolved direction leads to.
+  bit        follow = 0;
+  bit        follow_due = 0;
+  bonito_bpu_program_block follow_next;
+  bonito_bpu_block         follow_last;
+
+  function automatic bonito_bpu_program_block successor(bonito_bpu_block block, bit [3:0] direction);
+    bonito_bpu_program_block source;
+    source = program_of(block.address, block.mask);
+    return ((direction & block.active) != 0) ? source.taken_target : source.fall_through;
+  endfunction
+
   // the rest of a block after a redirect inside it, requested until it is taken
   bit        resume_pending = 0;
   bit [42:0] resume_address = 0;
@@ -253,6 +267,12 @@ module bonito_bpu_tb;
       directed_fetch = 0;
       return;
     end
+    if (follow) begin
+      fetch_valid = follow_due && rst_n;
+      fetch_addr = fetch_valid ? follow_next.address : 0;
+      fetch_mask = fetch_valid ? follow_next.mask : 0;
+      return;
+    end
     if (resume_pending && rst_n) begin
       fetch_valid = 1;
       fetch_addr = resume_address;
@@ -260,7 +280,7 @@ module bonito_bpu_tb;
       resume_presented = 1;
       return;
     end
-    if (bypass_reader != null && rst_n && model.fetch_ready && writer_retired[1]) begin
+    if (bypass_reader != null && rst_n && model.fetch_ready && writer_exited[1]) begin
       fetch_valid = 1;
       fetch_addr = bypass_reader.address;
       fetch_mask = bypass_reader.mask;
@@ -679,7 +699,7 @@ module bonito_bpu_tb;
     for (int i = 0; i < 32; i++)
       if (difference[i])
         position = i;
-    if (position < 0 || $countones(difference) != 1 || model.flush_legal || !writer_retired[1])
+    if (position < 0 || $countones(difference) != 1 || model.flush_legal || !writer_exited[1])
       return;
     if (position >= 8 && model.history_tag[writer_tag[7:0]] == writer_tag[31:8] && block.history[bypass_slot] == 0) begin
       history = model.history_table[writer_tag[7:0]][bypass_slot];
@@ -690,6 +710,39 @@ module bonito_bpu_tb;
     entry = model.loop_table[bypass_slot][writer_tag[4:0]];
     if (entry.valid && entry.tag == writer_tag[31:6] && entry.confidence == 4'd15 && !block.hit[bypass_slot])
       loop_bypass[bypass_slot][writer_tag[position]][position] = 1;
+  endfunction
+
+  // slot 0 of the loop block of a followed program, at its retirements
+  bonito_bpu_program_block tracked;
+  bit tracked_exit = 0;
+  longint tracked_start = 0;
+  int tracked_runs = 0;
+  int tracked_misses = 0;
+  int tracked_decided = 0;
+  int tracked_decided_wrong = 0;
+  int tracked_exits = 0;
+  int tracked_exit_misses = 0;
+
+  function automatic void tally_program();
+    bonito_bpu_block block;
+    bit outcome;
+    block = model.retired_block;
+    if (tracked == null || block == null || block.address != tracked.address || !(block.active[0] && retire_slots[0]))
+      return;
+    outcome = retire_taken[0];
+    tracked_runs++;
+    if (outcome != block.presented[0])
+      tracked_misses++;
+    if (block.loop_decided[0]) begin
+      tracked_decided++;
+      if (outcome != block.presented[0])
+        tracked_decided_wrong++;
+    end
+    if (outcome == tracked_exit) begin
+      tracked_exits++;
+      if (outcome != block.presented[0])
+        tracked_exit_misses++;
+    end
   endfunction
 
   // figures
@@ -851,7 +904,7 @@ module bonito_bpu_tb;
         held = null;
     end
     if (model.flush_legal) begin
-      resume_pending = refetching != null && model.flushed_block == refetching.block && refetching.refetch;
+      resume_pending = !follow && refetching != null && model.flushed_block == refetching.block && refetching.refetch;
       resume_address = model.flushed_block.address;
       resume_mask = (refetching != null) ? refetching.refetch_mask : 0;
     end
@@ -862,8 +915,28 @@ module bonito_bpu_tb;
       order_position = fetched_position[model.flushed_block.id] + 1;
       held = null;
     end
-    writer_retired = {writer_retired[6:0], model.retired_block != null && bypass_writer != null &&
-                                           model.retired_block.address == bypass_writer.address};
+    if (follow) begin
+      if (model.accepted_block != null && follow_due) begin
+        follow_due = 0;
+        follow_last = model.accepted_block;
+      end
+      if (model.flush_legal) begin
+        follow_next = successor(model.flushed_block, model.flushed_block.direction);
+        follow_due = 1;
+        follow_last = null;
+      end else if (model.presented_block != null && model.presented_block == follow_last) begin
+        follow_next = successor(model.presented_block, model.presented_block.presented);
+        follow_due = 1;
+      end
+    end
+    tally_program();
+    if (model.retired_block != null && bypass_writer != null && model.retired_block.address == bypass_writer.address &&
+        model.pending.size() > 0 && model.pending[model.pending.size() - 1].loop_write[bypass_slot] == 1) begin
+      writer_exited = {writer_exited[6:0], 1'b1};
+      writer_history = model.pending[model.pending.size() - 1].history[bypass_slot];
+    end else begin
+      writer_exited = {writer_exited[6:0], 1'b0};
+    end
     if (model.presented_block != null) begin
       branch_record record;
       record = new();
@@ -1359,6 +1432,174 @@ module bonito_bpu_tb;
     fetch_mode = 0;
     wait_idle();
     expect_register(10'h006, model.overrides);
+    loop_taken_body();
+    loop_shared_row();
+  endtask
+
+  // a program that follows its predictions from the end of the clear, with every misprediction flushed
+  task automatic start_program(bit [2:0] control);
+    follow = 0;
+    tracked = null;
+    fetch_mode = 0;
+    ordered = 0;
+    refetch = 0;
+    working_set.delete();
+    program_by_address.delete();
+    recent.delete();
+    held = null;
+    bu_enabled = 1;
+    bu_flush_enabled = 1;
+    bu_retire_lag = 3;
+    bu_retire_percent = 100;
+    bu_retire_gap = 1;
+    bu_same_cycle_percent = 50;
+    bu_flush_wait = 0;
+    bu_redirect_percent = 0;
+    bu_illegal_percent = 0;
+    bu_arbitrary_percent = 0;
+    start_bench();
+    register_write(10'h001, control);
+  endtask
+
+  task automatic follow_program(bonito_bpu_program_block first, bonito_bpu_program_block loop, bit exit_direction);
+    tracked = loop;
+    tracked_exit = exit_direction;
+    tracked_start = model.cycle;
+    tracked_runs = 0;
+    tracked_misses = 0;
+    tracked_decided = 0;
+    tracked_decided_wrong = 0;
+    tracked_exits = 0;
+    tracked_exit_misses = 0;
+    follow_next = first;
+    follow_last = null;
+    follow_due = 1;
+    follow = 1;
+  endtask
+
+  task automatic stop_program();
+    follow = 0;
+    follow_due = 0;
+    wait_idle();
+  endtask
+
+  function automatic bit holds_loop(bonito_bpu_program_block block, int trip, bit exit_direction);
+    bit [31:0] tag;
+    loop_entry_t entry;
+    tag = bonito_bpu_model::block_tag(block.address);
+    entry = model.loop_table[0][tag[4:0]];
+    return entry.valid && entry.tag == tag[31:6] && entry.trip == trip && entry.exit_direction == exit_direction &&
+           entry.confidence == 4'd15;
+  endfunction
+
+  // A bottom-tested loop of 13 iterations in one block, taken back to itself 12 times. The entry is met first at a
+  // taken iteration, so it must turn round before it learns the loop.
+  task automatic loop_taken_body();
+    bit [2:0] controls [2] = '{3'b111, 3'b101};
+    int runs [2];
+    int misses [2];
+    real rate [2];
+    int decided_learned;
+    int turnarounds;
+    longint learned_cycle;
+    for (int pass = 0; pass < 2; pass++) begin
+      bonito_bpu_program_block loop;
+      bonito_bpu_program_block after;
+      start_program(controls[pass]);
+      loop = add_block(32'h4d2c_6b15, 8'h01);
+      loop.set(0, LOOP, 13);
+      after = add_block(32'h1e77_0392, 8'h00);
+      loop.taken_target = loop;
+      loop.fall_through = after;
+      after.taken_target = loop;
+      after.fall_through = loop;
+      follow_program(loop, loop, 0);
+      turnarounds = model.turnarounds;
+      learned_cycle = -1;
+      decided_learned = 0;
+      for (int c = 0; c < 3000; c++) begin
+        wait_cycles(1);
+        if (learned_cycle < 0 && holds_loop(loop, 13, 0)) begin
+          learned_cycle = model.cycle - tracked_start;
+          decided_learned = tracked_decided;
+        end
+      end
+      stop_program();
+      runs[pass] = tracked_runs;
+      misses[pass] = tracked_misses;
+      rate[pass] = 100.0 * real'(tracked_misses) / real'(tracked_runs);
+      $display("taken-body loop, CTRL %03b: %0d branches, %0d mispredicted (%0.1f%%), %0d loop-decided, %0d of them wrong, learned in cycle %0d",
+               controls[pass], tracked_runs, tracked_misses, rate[pass], tracked_decided, tracked_decided_wrong, learned_cycle);
+      if (pass == 0) begin
+        goal(model.turnarounds > turnarounds, "taken-body loop entry turned round");
+        goal(learned_cycle >= 0, "taken-body loop learned with trip count 13 and exit direction 0");
+        goal(tracked_decided - decided_learned >= 13, $sformatf("taken-body loop decided by the loop predictor after learning: %0d",
+                                                               tracked_decided - decided_learned));
+        goal(tracked_decided_wrong == 0, $sformatf("taken-body loop mispredicted by the loop predictor: %0d", tracked_decided_wrong));
+      end
+      expect_error(0, "the taken-body loop");
+    end
+    goal(misses[0] * runs[1] <= misses[1] * runs[0],
+         $sformatf("taken-body loop mispredicted %0.1f%% with the loop override and %0.1f%% without", rate[0], rate[1]));
+  endtask
+
+  // A loop of 19 not-taken iterations and a taken exit, longer than the history, so that only the loop predictor
+  // sees its exit. A random branch of another tag in its loop row runs first, allocates the entry and runs again
+  // between every two instances of the loop. The random branch confirms a trip count of its own now and then, which
+  // sets its age back to 15, so the loop can take a while to replace it.
+  task automatic loop_shared_row();
+    localparam int LEARN_LIMIT = 10000;
+    bonito_bpu_program_block loop;
+    bonito_bpu_program_block other;
+    int runs;
+    int decided;
+    int decided_wrong;
+    int exits;
+    int exit_misses;
+    int waited;
+    int lost;
+    start_program(3'b111);
+    loop = add_block(32'h5e1f_2a09, 8'h01);
+    loop.set(0, EXIT_TAKEN, 20);
+    other = add_block(32'h71c3_8429, 8'h01);
+    other.set(0, FIRST_TAKEN, 50);
+    loop.taken_target = other;
+    loop.fall_through = loop;
+    other.taken_target = loop;
+    other.fall_through = loop;
+    follow_program(other, loop, 1);
+    waited = 0;
+    while (!holds_loop(loop, 20, 1) && waited < LEARN_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+
+    // every confirmation sets the age to 15, so the loop keeps its entry against the random branch
+    runs = tracked_runs;
+    decided = tracked_decided;
+    decided_wrong = tracked_decided_wrong;
+    exits = tracked_exits;
+    exit_misses = tracked_exit_misses;
+    lost = 0;
+    for (int c = 0; c < 3000; c++) begin
+      wait_cycles(1);
+      if (!holds_loop(loop, 20, 1))
+        lost++;
+    end
+    stop_program();
+    runs = tracked_runs - runs;
+    decided = tracked_decided - decided;
+    decided_wrong = tracked_decided_wrong - decided_wrong;
+    exits = tracked_exits - exits;
+    exit_misses = tracked_exit_misses - exit_misses;
+    $display("loop sharing its row: %0d instances, %0d exits mispredicted, %0d loop-decided; in the 3000 cycles from cycle %0d: %0d instances, %0d exits mispredicted, %0d of %0d predictions loop-decided, entry lost in %0d cycles",
+             tracked_exits, tracked_exit_misses, tracked_decided, waited, exits, exit_misses, decided, runs, lost);
+    goal(waited < LEARN_LIMIT, $sformatf("loop sharing its row learned with trip count 20 and exit direction 1 in cycle %0d", waited));
+    goal(decided >= 100 && decided == runs && decided_wrong == 0,
+         $sformatf("loop sharing its row decided by the loop predictor: %0d of %0d predictions, %0d wrong", decided, runs, decided_wrong));
+    goal(exits > 0 && exit_misses == 0, $sformatf("loop sharing its row: %0d exits mispredicted in %0d instances", exit_misses, exits));
+    goal(lost == 0, $sformatf("loop sharing its row kept its entry: lost in %0d of 3000 cycles", lost));
+    expect_error(0, "the loop sharing its row");
   endtask
 
   // one block looked up and retired in every cycle
@@ -1367,13 +1608,13 @@ module bonito_bpu_tb;
     real lookups_rate;
     real trainings_rate;
     start_bench();
-    // Slot 3, the first branch, is always taken, so the slots behind it are never executed. Their speculative history
-    // and count must follow what training records for them, a 0 and a held count.
+    // Slot 3, the first branch, is a loop taken 15 times in 16, so the slots behind it are mostly not executed. Their
+    // speculative history and count must follow what training records for them, a 0 and a held count.
     block = add_block(32'h0c0f_fee5, 8'h0F);
     block.set(0, NEVER);
     block.set(1, NEVER);
     block.set(2, NEVER);
-    block.set(3, ALWAYS);
+    block.set(3, LOOP, 16);
     fetch_mode = 1;
     bu_enabled = 1;
     repeat_percent = 100;
@@ -1408,7 +1649,7 @@ module bonito_bpu_tb;
     int waited;
     start_bench();
     owner = add_block(32'h1357_9b2c, 8'h01);
-    owner.set(0, ALWAYS);
+    owner.set(0, LOOP, 6);
     fetch_mode = 1;
     bu_enabled = 1;
     repeat_percent = 100;
@@ -1833,7 +2074,7 @@ module bonito_bpu_tb;
     // all enables on
     fetch_mode = 1;
     bu_enabled = 1;
-    wait_cycles(300);
+    wait_cycles(500);
     fetch_mode = 0;
     wait_idle();
     goal(model.overrides > 0, "loop overrides before CTRL is changed");
@@ -2062,10 +2303,10 @@ module bonito_bpu_tb;
       slot = writer_index / 2;
       tag = {(writer_index % 2 == 1) ? ~high : high, rows[writer_index]};
 
-      // The writer is fetched in every free cycle, so its copies keep it off the history table and its history
-      // saturates. Its slot is always taken, which makes every retirement a loop exit at confidence 15.
+      // The writer is fetched in every free cycle, so its copies keep it off the history table. Its slot alternates,
+      // so every second retirement is a loop exit at confidence 15 and writes one history, which the readers follow.
       bypass_writer = add_block(tag, 8'h0f);
-      bypass_writer.set(slot, ALWAYS);
+      bypass_writer.set(slot, LOOP, 2);
       for (int position = 6; position < 32; position++)
         readers.push_back(add_block(tag ^ (32'd1 << position), 8'h0f));
       group.push_back(bypass_writer);
@@ -2073,7 +2314,7 @@ module bonito_bpu_tb;
       bypass_slot = slot;
       fetch_mode = 1;
       waited = 0;
-      while (waited < 2000 && !(learned(group, 1024, 4'b1 << slot) && model.history_table[tag[7:0]][slot] == 10'h3ff)) begin
+      while (waited < 2000 && !learned(group, 1024, 4'b1 << slot)) begin
         wait_cycles(1);
         waited++;
       end
@@ -2081,7 +2322,7 @@ module bonito_bpu_tb;
       wait_cycles(10);
 
       // each reader goes against the counter that the writer's history would select
-      history = model.history_table[tag[7:0]][slot];
+      history = writer_history;
       foreach (readers[i]) begin
         bit [31:0] reader_tag;
         bit [1:0] counter;
@@ -2507,8 +2748,8 @@ module bonito_bpu_tb;
     expect_register(10'h000, BLOCK_ID);
   endtask
 
-  // In every slot and row, B and C miss and A hits in the entry of A at age 0, all with one generation. B retires
-  // first and replaces the entry, so C's miss and A's hit are stale and must train nothing.
+  // In every slot and row, B and C miss and A hits twice in the entry of A at age 0, all with one generation. B retires
+  // first and replaces the entry, so C's miss and A's hits are stale and must train nothing.
   function automatic bit [42:0] role_address(int role, int row);
     return address_for({24'h5a3c96, 2'(role), 1'b0, 5'(row)});
   endfunction
@@ -2530,8 +2771,9 @@ module bonito_bpu_tb;
     wait_clear();
     register_write(10'h001, 3'b110);
 
-    // A (role 0) confident with a trip count of 1 in every slot, then aged to 0 by misses of X (role 1)
-    for (int round = 0; round < 18; round++)
+    // A (role 0) confident with a trip count of 2 in every slot, then aged to 0 by misses of X (role 1). A's first
+    // taken outcome allocates the entry, the second sets the trip count, and each later one adds 1 to the confidence.
+    for (int round = 0; round < 34; round++)
       for (int first = 0; first < 32; first += 16) begin
         group.delete();
         for (int row = first; row < first + 16; row++) begin
@@ -2539,7 +2781,7 @@ module bonito_bpu_tb;
           group.push_back(block);
         end
         foreach (group[i])
-          retire_block(group[i], 4'hf, 4'hf);
+          retire_block(group[i], 4'hf, (round % 2 == 1) ? 4'hf : 4'h0);
         wait_cycles(4);
       end
     for (int round = 0; round < 15; round++)
@@ -2558,30 +2800,33 @@ module bonito_bpu_tb;
       owner = role_address(0, row);
       for (int k = 0; k < 4; k++)
         if (!model.loop_table[k][row].valid || model.loop_table[k][row].confidence != 15 || model.loop_table[k][row].age != 0 ||
-            model.loop_table[k][row].tag != owner[31:6] || model.loop_table[k][row].trip != 1)
+            model.loop_table[k][row].tag != owner[31:6] || model.loop_table[k][row].trip != 2)
           missing[k] = 1;
     end
     if (missing != 0)
       fail($sformatf("stale generation: entries of A not confident at age 0 in slots %04b", missing));
 
-    // B (role 2), C (role 3) and A in flight, eight rows at a time
+    // B (role 2), C (role 3) and two copies of A in flight, eight rows at a time. A's first copy retires an iteration
+    // and its second an exit, which would make A's entry confident again if either stale hit trained it.
     stale_misses = model.stale_misses;
     stale_hits = model.stale_hits;
     for (int first = 0; first < 32; first += 8) begin
       group.delete();
-      for (int role = 2; role <= 4; role++)
+      for (int copy = 0; copy < 4; copy++)
         for (int row = first; row < first + 8; row++) begin
-          fetch_block(role_address(role % 4, row), 8'h0f, block);
+          int role;
+          role = (copy < 2) ? copy + 2 : 0;
+          fetch_block(role_address(role, row), 8'h0f, block);
           group.push_back(block);
-          if (block.hit != ((role == 4) ? 4'hf : 4'h0) || block.generation != group[row - first].generation)
-            fail($sformatf("stale generation: row %0d role %0d read hits %04b generations %04b", row, role % 4, block.hit, block.generation));
+          if (block.hit != ((role == 0) ? 4'hf : 4'h0) || block.generation != group[row - first].generation)
+            fail($sformatf("stale generation: row %0d role %0d read hits %04b generations %04b", row, role, block.hit, block.generation));
         end
       foreach (group[i])
-        retire_block(group[i], 4'hf, (i < 16) ? ~group[i].presented : 4'hf);
+        retire_block(group[i], 4'hf, (i < 16) ? ~group[i].presented : (i < 24) ? 4'h0 : 4'hf);
     end
     wait_cycles(6);
-    if (model.stale_misses - stale_misses != 128 || model.stale_hits - stale_hits != 128)
-      fail($sformatf("stale generation: %0d stale misses and %0d stale hits, expected 128 each",
+    if (model.stale_misses - stale_misses != 128 || model.stale_hits - stale_hits != 256)
+      fail($sformatf("stale generation: %0d stale misses and %0d stale hits, expected 128 and 256",
                      model.stale_misses - stale_misses, model.stale_hits - stale_hits));
 
     // A must miss in the entry that B now holds
