@@ -889,10 +889,12 @@ The change
 The change is written on P0's netlist in ``eco/p1_change.tcl``, in terms of P0's nets. The patch that the functional ECO tool computes between P0's netlist and P1's synthesized one copies P1's synthesized cones, 34 cells that map onto 64 spare gates, so the change was written from the RTL instead:
 
 - a slot decided at confidence 15 stays decided, so each slot's decide term becomes P0's term OR the new term OVERRIDE & CTRL[1:0] & hit & active & confidence bit 3, taken at the input of ``u_lookup.f4_decide[k]``;
-- OVERRIDE's decode takes FREEZE's terms for address bits 9 to 2 and 3, with bit 0 set and bit 1 clear, and its next state is set by ``rst_n`` and loaded from the held write-data bit 0 on a write;
+- OVERRIDE's decode takes FREEZE's terms for address bits 9 to 4 and P0's term for bit 1 clear and bit 0 set, with bits 3 and 2 read at their flops, and its next state is set by ``rst_n`` and loaded from the held write-data bit 0 on a write;
 - read-data bit 0 takes an OR term for reads of ID (the revision's new low bit) and of OVERRIDE.
 
-That is 22 cells of the library, mapped by synthesis onto 33 spare gates (9 NAND2, 9 NOR2, 7 inverters, 6 AO21, an AOI22 and an OA21) and one spare flop for OVERRIDE. The register proofs of the routed P1 against its patched RTL check the change.
+That is 23 cells of the library, mapped by synthesis onto 34 spare gates (8 NAND2, 9 NOR2, 9 inverters, 5 AO21, 2 OA21 and an OAI22) and one spare flop for OVERRIDE. The register proofs of the routed P1 against its patched RTL check the change. The change names P0's nets as synthesis and placement named them, so a P0 synthesized anew needs its names read again. The decode terms, the held write strobe and data bit, the pending flag and the reset branch were found by the function of each net over the register flops, and the five endpoints and the lookup's flops are named by their registers.
+
+The nets that P1 rewires cannot be rerouted under M6 once they reach M6 or M7. P0's route stage therefore keeps the nets on the D pins of ``u_lookup.f4_decide[3:0]`` and ``u_registers.acknowledge_data[0]``, and the outputs of the lookup and register flops that the change reads, on M2 to M5 (``flow/settings/portrait/route.tcl``). Laid out without that, P0 put the decide net of slot 0 on M7.
 
 The ECO
 ~~~~~~~
@@ -902,8 +904,8 @@ The ECO
 - each mapped gate takes the free spare of its type nearest to the middle of its connections, in two passes, and in the second each input of P0 is read from the copy of its net, behind buffers and inverters, whose driver lies nearest the spares that read it and has room under the transition limit at the new length;
 - a net of P0 with wiring on M6 or M7 is never tapped, since that would change those masks, and is read from a copy below them (the held data bit 0, ``confidence`` bits 0 and 2 of slot 0);
 - P0's nets of 30 to 64 ps (SS) can take only a few micrometres of new wire from a gate of drive 1, at about 3 ps/um. A tap that would pass 72 ps at the driver goes behind a spare BUFx4 next to it, and a spare gate drives at most two loads within 20 µm itself;
-- a round whose routed layout still has a net of P0 over the limit at its driver is run again, with that net split behind a spare buffer that then takes P0's own loads as well.
+- a round whose routed layout still has a net of P0 over the limit at its driver is run again, with that net split behind a spare buffer that then takes P0's own loads as well. The split nets take the nearest free buffers first, since their drivers reach no farther one, and a net of the change itself that passed the limit goes behind a spare buffer next to its spare.
 
 ``flow/eco_p1.tcl`` rewires the spares and the five endpoints, moves their inputs off the ties, and takes out the wires of every net that lost or gained a pin. It stops if any of them has wiring on M6 or M7. ``flow/held_route.py`` and ``flow/held_route.tcl`` then route those nets on M2 to M5 in a scratch session in which every other net is a special net with its own shapes, and splice the new wires into the DEF, so that no other net moves on any layer. ``flow/p1_final.tcl`` reads the spliced DEF, times it with the extraction at SS and FF and writes the database.
 
-The first round left eight nets of P0 over the limit (up to 108.5 ps at ``_44421_``, the held write strobe), and the second split them and met the limit everywhere. The figures are in the run record of P1.
+The first round left five nets of P0 over the limit and the second one more, and the third, with the six split, met the limit everywhere with 18 spare BUFx4. The figures are in the run record of P1.

@@ -497,15 +497,45 @@ def main():
         return math.hypot(a[0] - b[0], a[1] - b[1])
 
     buffers = []
+    # A base net that still passed the limit with its tap in an earlier round
+    # is split first, so that it takes the nearest free buffer. The spare
+    # buffer next to its driver takes the patch's loads and the base's own,
+    # and the driver keeps the buffer alone.
+    split = []
+    split_outputs = set()
+    for net in sorted({n for node in list(nodes) for n in node['pins'].values()}):
+        reference = reference_of.get(net)
+        if not reference or reference[0] != 'old':
+            continue
+        base_net = base.cells[reference[1]][1][reference[2]]
+        if base_net not in avoided:
+            continue
+        readers_of = [node for node in nodes if node['master'] == BUFFER and node['pins'].get('A') == net]
+        if readers_of:
+            output = readers_of[0]['pins']['Y']
+        else:
+            output, _ = add_buffer(net, places.get(reference[1]))
+            for load, _ in net_loads(net):
+                if not (load[0] == 'node' and load[1] == buffers[-1]):
+                    move_load(load, output)
+        rewired = {(sink, pin) for sink, pin, _ in sink_nets}
+        for cell, pin in base_loads.get(base_net, []):
+            if (cell, pin) not in rewired:
+                sink_nets.append([cell, pin, output])
+        split.append(base_net)
+        split_outputs.add(output)
+
     for net in sorted({n for node in list(nodes) for n in node['pins'].values()} | {n for _, _, n in sink_nets}):
         source = driver_point(net)
-        if source is None:
+        if source is None or net in split_outputs:
             continue
         every = [(load, point) for load, point in net_loads(net) if point]
         base_driver = reference_of.get(net, ('new',))[0] in ('old', 'port')
         if base_driver and (len(every) > 1 or any(distance(source, p) > NEAR_UM for _, p in every)):
             far = every
-        elif len(every) > FANOUT:
+        elif len(every) > FANOUT or 'p1_%s' % net.strip('_') in avoided:
+            # a net of the patch that passed the limit in an earlier round
+            # is buffered next to its spare
             far = every
         else:
             far = [(load, point) for load, point in every if distance(source, point) > REACH_UM]
@@ -541,30 +571,6 @@ def main():
                 move_load(load, second)
             remote = [item for item in remote if item not in group]
 
-    # A base net that still passed the limit with its tap in an earlier round
-    # is split: a spare buffer next to its driver takes the patch's loads and
-    # the base's own, and the driver keeps the buffer alone.
-    split = []
-    for net in sorted({n for node in list(nodes) for n in node['pins'].values()}):
-        reference = reference_of.get(net)
-        if not reference or reference[0] != 'old':
-            continue
-        base_net = base.cells[reference[1]][1][reference[2]]
-        if base_net not in avoided:
-            continue
-        readers_of = [node for node in nodes if node['master'] == BUFFER and node['pins'].get('A') == net]
-        if readers_of:
-            output = readers_of[0]['pins']['Y']
-        else:
-            output, _ = add_buffer(net, places.get(reference[1]))
-            for load, _ in net_loads(net):
-                if not (load[0] == 'node' and load[1] == buffers[-1]):
-                    move_load(load, output)
-        rewired = {(sink, pin) for sink, pin, _ in sink_nets}
-        for cell, pin in base_loads.get(base_net, []):
-            if (cell, pin) not in rewired:
-                sink_nets.append([cell, pin, output])
-        split.append(base_net)
 
     # the layout's nets: an old net by a pin on it, a port, or a new net
     state_nodes = {node['name'] for node in nodes if 'state' in node}

@@ -9,6 +9,16 @@ foreach {option value} $optimization_options {
 }
 set_routing_layers -signal $route_layers -clock $route_layers
 
+# The nets that a planned metal stepping rewires stay under its frozen layers.
+if {[info exists stepping_pins]} {
+  set stepping_nets {}
+  foreach {name pin} $stepping_pins {
+    lappend stepping_nets [[[[$block findInst $name] findITerm $pin] getNet] getName]
+  }
+  keep_nets_on_layers $stepping_layers $stepping_nets
+  puts "route: [llength $stepping_nets] nets of a stepping's change points kept on $stepping_layers"
+}
+
 # global route
 # Without -allow_congestion the router stops on overflow, and the stage with it.
 tee -variable route_log -quiet [list global_route -verbose -congestion_report_file $out/route_congestion.rpt]
