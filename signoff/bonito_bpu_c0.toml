@@ -27,10 +27,9 @@ start = "build/b0/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
   # read data of acknowledge_data[0] and [1], which take the revision and FREEZE
-  "_43712_", "_43713_", "_43790_", "_43791_", "_43792_", "_43799_", "_43801_", "_43802_", "_43803_",
-  "rebuffer17255",
-  # inputs of event_lookup_q, event_flush_q and event_override_q, which take the freeze term
-  "_69800_", "_69801_", "rebuffer3101", "rebuffer3102", "rebuffer9134", "rebuffer10740",
+  "_44328_", "_44330_", "_44331_", "_44409_", "_44410_", "_44411_", "_44415_", "_44417_", "_44418_",
+  # inputs of event_override_q and event_flush_q, which take the freeze term
+  "_41840_", "_69975_", "rebuffer10566", "rebuffer10731", "rebuffer3474", "rebuffer3475",
   # the FREEZE register, one new sink of the clk tree
   "u_registers.freeze$_SDFF_PP0_",
 ]

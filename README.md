@@ -174,7 +174,7 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 - P0's chains hold an odd number of flops, so chains 0 to 6 deliver the complement of the bits shifted in; test patterns must be generated for P0's own chains.
 - The sign-off's timer leaves out the delay of inputs of one cell that switch together, which the view session's timer adds. On release 1.4's portrait this put the views 2.92 ps under the sign-off's worst setup at SS, within the 3 ps tolerance: on the AO332x1 cell `_43998_` (B2 and B3 on one net) both timers take the same worst arc, and the view session adds 3.95 ps. A simulation of the cell put the real effect at +2.8 to +3.0 ps on that rise at SS and -3.9 to -5.2 ps on the fall, so the sign-off is about 2 ps optimistic for setup and a few ps for hold on such paths, and the views are the nearer (run views-t2 in [runs/p1-r1.rst](runs/p1-r1.rst)). 10,859 cells of the portrait have two inputs on one net. A layout whose worst path carries a larger such term would fail the view check; P0's views came within 0.67 ps at SS.
 - The portrait's worst setup path is now flush to prediction (+44.5 ps), 35 ps less than in release 1.3's portrait, since setup repair after the tree changes only the cells of failing paths and no longer sizes up paths that meet.
-- The portrait's flow leaves the scan enable's setup paths untimed in its own layout mode, as the speed grade's does, and times hold between the two clocks there; sign-off times both modes in full.
+- The flow's layout mode of the speed grade and the portrait leaves the scan enable's setup paths into the `reg_clk` flops untimed, since they missed the crossing bound at the functional clocks there; the sign-off's shift mode times the scan enable into every flop and clock gate at its 3 ns budget. The portrait's layout mode also times hold between the two clocks.
 - The pin placer places A0's pins by the netlist, so a change to A0's synthesis would move them; the grade copies A0's pins from A0's floorplan and the sign-off's frozen check holds them. Run g1066-r2 was made while A0's netlist was briefly changed and copied 103 moved pins (placing 56,131 cells against 61,014 with the released pins); the grade of g1066-r3 has A0's released pins, and a rebuild of it from the same inputs is identical byte for byte.
 - P1's change is written by hand on P0's nets; the proofs of the routed netlist against P1's RTL and P1's bench check it. The functional patch that the ECO tool computes copies the synthesized cones and came to about three times the spare gates.
 - A tap from a spare cluster 5 to 15 µm away does not fit under the 75 ps limit on many of P0's nets, which stand at 30 to 64 ps, so P1 split eight of P0's nets behind spare buffers in a second round, and the four BUFx4 of the two clusters next to the register block are now used (22 of 138 BUFx4 in all). A later stepping that touches the register block has no spare buffer within 15 µm of it.
