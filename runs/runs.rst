@@ -15,7 +15,10 @@ GR are taken on global routes after repair, the others on the routed layout
 with extracted parasitics. DRC is the router's own count of violations.
 Cells exclude taps, fill and decap, and the area is standard-cell area.
 Utilization counts cells, taps and macros over the core. Each run that
-decided something has a record of the same name in this folder.
+decided something has a record of the same name in this folder. Run rel16-r1
+rebuilt every layout from a clean checkout of commit 2716d77, with the mended
+loop training, and its rows give the sign-off's figures, with hold in
+functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +232,28 @@ decided something has a record of the same name in this folder.
      - 56,758
      - 7,963.8
      - 54.0%
+   * - rel16-r1
+     - A0 rebuilt from a clean checkout of commit 2716d77 (mended loop training, scan enable timed in shift, changed tree and route steps); sign-off figures
+     - full sign-off with ``--record``, PASS
+     - +47.5
+     - 0
+     - +26.2 / +7.4
+     - 0
+     - 0
+     - 53,091
+     - 7,792.5
+     - 53.2%
+   * - rel16-r1
+     - B0 ECO on the A0 of rel16-r1; sign-off figures
+     - full sign-off with ``--record``, PASS
+     - +47.5
+     - 0
+     - +22.0 / +5.3
+     - n/a
+     - 0
+     - 53,990
+     - 7,858.0
+     - 53.5%
 
 Speed grade 1066
 ----------------
@@ -318,6 +343,17 @@ is a reading of A0's layout, and its figures are the sign-off's.
      - 65,428
      - 8,562.7
      - 57.1%
+   * - rel16-r1
+     - the grade laid out anew from the clean checkout of commit 2716d77, with A0 and B0; sign-off figures
+     - full sign-off with ``--record``, PASS; view check FAIL (views' setup at SS 4.28 ps under the sign-off's)
+     - +27.9
+     - 0
+     - +23.0 / +5.1
+     - 0
+     - 0
+     - 67,607
+     - 8,667.1
+     - 57.6%
 
 C0 stepping
 -----------
@@ -472,4 +508,37 @@ figures are in its record.
      - 0
      - 56,991 (P0, P1)
      - 8,036.3
+     - 54.6%
+   * - rel16-r1
+     - C0 ECO on the B0 of rel16-r1: 56 cells added, 15 removed; sign-off figures
+     - full sign-off with ``--record``, PASS
+     - +46.2
+     - 0
+     - +22.0 / +4.7
+     - n/a
+     - 0
+     - 54,031
+     - 7,861.5
+     - 53.5%
+   * - rel16-r1
+     - the portrait's base P0 laid out anew from the clean checkout of commit 2716d77, change points of a stepping kept on M2 to M5; sign-off figures
+     - full sign-off with ``--record``, PASS
+     - +28.8
+     - 0
+     - +20.2 / +4.9
+     - 0
+     - 0
+     - 56,817
+     - 8,042.3
+     - 54.6%
+   * - rel16-r1
+     - P1 in metal alone on the P0 of rel16-r1: 34 spare gates, 18 spare buffers and a spare flop rewired, 99 nets routed on M2 to M5 with the others held, three rounds; sign-off figures
+     - full sign-off with the frozen table and ``--record``, PASS
+     - +25.6
+     - 0
+     - +20.2 / +4.9
+     - n/a
+     - 0
+     - 56,817
+     - 8,042.3
      - 54.6%
