@@ -144,7 +144,7 @@ Clocks
 
 ``clk`` runs at 937.5 MHz (1,066.67 ps) and enters at the middle of the north edge, where no macro is placed, so that the root buffer stands close to the pin. Its insertion delay is at most 350 ps at all flop and macro clock pins at SS, which matches the fetch and decode blocks. The net from the core's driver to the pin must meet the 60 ps clock transition limit.
 
-The tree of the core balances its sinks against the mean clock arrival at the block's port registers, which the sign-off gives at each corner. The arrival at every flop and macro clock pin lies within the range below. ``make check-clock`` holds it to 350 ps with wires estimated from placement, which gives 109 to 316 ps at SS. The macros are clocked early by design, at least 35 ps ahead of the flops that drive them at FF.
+The tree of the core balances its sinks against the mean clock arrival at the block's port registers, which the sign-off gives at each corner. The arrival at every flop and macro clock pin lies within the range below. ``make check-clock`` holds it to 350 ps with wires estimated from placement, which gives 109.7 to 324.0 ps at SS. The macros are clocked early by design, at least 35 ps ahead of the flops that drive them at FF.
 
 .. list-table::
    :header-rows: 1
@@ -156,20 +156,20 @@ The tree of the core balances its sinks against the mean clock arrival at the bl
      - FF
      - source
    * - ``clk``, mean at port registers
-     - 265 ps
-     - 198 ps
-     - 160 ps
-     - sign-off clocks, release-1.0
+     - 270 ps
+     - 201 ps
+     - 163 ps
+     - sign-off clocks, rel16-r1
    * - ``reg_clk``, mean at port registers
-     - 300 ps
-     - 218 ps
-     - 169 ps
-     - sign-off clocks, release-1.0
+     - 316 ps
+     - 229 ps
+     - 178 ps
+     - sign-off clocks, rel16-r1
    * - ``clk``, all flop and macro pins
-     - 104 to 290 ps
+     - 104.5 to 291.5 ps
      -
      -
-     - ``make check-clock CHECK_SPEF=build/signoff/full/parasitics/SS.spef``, release-1.0
+     - ``make check-clock CHECK_SPEF=build/signoff/full/parasitics/SS.spef``, rel16-r1
 
 ``reg_clk`` runs at 200 MHz and is asynchronous to ``clk``. It enters on the west edge and clocks only the register port flops there. All crossings between the two clocks are inside the block.
 
@@ -222,7 +222,7 @@ The sign-off's power run gives the block's power on the sustained workload of th
      - 74.2
      - 74.2
    * - standard cells (clock 2.8, flops 3.4, logic 2.1)
-     - 8.3
+     - 8.2
      - 8.3
    * - internal
      - 65.6
@@ -267,14 +267,14 @@ The lockup latch is open while ``reg_clk`` is low, so ``scan_in[7]`` is timed ag
 B0 revision
 -----------
 
-B0 is an ECO of the routed A0 that adds 934 buffers (930 for hold and 4 for transition) and changes nothing else: no cell is moved, resized or removed, and the outline, pins, supply grid, clock tree, macros and scan chains are those of A0. The LEF of A0 therefore serves B0 unchanged. The netlist, the SPEF, the Liberty at each corner and the GDS must be taken again for B0, and the SDC views carry B0's constraints (10 ps hold uncertainty and 75 ps transition). The power and the clock arrivals above are the same for both revisions within 0.1%.
+B0 is an ECO of the routed A0 that adds 899 buffers (894 for hold and 5 for transition) and changes nothing else: no cell is moved, resized or removed, and the outline, pins, supply grid, clock tree, macros and scan chains are those of A0. The LEF of A0 therefore serves B0 unchanged. The netlist, the SPEF, the Liberty at each corner and the GDS must be taken again for B0, and the SDC views carry B0's constraints (10 ps hold uncertainty and 75 ps transition). The power and the clock arrivals above are the same for both revisions within 0.1%.
 
 C0 stepping
 -----------
 
 C0 is an ECO of the routed B0 that adds the counter freeze. Software sees FREEZE at register address 0x008 and revision 0x02 in the ID register (0x4250_5502). A write of 1 to FREEZE stops the four event counters in one cycle inside the write's request-to-acknowledge window, the same cycle for all four, so the counters read while it is 1 are consistent with one another. FREEZE may be written at any time, also with traffic running, and ``rst_n`` clears it. On A0 and B0, 0x008 reads zero and ignores writes, so software that runs on every revision reads the revision in ID before it relies on FREEZE. The interface specification (Counter freeze) gives the exact behaviour.
 
-The ECO adds 58 cells (the FREEZE register, 39 logic cells of the patch and 18 buffers for transition) and removes 16 cells of the changed read-data and event logic. No cell of B0 moves or changes size, and the outline, pins, supply grid, macros and clock tree are B0's, but for the FREEZE register as one more sink of the leaf that clocks CTRL. 147 signal nets were routed again, on every layer from M1 to M7. The LEF of A0 serves C0 unchanged. ``make check-views`` holds C0's LEF to A0's in outline, pins and obstructions.
+The ECO adds 56 cells (the FREEZE register, 42 logic cells of the patch and 13 cells of transition repair) and removes 15 cells of the changed read-data and event logic. No cell of B0 moves or changes size, and the outline, pins, supply grid, macros and clock tree are B0's, but for the FREEZE register as one more sink of the leaf that clocks CTRL. 148 signal nets were routed again, on every layer from M1 to M7. The LEF of A0 serves C0 unchanged. ``make check-views`` holds C0's LEF to A0's in outline, pins and obstructions.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +288,7 @@ The ECO adds 58 cells (the FREEZE register, 39 logic cells of the patch and 18 b
      - none, equal to A0's and B0's
    * - GDS, netlist
      - ``bonito_bpu.gds``, ``bonito_bpu.v``
-     - new, 56,800 cells
+     - new, 54,031 cells
    * - Liberty, SPEF
      - ``bonito_bpu_SS.lib``, ``_TT``, ``_FF``; ``bonito_bpu_shift_SS.lib``, ``_shift_FF``; ``bonito_bpu_SS.spef``, ``_TT``, ``_FF``
      - new, from C0's sign-off run
@@ -296,14 +296,14 @@ The ECO adds 58 cells (the FREEZE register, 39 logic cells of the patch and 18 b
      - ``bonito_bpu_func.sdc``, ``bonito_bpu_shift.sdc``
      - B0's constraints, written again from C0's layout
 
-The port budgets, clock arrivals and crossing bound are B0's. The FREEZE register is clocked like the other counter registers, and the insertion at every flop and macro clock pin of C0 lies between 104 and 291 ps at SS by the project's own check on the routed layout (350 ps allowed). The register is stitched into chain 0 behind ``u_registers.flushes[6]``, so chain 0 holds 1,227 flops on C0, and because its scan flop adds one inversion, chain 0 delivers the complement of the bits shifted in. Chains 1 to 7 are those of B0.
+The port budgets, clock arrivals and crossing bound are B0's. The FREEZE register is clocked like the other counter registers, and the insertion at every flop and macro clock pin of C0 lies between 104.7 and 292.0 ps at SS by the project's own check on the routed layout (350 ps allowed). The register is stitched into chain 0 behind ``u_lht0.held_data[6]``, so chain 0 holds 1,227 flops on C0, and because its scan flop adds one inversion, chain 0 delivers the complement of the bits shifted in. Chains 1 to 7 are those of B0.
 
-Power on the sustained workload at TT, from the sign-off's power run of C0 (run c0-r1), is 82.4 mW, as B0's within 0.1%, and the static IR drop is 1.49% on VDD and 1.58% on VSS.
+Power on the sustained workload at TT, from the sign-off's power run of C0 (run rel16-r1), is 82.4 mW, as B0's within 0.1%, and the static IR drop is 1.49% on VDD and 1.58% on VSS.
 
 Speed grade 1066
 ----------------
 
-The speed grade is the same RTL laid out anew for ``clk`` at 1,066.67 MHz (937.5 ps), signed off as ``bonito_bpu_1066`` (run g1066-r3). It has B0's 10 ps hold uncertainty and 75 ps transition limit. The port budgets shrink with the period except for the flight across the core: fetch inputs 378 ps, ``fetch_ready`` and predictions 422 ps, retirement and flush 528 ps, ``rst_n`` 500 ps, register port 2.0 ns, scan 3.0 ns in shift at 100 MHz. The crossings between ``clk`` and ``reg_clk`` are bounded at 0.9 ns, under one ``clk`` period. As in A0, the register handshake needs ``clk`` to run at least twice as fast as ``reg_clk``.
+The speed grade is the same RTL laid out anew for ``clk`` at 1,066.67 MHz (937.5 ps), signed off as ``bonito_bpu_1066`` (run rel16-r1). It has B0's 10 ps hold uncertainty and 75 ps transition limit. The port budgets shrink with the period except for the flight across the core: fetch inputs 378 ps, ``fetch_ready`` and predictions 422 ps, retirement and flush 528 ps, ``rst_n`` 500 ps, register port 2.0 ns, scan 3.0 ns in shift at 100 MHz. The crossings between ``clk`` and ``reg_clk`` are bounded at 0.9 ns, under one ``clk`` period. As in A0, the register handshake needs ``clk`` to run at least twice as fast as ``reg_clk``.
 
 The grade's LEF equals A0's in outline, signal pins, M7 supply pins and obstructions, which ``make check-views`` checks, so the grade takes A0's place without a change to the core's floorplan or grid. Every other view is its own and must be taken from ``build/views/1066``: the netlist, the Liberty and SPEF at each corner, the SDC of each mode (the ``1066`` variant of the constraints) and the GDS. The macros, the clock tree and all the placement differ from A0's.
 
@@ -319,7 +319,7 @@ The grade's LEF equals A0's in outline, signal pins, M7 supply pins and obstruct
      - the same file as A0's
    * - GDS, netlist
      - ``bonito_bpu.gds``, ``bonito_bpu.v``
-     - new layout, 65,428 cells, 12 macros at A0's places
+     - new layout, 67,607 cells, 12 macros at A0's places
    * - Liberty, SPEF
      - ``bonito_bpu_SS.lib``, ``_TT``, ``_FF``; ``bonito_bpu_shift_SS.lib``, ``_shift_FF``; ``bonito_bpu_SS.spef``, ``_TT``, ``_FF``
      - new, at the grade's constraints
@@ -327,7 +327,7 @@ The grade's LEF equals A0's in outline, signal pins, M7 supply pins and obstruct
      - ``bonito_bpu_func.sdc``, ``bonito_bpu_shift.sdc``
      - new, with the grade's clocks, budgets and crossing bound
 
-Power on the sustained workload at TT, from the sign-off's power run of g1066-r3, is an estimate for the same reasons as A0's. The macro powers that the limits state are scaled by the frequency (1.37 mW for each ``fakeregfile_128x64``, 0.91 mW for each other macro, 13.7 mW in all).
+Power on the sustained workload at TT, from the sign-off's power run of rel16-r1, is an estimate for the same reasons as A0's. The macro powers that the limits state are scaled by the frequency (1.37 mW for each ``fakeregfile_128x64``, 0.91 mW for each other macro, 13.7 mW in all).
 
 .. list-table::
    :header-rows: 1
@@ -338,16 +338,16 @@ Power on the sustained workload at TT, from the sign-off's power run of g1066-r3
      - speed grade
    * - total
      - 82.4
-     - 93.8
+     - 93.9
    * - register-file macros
      - 74.2
      - 84.1
    * - standard cells (clock, flops, logic)
-     - 8.3 (2.8, 3.4, 2.1)
-     - 9.6 (3.2, 3.8, 2.7)
+     - 8.2 (2.8, 3.4, 2.1)
+     - 9.8 (3.2, 3.9, 2.7)
    * - leakage
      - 1.6
-     - 1.6
+     - 1.7
 
 The static IR drop at the workload's power is 1.69% on VDD and 1.79% on VSS, worst at the loop macros on the east edge.
 
@@ -361,22 +361,22 @@ The static IR drop at the workload's power is 1.69% on VDD and 1.79% on VSS, wor
      - FF
      - source
    * - ``clk``, mean at port registers
-     - 251 ps
-     - 190 ps
-     - 156 ps
-     - sign-off clocks, g1066-r3
+     - 257 ps
+     - 195 ps
+     - 160 ps
+     - sign-off clocks, rel16-r1
    * - ``reg_clk``, mean at port registers
-     - 295 ps
-     - 214 ps
-     - 167 ps
-     - sign-off clocks, g1066-r3
+     - 294 ps
+     - 213 ps
+     - 166 ps
+     - sign-off clocks, rel16-r1
    * - ``clk``, all flop and macro pins
-     - 110 to 304 ps
+     - 107.8 to 313.8 ps
      -
      -
-     - ``make check-clock`` with the sign-off's SS extraction, g1066-r3
+     - ``make check-clock`` with the sign-off's SS extraction, rel16-r1
 
-The 19 prediction registers and ``u_queue.error_flush`` are clocked about 40 ps after the other flops, to give the flush path time, so the port registers of ``clk`` spread by up to 43 ps at SS around their mean, where A0's spread by 12.5 ps. The prediction outputs carry that in their clock-to-output times, which the Liberty gives.
+The 19 prediction registers and ``u_queue.error_flush`` are clocked about 40 ps after the other flops, to give the flush path time, so the port registers of ``clk`` spread by up to 46 ps at SS around their mean, where A0's spread by 8.4 ps. The prediction outputs carry that in their clock-to-output times, which the Liberty gives.
 
 The scan chains have the lengths of A0's: chains 0 to 6 hold 1,226 flops each and chain 7 holds 1,225, beginning with the 53 ``reg_clk`` flops and the lockup latch. The chains are stitched by location in the grade's own placement, so their order differs from A0's, and chain 7 inverts as in A0.
 
@@ -412,7 +412,7 @@ Run portrait-r3 replaces release 1.3's portrait layout (run portrait-r2). It was
 
 The ``portrait`` variant of the constraints equals B0's in both modes. ``make check-views`` holds the portrait's LEF to its own routed layout (outline, every pin shape and layer, and every metal layer up to M7 blocked over the die), and its timing views to its sign-off run as for the other layouts. In portrait-r3 the worst setup slack of the views at SS came 2.92 ps under the sign-off's (41.60 against 44.52 ps, with 3 ps allowed), and the Liberty was at most 0.53 ps pessimistic and nowhere optimistic. That difference is larger than the 2.2 ps of the other layouts, and it comes from one cell. On the AO332x1 cell ``_43998_``, whose inputs B2 and B3 share one net, the view session's timer takes the rise from B2 4.16 ps slower at SS than the sign-off's timer (2.54 ps at FF), so that ``flush_qid[1]`` falling into ``u_lookup.pred_qid[2]`` becomes the worst path of the views, 2.7 ps under the sign-off's worst. The port reference register adds 0.9 ps (Release 1.4 record, The portrait's view check). The views are pessimistic there: the setup of ``flush_qid`` in the portrait's Liberty is up to 4 ps longer than the sign-off's timing of the layout needs.
 
-The die is 113.616 µm wide and 183.6 µm high, and the core starts 2.16 µm inside each edge. Pins are given from the lower left corner of the die, along the edge.
+The die is 113.616 µm wide and 183.6 µm high, and the core starts 2.16 µm inside each edge. Pins are given from the lower left corner of the die, along the edge, as P0 of run rel16-r1 places them. Portrait-r3 had the south pins at 36.0 to 38.8 µm and the west pins at 51.4 to 58.9 µm.
 
 .. list-table::
    :header-rows: 1
@@ -437,11 +437,11 @@ The die is 113.616 µm wide and 183.6 µm high, and the core starts 2.16 µm ins
    * - south
      - ``retire_*``, ``flush_*``
      - M5
-     - 36.0 to 38.8 µm
+     - 53.7 to 56.5 µm
    * - west
      - ``reg_*``
      - M4
-     - 51.4 to 58.9 µm
+     - 50.8 to 58.3 µm
    * - east
      - ``scan_*``
      - M4
@@ -509,7 +509,7 @@ The scan chains are stitched by location in the portrait's own placement. Each o
 Portrait base P0 and stepping P1
 --------------------------------
 
-The portrait's base P0 (``bonito_bpu_portrait``, run p0-r1) replaces portrait-r3 as the portrait's layout. It has C0's function, pins, outline, supply straps, macro places and constraints, and carries 69 clusters of spare cells for metal steppings. Its LEF is portrait-r3's byte for byte, so the slot in the core's floorplan stays as it is, and its other views are taken from the new layout. Its first stepping P1 (``bonito_bpu_portrait_p1``, run p1-r1) changes metal and vias on M2 to M5 alone, so integration sees nothing new at the pins, and the hand-off of P1 is a new set of masks for those layers on P0's base.
+The portrait's base P0 (``bonito_bpu_portrait``, run rel16-r1) replaces portrait-r3 as the portrait's layout. It has C0's function, pins, outline, supply straps, macro places and constraints, and carries 69 clusters of spare cells for metal steppings. Its LEF is new. The outline and the pins of the north and east edges are where portrait-r3 had them, but the retirement and flush pins on the south edge and the register pins on the west edge have moved (pin table above), so the core's floorplan must take the new LEF, and the other views are taken from the new layout as well. Its first stepping P1 (``bonito_bpu_portrait_p1``, run rel16-r1) changes metal and vias on M2 to M5 alone, so integration sees nothing new at the pins, and the hand-off of P1 is a new set of masks for those layers on P0's base.
 
 .. list-table::
    :header-rows: 1
@@ -522,7 +522,7 @@ The portrait's base P0 (``bonito_bpu_portrait``, run p0-r1) replaces portrait-r3
      - C0: revision 0x02, FREEZE at 0x008; 0x009 reads zero
      - revision 0x03, FREEZE at 0x008, OVERRIDE at 0x009 (reset 1, early loop override on); software that wants the rule of the earlier revisions writes 0 to OVERRIDE after every ``rst_n``
    * - pins, outline, LEF
-     - portrait-r3's, byte for byte
+     - new: south and west pins moved against portrait-r3's
      - P0's, byte for byte
    * - masks against P0
      - new base
@@ -531,25 +531,25 @@ The portrait's base P0 (``bonito_bpu_portrait``, run p0-r1) replaces portrait-r3
      - ``portrait``: Liberty, netlist, SDC, SPEF and GDS of the new layout
      - ``p1``: Liberty, netlist, SDC, SPEF and GDS of its own, LEF P0's
    * - view check, worst setup at SS against the sign-off
-     - 44.31 against 44.98 ps
-     - 44.25 against 43.82 ps
+     - 26.22 against 28.79 ps
+     - 26.18 against 25.55 ps
    * - power at TT on the workload
-     - 82.48 mW
-     - 82.46 mW
+     - 82.55 mW
+     - 82.68 mW
    * - insertion at every flop and macro clock pin, SS
-     - 112.9 to 334.3 ps with placement wires
+     - 118.7 to 320.7 ps with placement wires
      - the same
    * - mean arrival at the port registers, ``clk`` / ``reg_clk``
-     - 280.4 / 313.2 ps at SS, 212.4 / 227.4 ps at TT, 173.9 / 177.0 ps at FF
+     - 268.5 / 314.3 ps at SS, 201.7 / 227.9 ps at TT, 163.9 / 177.1 ps at FF
      - the same within 0.1 ps
    * - port registers of ``clk`` within their mean at SS
-     - 12.0 ps
-     - 11.9 ps
+     - 8.0 ps
+     - 8.0 ps
    * - static IR drop, VDD / VSS
      - 1.49% / 1.58%
      - 1.49% / 1.58%
    * - scan
-     - eight chains of 1,235 flops (1,232 on chain 7, behind its 53 ``reg_clk`` flops and lockup latch), 4 to 12 spare flops on each; chains 0 to 6 invert
+     - eight chains of 1,235 flops (1,232 on chain 7, behind its 53 ``reg_clk`` flops and lockup latch), 2 to 12 spare flops on each; chains 0 to 6 invert
      - P0's chains; OVERRIDE is one of the spare flops and keeps its place in its chain
 
-The mean arrivals at the port registers of ``clk`` are 5 ps later at SS than portrait-r3's, since the spare flops hang on the tree, so the core's tree must balance the block against these figures. Test patterns must be generated for P0's chains, whose lengths and order differ from portrait-r3's. A P1 part differs from a P0 part in metal alone. The chain tests of P0 serve P1, since the chains are the same, but capture patterns must be generated for P1's logic: the flop that holds OVERRIDE captures the new register's next state in P1 and 0 in P0.
+The mean arrival at the port registers of ``clk`` at SS is earlier than portrait-r3's (268.5 against 275 ps), so the core's tree must balance the block against these figures. Test patterns must be generated for P0's chains, whose lengths and order differ from portrait-r3's. A P1 part differs from a P0 part in metal alone. The chain tests of P0 serve P1, since the chains are the same, but capture patterns must be generated for P1's logic: the flop that holds OVERRIDE captures the new register's next state in P1 and 0 in P0.

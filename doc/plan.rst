@@ -868,7 +868,7 @@ The rule that every cell serves the function governs the RTL and its synthesized
    * - count
      - 84 tiles, 69 clusters (14 of them moved by 1.7 to 6.9 µm), 1,035 cells
    * - area
-     - 108.7 µm², 1.38% of P0's routed cell area and 0.55 point of the core
+     - 108.7 µm², 1.35% of P0's routed cell area and 0.55 point of the core
    * - reach
      - a tile's half diagonal, 10.8 µm, for cells in the open rows. The channels between facing pattern macros run 33.6 µm deep under the north edge and take no cluster, so cells there are held to that depth.
    * - flops

@@ -4,37 +4,37 @@ Bonito-BPU is the local-history and loop direction predictor of one performance 
 
 <img src="doc/images/routed.png" width="480" alt="routed layout of A0">
 
-The routed A0 of release 1.0: signal wiring in pale grey, the twelve register-file macros in brown, the VDD and VSS straps on M5 to M7 in red and blue, the `clk` trunk from the mid-north pin in green and the edge pins in black (`make routed-picture`).
+The routed A0 of run rel16-r1: signal wiring in pale grey, the twelve register-file macros in brown, the VDD and VSS straps on M5 to M7 in red and blue, the `clk` trunk from the mid-north pin in green and the edge pins in black (`make routed-picture`).
 
 ## Status
 
-Release 1.5 is signed off. From a clean checkout of commit 3b87d9d, with the locked limits compared, `make signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS for `bonito_bpu-a0`, `bonito_bpu-b0`, the speed grade `bonito_bpu_1066`, the C0 stepping `bonito_bpu_c0`, the portrait's base P0 `bonito_bpu_portrait` and its metal stepping P1 `bonito_bpu_portrait_p1` at the release bars, and the project's own checks (the spare check and the lead check among them), the view check, the equivalence of the six routed netlists and P1's mask list passed ([runs/release-1.5.rst](runs/release-1.5.rst)). A0, B0, the grade and C0 are byte for byte release 1.4's layouts. P0 is the layout of run p0-r1, the portrait with 69 spare clusters, which replaces release 1.4's portrait (run portrait-r3), and P1 that of run p1-r1. Their figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the release run reproduced every one of them. Every figure in the A0 and B0 tables below comes from release 1.4's run and equals release 1.0's, unless its source says otherwise.
+The six layouts were made anew for the mended loop training rule and for the scan enable's timing in shift, and each is signed off. A clean checkout of commit 2716d77, beside the locked limits, ran `make signoff SIGNOFF_FLAGS=--record THREADS=8` (run rel16-r1, [runs/rel16-r1.rst](runs/rel16-r1.rst)). It ended in SIGNOFF PASS for `bonito_bpu-a0`, `bonito_bpu-b0`, the speed grade `bonito_bpu_1066`, the C0 stepping `bonito_bpu_c0`, the portrait's base P0 `bonito_bpu_portrait` and its metal stepping P1 `bonito_bpu_portrait_p1`, whose figures are recorded in [runs/signoff.csv](runs/signoff.csv) (commit 2b3c7a0), and the project's own checks passed with every bad input failing. The view check then failed on the speed grade, whose views time its worst setup at SS 4.28 ps under the sign-off (3 ps allowed), and the command stopped there. The view checks of the other five layouts, the two-step proofs of the six routed netlists and P1's mask list, run after it in the same folder with `make -k`, passed. On the same layouts, `signoff run --release` at commit 2b3c7a0 gave SIGNOFF PASS for the six with every recorded figure reproduced (run rel16-r2 in the same record). The grade's view miss stands in `signoff/pending`, so this is no release, and the layouts have not been made again in one release command. The mended RTL moved the pins, so every LEF differs from release 1.5's (open items below). Release 1.5's layouts are superseded: their loop training learned a loop with a taken body backwards and held a loop row for good for a branch that is no loop, and their sign-off timed the scan enable in no mode. Every figure in the tables below comes from run rel16-r1 unless its source says otherwise.
 
 | target (specification) | measured on A0 | source |
 |---|---|---|
-| core clock 937.5 MHz, setup at SS with 5% OCV and 32 ps uncertainty | +84.5 ps worst setup slack, func at SS | sign-off slack |
-| hold at SS and FF, 5 ps uncertainty | +15.7 ps at SS, +5.2 ps at FF (func and shift) | sign-off slack |
-| register clock 200 MHz, scan shift 100 MHz | met: reg_clk paths and shift setup +4.56 ns | sign-off slack |
-| signal transition at most 100 ps, clock 60 ps | no violation, worst signal pin 76.2 ps; clock pins at most 31 ps at TT | sign-off electrical and clocks |
-| insertion at most 350 ps at every flop and macro clock pin | 108.6 to 315.6 ps at SS with wires estimated from placement (103.8 to 289.5 ps with the sign-off's extraction), skew at the port registers 12.5 ps | `make check-clock`, sign-off clocks |
-| macro clock pins at least 35 ps ahead at FF (R9) | 45.4 ps least (`u_queue_loop`), and the same on B0 and C0 | `make check-macro-lead` (the final stage also prints it) |
+| core clock 937.5 MHz, setup at SS with 5% OCV and 32 ps uncertainty | +47.5 ps worst setup slack, func at SS | sign-off slack |
+| hold at SS and FF, 5 ps uncertainty | +25.9 ps at SS, +7.4 ps at FF (func and shift) | sign-off slack |
+| register clock 200 MHz, scan shift 100 MHz | met: reg_clk paths and shift setup +4.62 ns | sign-off slack |
+| signal transition at most 100 ps, clock 60 ps | no violation, worst signal pin 76.7 ps; clock pins at most 31.4 ps at TT | sign-off electrical and clocks |
+| insertion at most 350 ps at every flop and macro clock pin | 109.7 to 324.0 ps at SS with wires estimated from placement (104.5 to 291.5 ps with the sign-off's extraction), skew at the port registers 8.4 ps | `make check-clock`, sign-off clocks |
+| macro clock pins at least 35 ps ahead at FF (R9) | 42.0 ps least (`u_queue_loop`), and the same on B0 and C0 | `make check-macro-lead` (the final stage also prints it) |
 | port budgets (fetch 430, predictions 480, retire and flush 580, register 2.0 ns) | held | sign-off sdc and clocks |
 | outline about 1.6:1, frozen at 20,920 µm² | die 182.74 x 114.48 um (20,920 um2), 1.596:1 | sign-off goals, `make check-targets` |
-| utilization 53% (cells and macros over core) | 53.7% of the 19,654 um2 core | `make check-targets` |
+| utilization 53% (cells and macros over core) | 53.2% of the 19,654 um2 core | `make check-targets` |
 | layers M1 to M7 | signals M2 to M7, supply pins on M7 | sign-off routing |
-| SLVT at most 25% of cells | 6.3% | `make check-targets` |
+| SLVT at most 25% of cells | 5.5% | `make check-targets` |
 | static IR drop at most 3% per rail | 1.49% VDD, 1.58% VSS | sign-off ir (macro powers from the limits, typical-only views: an estimate) |
-| hold buffers under 8% of cell area | 2.82% (2,914 cells) | `make check-targets` |
-| B0 headroom well under 4% of instances (R9) | 825 items, 1.48% | `make check-targets` |
-| about 50,000 standard cells, counted at placement | 52,320 placed, 55,824 routed with the tree, repair and hold cells (40,172 synthesized); queue depth 38, chosen at 48,559 placed cells on an earlier RTL | `make cell-counts`; plan, Cells; [runs/depth.rst](runs/depth.rst) |
+| hold buffers under 8% of cell area | 2.32% (2,460 cells) | `make check-targets` |
+| B0 headroom well under 4% of instances (R9) | 859 items, 1.62% | `make check-targets` |
+| about 50,000 standard cells, counted at placement | 49,463 placed, 53,091 routed with the tree, repair and hold cells (40,276 synthesized); queue depth 38, chosen at 48,559 placed cells on an earlier RTL | `make cell-counts`; plan, Cells; [runs/depth.rst](runs/depth.rst) |
 | one lookup per cycle sustained | 1.0 lookups per cycle | bench `test=workload` |
 | directions within six cycles | 5 cycles | bench `test=workload` |
-| testbench, coverage and mutants | 12 runs pass, 100% of lines and 99.5% of branches, 30 of 30 mutants and 19 of 20 control mutants caught | sign-off bench, coverage, mutants |
+| testbench, coverage and mutants | 16 of 16 bench items pass (12 runs), 100% of lines and 99.0% of branches (203 of 205), 30 of 30 mutants and 19 of 20 control mutants caught | sign-off bench, coverage, mutants |
 | equivalent to the RTL | proved against the synthesized netlist by the sign-off; 6 of 31,062 RTL compare points (`u_queue.occupancy[5:0]`) rest on random cycles there, and the project's equivalence job proves the routed netlist in full | sign-off equiv and rtl, `make equiv-final` |
 | DRC and LVS | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean | sign-off drc and lvs |
-| power (no target; for the core's grid) | 82.4 mW at TT on the workload: 74.2 mW macros (an estimate on typical-only views and the limits' macro powers), 8.3 mW standard cells; leakage 1.6 mW | sign-off power |
+| power (no target; for the core's grid) | 82.4 mW at TT on the workload: 74.2 mW macros (an estimate on typical-only views and the limits' macro powers), 8.2 mW standard cells; leakage 1.6 mW | sign-off power |
 
-The block is flat, so its flat timing is the sign-off command's own. The register-file macros have typical-only Liberty, so every path, power and drop figure that runs through them is an estimate. ASAP7 has no antenna rules. The kit's DRC deck was run by the sign-off command on a sample of 46 of the 228 windows of the die.
+The figures in the A0 and B0 tables are those of run rel16-r1, the clean-checkout run of commit 2716d77 recorded with `--record`, which laid A0 out anew from the mended RTL and made B0 on it. The block is flat, so its flat timing is the sign-off command's own. The register-file macros have typical-only Liberty, so every path, power and drop figure that runs through them is an estimate. ASAP7 has no antenna rules. The kit's DRC deck was run by the sign-off command on a sample of 46 of the 228 windows of the die.
 
 The six occupancy bits are the STATUS register's count of the 38 allocation bits. The RTL adds them one at a time and synthesis builds a tree of adders, so the sign-off's proof finds no common inner points and leaves them to random cycles. The synthesis option that leaves out the rewrites hardest to prove gave the same six points, so the cause is the form of the count in the design, which is left as it is (H1 in the design review; the trial is described in tools/README.rst).
 
@@ -44,15 +44,15 @@ The B0 stepping tightens hold uncertainty to 10 ps and signal transition to 75 p
 
 | target (late change) | measured on B0 | source |
 |---|---|---|
-| hold at SS and FF with 10 ps uncertainty | +15.9 ps at SS, +5.1 ps at FF | sign-off slack |
-| setup still closed | +85.1 ps at SS | sign-off slack |
-| transition at most 75 ps | 67.7 ps worst | sign-off electrical |
-| at most 4% of instances added or resized, 2% moved | 934 buffers added (1.67%), none resized or moved | sign-off goals and frozen |
+| hold at SS and FF with 10 ps uncertainty | +20.9 ps at SS, +5.3 ps at FF | sign-off slack |
+| setup still closed | +47.5 ps at SS | sign-off slack |
+| transition at most 75 ps | 70.8 ps worst | sign-off electrical |
+| at most 4% of instances added or resized, 2% moved | 899 buffers added (1.69%), none resized or moved | sign-off goals and frozen |
 | clock tree, macros and placement frozen | ports, logic, tree, placement, pins and outline unchanged | sign-off frozen |
 | equivalent to the unchanged RTL | as A0: proved against the synthesized netlist; the same 6 RTL compare points rest on random cycles in the sign-off and are proved by `make equiv-final` | sign-off equiv and rtl |
 | power | 82.4 mW at TT, as A0 within 0.1% | sign-off power |
 
-The B0 limits reach the timing checks through the constraints' b0 variant (`BPU_VARIANT`). The locked limits bind the A0 figures, and a clock entry after a locked one does not bind, so the sign-off's own check of the constraints holds them to 5 ps and 100 ps. Most of the 934 buffers are hold margin: A0 already met both B0 limits but for three nets just over 75 ps.
+The B0 limits reach the timing checks through the constraints' b0 variant (`BPU_VARIANT`). The locked limits bind the A0 figures, and a clock entry after a locked one does not bind, so the sign-off's own check of the constraints holds them to 5 ps and 100 ps. Most of the 899 buffers are hold margin: A0 already met both B0 limits but for three pins over 75 ps.
 
 ### C0
 
@@ -60,19 +60,19 @@ The C0 stepping adds the counter freeze, FREEZE at 0x008, and revision 0x02. It 
 
 | target (C0 stepping) | measured on C0 | source |
 |---|---|---|
-| setup at SS with 32 ps uncertainty, hold at SS and FF with 10 ps | +85.0 ps setup at SS; hold +15.7 ps at SS, +5.1 ps at FF (func and shift) | sign-off slack |
-| transition at most 75 ps, clock 60 ps | no violation, worst signal pin 69.6 ps (a patch cell) | sign-off electrical and clocks |
-| at most 0.5% of B0's 56,758 instances added, removed or resized, none moved | 58 added, 16 removed, 0 resized, 0 moved (0.13%); 147 nets routed again, on M1 to M7 | sign-off goals and frozen, `build/c0/wire_changes.rpt` |
-| ports, pins, pin order, outline and clock tree unchanged but for the new sink | unchanged; the 16 removed cells and the FREEZE register are listed under `except` with their reasons | sign-off frozen |
-| insertion at most 350 ps at every flop and macro clock pin, new flop included | 103.9 to 290.9 ps at SS on the routed layout | `make checks-c0` (check-clock) |
-| SLVT at most 25%, hold buffers under 8% of cell area | 6.2%, 3.65% | `make checks-c0` (check-targets) |
+| setup at SS with 32 ps uncertainty, hold at SS and FF with 10 ps | +46.2 ps setup at SS; hold +20.9 ps at SS, +4.7 ps at FF (func and shift) | sign-off slack |
+| transition at most 75 ps, clock 60 ps | no violation, worst signal pin 73.7 ps (the D pin of `u_registers.event_lookup_q`, driven by a patch cell) | sign-off electrical and clocks |
+| at most 0.5% of B0's 53,990 instances added, removed or resized, none moved | 56 added, 15 removed, 0 resized, 0 moved (0.13%); 148 nets routed again, on M1 to M7 | sign-off goals and frozen, `build/c0/wire_changes.rpt` |
+| ports, pins, pin order, outline and clock tree unchanged but for the new sink | unchanged; the 15 removed cells and the FREEZE register are listed under `except` with their reasons | sign-off frozen |
+| insertion at most 350 ps at every flop and macro clock pin, new flop included | 104.7 to 292.0 ps at SS on the routed layout | `make checks-c0` (check-clock) |
+| SLVT at most 25%, hold buffers under 8% of cell area | 5.4%, 3.13% | `make checks-c0` (check-targets) |
 | scan shift through all eight chains with C0's lengths | 8 of 8; chain 0 holds 1,227 flops and now inverts | `make checks-c0` (check-scan) |
 | IR drop at most 3% | 1.49% VDD, 1.58% VSS | sign-off ir |
-| patched bench with the freeze run, coverage and mutants | 12 runs pass (the freeze run follows the registers run, since the sign-off allows twelve runs); 100% of lines, 99.5% of branches; 30 of 30 mutants and 19 of 20 control mutants caught | sign-off bench, coverage, mutants |
+| patched bench with the freeze run, coverage and mutants | 16 of 16 bench items pass in 12 runs (the freeze run follows the registers run, since the sign-off allows twelve runs); 100% of lines, 99.0% of branches (208 of 210); 30 of 30 mutants and 19 of 20 control mutants caught | sign-off bench, coverage, mutants |
 | routed netlist equal to the patched RTL | proved by the sign-off against the synthesized C0 netlist (6 RTL compare points on random cycles, as A0); the project's job proves it in two steps, because the equivalence tool asked directly ended without an answer | sign-off equiv and rtl, `make equiv-final` |
 | power (no target) | 82.4 mW at TT on the workload, as B0 | sign-off power |
 
-The figures are those of run c0-r1 ([runs/c0-r1.rst](runs/c0-r1.rst)), reproduced by the release-1.2 run at commit b78ffc8. A copy of the RTL in which one counter freezes a cycle late fails the freeze run (`make check-c0-freeze-case`), the patch script fails with an endpoint left unpatched (`make check-c0-patch-case`), and the ECO stops on a patch over its budget (`make check-c0-case`).
+The figures are those of run rel16-r1, the clean-checkout run of commit 2716d77 recorded with `--record`, which made C0 anew on the relaid B0. Run c0-r1 ([runs/c0-r1.rst](runs/c0-r1.rst)) records the first C0. A copy of the RTL in which one counter freezes a cycle late fails the freeze run (`make check-c0-freeze-case`), the patch script fails with an endpoint left unpatched (`make check-c0-patch-case`), and the ECO stops on a patch over its budget (`make check-c0-case`).
 
 ### Speed grade 1066
 
@@ -80,109 +80,113 @@ The speed grade is the frozen RTL synthesized and laid out anew for `clk` at 1,0
 
 | target (grade's limits) | measured on the speed grade | source |
 |---|---|---|
-| core clock 1,066.67 MHz, setup at SS with 5% OCV and 32 ps uncertainty | +31.4 ps worst setup slack, func at SS (flush to `u_queue.error_flush`) | sign-off slack |
-| hold at SS and FF, 10 ps uncertainty | +24.2 ps at SS in func and +7.0 ps in shift, +3.0 ps at FF in both | sign-off slack |
-| register clock 200 MHz, scan shift 100 MHz | met: shift setup +4.55 ns | sign-off slack |
-| signal transition at most 75 ps, clock 60 ps | no violation, worst pin 52.6 ps (the clock buffer of a pattern macro); clock pins at most 34.6 ps at TT | sign-off electrical and clocks |
-| port budgets (fetch 378, outputs 422, retire and flush 528, `rst_n` 500 ps, register 2.0 ns), crossings at most 0.9 ns | held; port registers of `clk` within 43.0 ps of their mean against 46.9 ps | sign-off sdc and clocks |
+| core clock 1,066.67 MHz, setup at SS with 5% OCV and 32 ps uncertainty | +27.9 ps worst setup slack, func at SS (flush to `u_lookup.pred_qid[2]`) | sign-off slack |
+| hold at SS and FF, 10 ps uncertainty | +23.0 ps at SS and +5.1 ps at FF, in func and shift alike | sign-off slack |
+| register clock 200 MHz, scan shift 100 MHz | met: shift setup +4.50 ns | sign-off slack |
+| signal transition at most 75 ps, clock 60 ps | no violation, worst pin 57.85 ps (the clock buffer of a loop macro); clock pins at most 31.0 ps at TT | sign-off electrical and clocks |
+| port budgets (fetch 378, outputs 422, retire and flush 528, `rst_n` 500 ps, register 2.0 ns), crossings at most 0.9 ns | held; port registers of `clk` within 45.9 ps of their mean against 46.9 ps | sign-off sdc and clocks |
 | A0's outline, pins, pin order and M7 supply pins | unchanged against A0's routed layout; LEF equal to A0's | sign-off frozen, `make check-views` |
-| die at most 20,920 µm² | 20,920 µm²; utilization 57.1% of the core (reported) | sign-off goals, `make check-targets` |
-| insertion at most 350 ps at every flop and macro clock pin | 110.3 to 304.4 ps at SS with the sign-off's extraction (112.8 to 336.9 ps with placement wires) | `make check-clock` |
-| macro clock pins at least 35 ps ahead at FF | 43.7 ps least (`u_loop1`) | `make check-macro-lead` (checks-1066) |
-| SLVT at most 25% of cells | 6.4% | `make check-targets` |
-| hold buffers under 8% of cell area | 3.04% (3,359 cells) | `make check-targets` |
+| die at most 20,920 µm² | 20,920 µm²; utilization 57.6% of the core (reported) | sign-off goals, `make check-targets` |
+| insertion at most 350 ps at every flop and macro clock pin | 107.8 to 313.8 ps at SS with the sign-off's extraction (113.9 to 326.4 ps with placement wires) | `make check-clock` |
+| macro clock pins at least 35 ps ahead at FF | 44.7 ps least (`u_loop3`) | `make check-macro-lead` (checks-1066) |
+| SLVT at most 25% of cells | 10.1% | `make check-targets` |
+| hold buffers under 8% of cell area | 3.40% (3,733 cells) | `make check-targets` |
 | static IR drop at most 3% per rail, macro powers scaled by frequency | 1.69% VDD, 1.79% VSS (an estimate, as for A0) | sign-off ir |
-| one lookup per cycle, directions within six cycles, testbench of release 1.0 | 1.0 lookups per cycle, 5 cycles; 12 runs pass | bench |
+| one lookup per cycle, directions within six cycles, A0's testbench | 1.0 lookups per cycle, 5 cycles; 16 of 16 bench items pass (12 runs) | bench |
 | equivalent to the RTL | proved against its own synthesized netlist by the sign-off, with the same 6 RTL compare points on random cycles as A0; the routed netlist proved in full by the project's equivalence job | sign-off equiv and rtl, `make equiv-final` |
 | DRC and LVS | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean | sign-off drc and lvs |
-| power (no target) | 93.8 mW at TT on the workload: 84.1 mW macros (estimate), 9.6 mW standard cells | sign-off power |
+| power (no target) | 93.9 mW at TT on the workload: 84.1 mW macros (estimate), 9.8 mW standard cells | sign-off power |
 
-The figures are those of run g1066-r3 ([runs/g1066-r3.rst](runs/g1066-r3.rst)), reproduced by the release-1.1 run at commit 26ad494; the reading of A0's layout at the grade is run g1066-r0. The routed grade is drawn in [doc/images/routed_1066.png](doc/images/routed_1066.png) (`make routed-picture-1066`). The grade has 65,428 cells (40,290 synthesized), more than A0's 55,824, because setup repair works against 129 ps less period. The late prediction registers use 43.0 ps of the 46.9 ps that the port registers may spread, so that lever is nearly spent.
+The figures are those of run rel16-r1, the clean-checkout run of commit 2716d77 recorded with `--record`, which laid the grade out anew from the mended RTL. Run g1066-r3 ([runs/g1066-r3.rst](runs/g1066-r3.rst)) records how the grade was first closed, and the reading of A0's layout at the grade is run g1066-r0. The routed grade is drawn in [doc/images/routed_1066.png](doc/images/routed_1066.png) (`make routed-picture-1066`). The grade has 67,607 cells (40,557 synthesized), more than A0's 53,091, because setup repair works against 129 ps less period. The late prediction registers use 45.9 ps of the 46.9 ps that the port registers may spread, so that lever is nearly spent.
 
 ### Portrait derivative
 
 <img src="doc/images/routed_portrait.png" width="240" alt="routed layout of the portrait's base P0">
 
-The portrait derivative is C0's function, synthesized from the patched RTL that C0's sign-off uses, laid out anew in a 113.616 x 183.6 µm die at B0's limits (plan, Portrait derivative). Its base P0 carries 69 clusters of spare cells (1,035 cells, 108.7 µm², magenta above) for metal-only steppings (plan, Spare cells). Its figures are those of run p0-r1 ([runs/p0-r1.rst](runs/p0-r1.rst)), laid out and signed off at the commit that adds that record, and it is drawn above (`make routed-picture-portrait`). It replaces release 1.4's portrait layout (run portrait-r3, without spares), which stays buildable from commit 036354a.
+The portrait derivative is C0's function, synthesized from the patched RTL that C0's sign-off uses, laid out anew in a 113.616 x 183.6 µm die at B0's limits (plan, Portrait derivative). Its base P0 carries 69 clusters of spare cells (1,035 cells, 108.7 µm², magenta above) for metal-only steppings (plan, Spare cells). Its figures are those of run rel16-r1, the clean-checkout run of commit 2716d77 recorded with `--record`, which laid P0 out anew from the mended RTL. Run p0-r1 ([runs/p0-r1.rst](runs/p0-r1.rst)) records the first P0, which is drawn above (`make routed-picture-portrait`). It replaces release 1.4's portrait layout (run portrait-r3, without spares), which stays buildable from commit 036354a.
 
 | target (portrait's limits) | measured on P0 | source |
 |---|---|---|
-| core clock 937.5 MHz, setup at SS with 5% OCV and 32 ps uncertainty | +45.0 ps worst setup slack, func at SS (`flush_qid[1]` to `u_lookup.pred_loop[0]`) | sign-off slack |
-| hold at SS and FF, 10 ps uncertainty, both modes | +18.6 ps at SS and +4.1 ps at FF in func, +14.1 and +4.1 ps in shift | sign-off slack |
-| signal transition at most 75 ps, clock 60 ps | no violation, worst signal pin 67.8 ps at SS; clock pins at most 33.1 ps at TT | sign-off electrical and clocks |
-| port budgets (fetch 430, predictions 480, retire and flush 580, register 2.0 ns), crossings at most 1.0 ns | held; port registers of `clk` within 12.0 ps of their mean | sign-off sdc and clocks |
+| core clock 937.5 MHz, setup at SS with 5% OCV and 32 ps uncertainty | +28.8 ps worst setup slack, func at SS (`flush_qid[2]` to `u_lookup.pred_qid[2]`) | sign-off slack |
+| hold at SS and FF, 10 ps uncertainty, both modes | +20.2 ps at SS and +4.9 ps at FF in func, +17.4 and +4.9 ps in shift | sign-off slack |
+| signal transition at most 75 ps, clock 60 ps | no violation, worst signal pin 71.3 ps at SS; clock pins at most 31.1 ps at TT | sign-off electrical and clocks |
+| port budgets (fetch 430, predictions 480, retire and flush 580, register 2.0 ns), crossings at most 1.0 ns | held; port registers of `clk` within 8.0 ps of their mean | sign-off sdc and clocks |
 | die at most 20,920 µm², height over width 1.55 to 1.65 | 20,860 µm², 1.616 | sign-off goals, `make checks-portrait` |
 | utilization 53% (the project's window 50 to 56%), spares counted, on the largest core that the grid allows under the cap | 54.6% of the 19,595 µm² core (0.55 point of it spares), which is the largest the grid allows; over the 53% goal (open item below) | `make checks-portrait` (utilization and core) |
-| spare cells about 1.5% of the cell area on a grid of about 15 µm, each cell within about 15 µm of a cluster | 108.7 µm² (1.38%), 69 clusters on 7 x 12 tiles of 15.6 x 14.9 µm; 10.8 µm at most in the open rows, 30.6 µm in the pin channels (open item below) | `make check-spares` |
+| spare cells about 1.5% of the cell area on a grid of about 15 µm, each cell within about 15 µm of a cluster | 108.7 µm² (1.35%), 69 clusters on 7 x 12 tiles of 15.6 x 14.9 µm; 10.8 µm at most in the open rows, 30.6 µm in the pin channels (open item below) | `make check-spares` |
 | pins on the specification's edges in A0's order, `clk` at mid north edge, supply pins on M7 | 200 signal pins on their edges, `clk` 1.0 µm from mid edge, M7 supply straps along the height | `make checks-portrait` (floorplan), sign-off routing |
 | macros as planned, the history pair at least 37.6 µm under the core top | all twelve placed, oriented and channelled as planned; the history pair 37.632 µm under the top | `make checks-portrait` (floorplan) |
-| insertion at most 350 ps at every flop and macro clock pin, spare flops included | 112.9 to 334.3 ps at SS with placement wires | `make check-clock` |
-| macro clock pins at least 35 ps ahead at FF | 50.8 ps least (`u_queue_index`), all twelve macros found | `make check-macro-lead` |
-| SLVT at most 25% of cells, hold buffers under 8% of cell area | 4.2%, 4.38% (4,680 cells) | `make checks-portrait` |
+| insertion at most 350 ps at every flop and macro clock pin, spare flops included | 118.7 to 320.7 ps at SS with placement wires | `make check-clock` |
+| macro clock pins at least 35 ps ahead at FF | 44.1 ps least (`u_lht0`), all twelve macros found | `make check-macro-lead` |
+| SLVT at most 25% of cells, hold buffers under 8% of cell area | 4.8%, 4.16% (4,436 cells) | `make checks-portrait` |
 | static IR drop at most 3% per rail | 1.49% VDD, 1.58% VSS (an estimate, as for A0) | sign-off ir |
-| eight scan chains, `reg_clk` flops behind chain 7's lockup latch, spare flops on the chains | 8 chains of 1,235 flops (1,232 on chain 7) with 4 to 12 spare flops each, chains 0 to 6 inverting, shifted through in simulation | `make checks-portrait` (check-scan, check-spares) |
-| C0's patched bench with the freeze run, coverage and mutants | 12 runs pass, 1.0 lookups per cycle, 5 cycles; 100% of lines, 99.5% of branches; 30 of 30 mutants and 19 of 20 control mutants caught | sign-off bench, coverage, mutants |
-| routed netlist equal to the patched RTL, unused spares in it | proved by the sign-off against C0's synthesized netlist (6 RTL compare points on random cycles, as A0); the project's job proves it in two steps, three runs with one answer | sign-off equiv and rtl, `make equiv-portrait` |
+| eight scan chains, `reg_clk` flops behind chain 7's lockup latch, spare flops on the chains | 8 chains of 1,235 flops (1,232 on chain 7) with 2 to 12 spare flops each, chains 0 to 6 inverting, shifted through in simulation | `make checks-portrait` (check-scan, check-spares) |
+| C0's patched bench with the freeze run, coverage and mutants | 16 of 16 bench items pass in 12 runs, 1.0 lookups per cycle, 5 cycles; 100% of lines, 99.0% of branches (208 of 210); 30 of 30 mutants and 19 of 20 control mutants caught | sign-off bench, coverage, mutants |
+| routed netlist equal to the patched RTL, unused spares in it | proved by the sign-off against C0's synthesized netlist (6 RTL compare points on random cycles, as A0); the project's job proves it in two steps (`make equiv-final` in run rel16-r1) | sign-off equiv and rtl, `make equiv-final` |
 | DRC and LVS | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean | sign-off drc and lvs |
 | power (no target) | 82.5 mW at TT on the workload | sign-off power |
 
-P0 has 56,991 cells with its spares, against 55,504 in release 1.4's portrait. The area that each stage added against release 1.4's portrait, the congestion read at global route and the worst paths by class are in the run record. Why release 1.3's portrait was larger is accounted for in [runs/portrait-account.rst](runs/portrait-account.rst), and the trials that led to release 1.4's settings are in [runs/portrait-t1.rst](runs/portrait-t1.rst).
+P0 has 56,817 cells with its spares, against 55,504 in release 1.4's portrait. The area that each stage added against release 1.4's portrait, the congestion read at global route and the worst paths by class are in the run record. Why release 1.3's portrait was larger is accounted for in [runs/portrait-account.rst](runs/portrait-account.rst), and the trials that led to release 1.4's settings are in [runs/portrait-t1.rst](runs/portrait-t1.rst).
 
 ### P1 metal stepping of the portrait
 
 <img src="doc/images/routed_p1.png" width="240" alt="routed layout of P1 with the changed nets">
 
-P1 (`bonito_bpu_portrait_p1`) is P0 with the early loop override: OVERRIDE at 0x009 (reset 1) lets a loop entry decide its slot from a confidence of 8, and ID reads revision 0x03 (interface specification, Early loop override). It is made by `make p1` on P0's routed database, by rewiring spare cells alone, and its nets are drawn in orange above (`make routed-picture-p1`). Its figures are those of run p1-r1 ([runs/p1-r1.rst](runs/p1-r1.rst)), made and signed off at the commit that adds that record.
+P1 (`bonito_bpu_portrait_p1`) is P0 with the early loop override: OVERRIDE at 0x009 (reset 1) lets a loop entry decide its slot from a confidence of 8, and ID reads revision 0x03 (interface specification, Early loop override). It is made by `make p1` on P0's routed database, by rewiring spare cells alone, and its nets are drawn in orange above (`make routed-picture-p1`). Its figures are those of run rel16-r1, the clean-checkout run of commit 2716d77 recorded with `--record`, which made P1 anew on the relaid P0 in three rounds. Run p1-r1 ([runs/p1-r1.rst](runs/p1-r1.rst)) records the first P1.
 
 | target (P1's limits and plan) | measured on P1 | source |
 |---|---|---|
 | a metal-only change: no cell added, removed, resized or moved, fill included; clock tree, pins, pin order and outline kept | 0 changes to ports, clock tree, base layers, pins, pin order and outline | sign-off frozen |
 | M6, M7 and the vias to them unchanged | 0 changes on M6, M7, V5 and V6; masks that differ from P0: M2, M3, M4, M5, V1, V2, V3, V4 | sign-off frozen (layers), `make mask-list-p1` |
-| the change mapped onto spares, about 20 gates | 33 spare gates (9 NAND2, 9 NOR2, 7 INV, 6 AO21, 1 AOI22, 1 OA21), 22 spare BUFx4, 1 spare flop for OVERRIDE; 104 nets routed again on M2 to M5, 336 µm of wire before and 1,524 µm after | `make p1` (run p1-r1) |
-| core clock 937.5 MHz, setup at SS | +43.8 ps worst (flush to prediction, as P0); the new decide terms +458 to +521 ps, OVERRIDE's input +178.8 ps | sign-off slack |
-| hold at SS and FF, 10 ps uncertainty, both modes | +18.6 / +4.1 ps in func, +14.1 / +4.1 ps in shift; the new logic at least +49.3 ps at FF without hold buffers | sign-off slack |
-| signal transition at most 75 ps, clock 60 ps | worst signal pin 68.95 ps at SS (a tap of the patch); clock pins at most 33.1 ps at TT | sign-off electrical and clocks |
-| insertion at most 350 ps, macro leads at least 35 ps at FF, hold buffers under 8%, SLVT at most 25% | 112.9 to 334.3 ps; 50.8 ps least; 4.38%; 4.2% | `make checks-p1` |
+| the change mapped onto spares, about 20 gates | 34 spare gates (8 NAND2, 9 NOR2, 9 INV, 5 AO21, 2 OA21, 1 OAI22), 18 spare BUFx4, 1 spare flop for OVERRIDE; 99 nets routed again on M2 to M5, 260 µm of P0's wire taken out and the total wire 990 µm longer than P0's | `make p1` (run rel16-r1), sign-off routing |
+| core clock 937.5 MHz, setup at SS | +25.6 ps worst (flush to prediction, as P0); the new decide terms +484 to +523 ps, OVERRIDE's input +199.4 ps | sign-off slack |
+| hold at SS and FF, 10 ps uncertainty, both modes | +20.2 / +4.9 ps in func, +17.4 / +4.9 ps in shift; the new logic at least +40.1 ps at FF without hold buffers | sign-off slack |
+| signal transition at most 75 ps, clock 60 ps | worst signal pin 71.3 ps at SS (P0's worst pin, `rebuffer7628/A`); clock pins at most 31.1 ps at TT | sign-off electrical and clocks |
+| insertion at most 350 ps, macro leads at least 35 ps at FF, hold buffers under 8%, SLVT at most 25% | 118.7 to 320.7 ps; 44.1 ps least; 4.16%; 4.8% | `make checks-p1` |
 | eight scan chains, OVERRIDE's flop on its chain | 8 chains as P0's, traced and shifted through | `make checks-p1` (check-scan) |
-| P1's bench: released runs at revision 0x03, entries at each confidence from 7 to 15 with OVERRIDE at 1 and 0, OVERRIDE's reset, read and write | 12 runs pass (the override step after the loop run); 100% of lines, 99.5% of branches; 30 of 30 mutants and 19 of 20 control mutants caught; P1's RTL with the threshold left at 15 fails | sign-off bench, coverage, mutants; `make check-p1-threshold-case` |
-| routed netlist equal to P1's patched RTL | proved by the sign-off, and by the project's job in two steps three times with one answer | sign-off equiv and rtl, `make equiv-p1` |
-| DRC, LVS, IR drop, power | clean; 1.49% VDD, 1.58% VSS; 82.46 mW at TT on the workload | sign-off drc, lvs, ir, power |
+| P1's bench: released runs at revision 0x03, entries at each confidence from 7 to 15 with OVERRIDE at 1 and 0, OVERRIDE's reset, read and write | 16 of 16 bench items pass in 12 runs (the override step after the loop run); 100% of lines, 99.1% of branches (211 of 213); 30 of 30 mutants and 19 of 20 control mutants caught; P1's RTL with the threshold left at 15 fails | sign-off bench, coverage, mutants; `make check-p1-threshold-case` |
+| routed netlist equal to P1's patched RTL | proved by the sign-off, and by the project's job in two steps (`make equiv-final` in run rel16-r1) | sign-off equiv and rtl, `make equiv-final` |
+| DRC, LVS, IR drop, power | clean; 1.49% VDD, 1.58% VSS; 82.68 mW at TT on the workload | sign-off drc, lvs, ir, power |
 
 The change is written on P0's nets in `eco/p1_change.tcl`. The functional patch that the ECO tool computed from P1's synthesized netlist copied its cones, 34 cells that mapped onto 64 spare gates and needed 87 spare buffers in its layout, so the change was written from the RTL instead (plan, P1 stepping).
 
 ### RTL freeze
 
-The RTL was first frozen at commit 4d4834d (queue depth 38). The second review of the plan (R13 to R18 in the design review) changed the flush port, the history bits behind a taken slot and the generation check of loop misses, and the RTL is frozen again at commit ff83c3c. A later RTL change needs a reason from a report, a review finding or a failing test, and is recorded in runs/.
+The RTL was first frozen at commit 4d4834d (queue depth 38). The second review of the plan (R13 to R18 in the design review) changed the flush port, the history bits behind a taken slot and the generation check of loop misses, and the RTL is frozen again at commit ff83c3c. A later RTL change needs a reason from a report, a review finding or a failing test, and is recorded in runs/. The loop training rule changed at commit c665092, for two bench steps that failed on the RTL before it (a loop with a taken body, and a loop that shares its row with a branch of random outcomes), recorded in [runs/rel16-r1.rst](runs/rel16-r1.rst).
 
 ### Open items and known weaknesses
 
-`signoff/pending` lists every open sign-off item; it is empty, and the release runs allowed none. Known weaknesses, none of which fails a check:
+`signoff/pending` lists every open sign-off item. It holds one row: the speed grade's view check, which allows the views 3 ps from the sign-off's worst setup, and which they miss by 1.28 ps at SS (23.62 against 27.90 ps). On `flush_qid[0]` to `u_lookup.pred_qid[2]` the view session's timer adds 4.36 ps at the OA331x2 cell `_43755_`, whose inputs A2 and A3 share one net, for inputs that switch together, and the sign-off's timer leaves that term out (see the item on that term below). The views are the pessimistic side. Known weaknesses besides it, none of which fails a check:
 
-- One drawn control mutant survives: the correction condition of queue entry 16 held at 1. It acts only when the entry's clock runs without a write or a flush of that entry, which happens only in reset, and every entry is written when it is allocated, before it is read, so it cannot be seen at the ports. The sign-off command did not prove this, and the equivalence tool, asked to compare the mutated RTL's netlist with the RTL from reset, ended undecided after 38 minutes. A mutant on the forwarded history bits of the history table's wrapper would survive too, because a block with the writer's tag always takes its history from the queue. One branch of the loop counters is not reached (a clock pulse that toggles the generation bit without writing the count, which training never makes).
+- One drawn control mutant survives: the correction condition of queue entry 16 held at 1. It acts only when the entry's clock runs without a write or a flush of that entry, which happens only in reset, and every entry is written when it is allocated, before it is read, so it cannot be seen at the ports. The sign-off command did not prove this, and the equivalence tool, asked to compare the mutated RTL's netlist with the RTL from reset, ended undecided after 38 minutes. A mutant on the forwarded history bits of the history table's wrapper would survive too, because a block with the writer's tag always takes its history from the queue. Two branches are not reached: one of the loop counters (a clock pulse that toggles the generation bit without writing the count, which training never makes) and the arm of the lookup for an entry whose trip count is one (`rtl/bpu_lookup.sv`, line 313).
 - The sign-off's RTL comparison leaves six compare points to random cycles (above); only the project's own equivalence job proves them.
 - Timing, power and IR drop through the macros rest on their typical-only views and are estimates. The DRC deck sampled 46 of the 228 windows.
 - The handshake of the register port needs `rst_n` held for three cycles, both clocks running during `reg_rst_n` (one cycle is enough) and a core clock at least twice the register clock.
 - The Liberty views leave the clock-to-output arcs without the 5% derate, which the core applies. The model writer leaves the carry-to-sum arc of a full adder out of the setup arcs; the view flow raises every setup table to the layout's own setup, and the view check holds the Liberty to at most 1 ps of optimism (integration notes, Hand-off views). The views of release 1.0 lacked this correction (up to 3.3 ps short at SS on `fetch_mask[2]`).
-- The speed grade's hold at FF is +3.0 ps with the 10 ps uncertainty, on scan paths into the loop counters, and its worst setup is +31.4 ps. The flush path's late-capture lever is nearly spent (43.0 of 46.9 ps of port register spread); a faster grade needs the RTL change that the plan names (clearing the prediction on `flush_valid` alone).
+- The speed grade's hold at FF is +5.1 ps with the 10 ps uncertainty, on scan paths into the loop counters, and its worst setup is +27.9 ps. The flush path's late-capture lever is nearly spent (45.9 of 46.9 ps of port register spread); a faster grade needs the RTL change that the plan names (clearing the prediction on `flush_valid` alone).
 - The equivalence tool, asked to compare a placed or routed netlist with the RTL directly, gave answers that changed with its thread count and between runs on the same inputs (exit 2, no relation between the registers found). Every placed and routed netlist is now proved in two steps, the synthesized netlist against the RTL guided by the synthesis stages and the placed or routed netlist against the synthesized one, at four threads in CI and the release alike, and each proof gave the same answer in three runs (runs equiv-r1 to equiv-r3 in [runs/release-1.3.rst](runs/release-1.3.rst)). The direct comparison is no longer run, and why its search fails was not found.
 - CI aims at 20 minutes. With its targets side by side it took 9 min 43 s alone on the machine, on a clean clone of commit f14ad72 with an empty environment (run ci-r4), 9 min 44 s on a clean clone of commit 036354a beside the release-1.4 run at eight threads (run ci-r5), and 13 min 39 s on a clean clone of commit 3916e6e while other runs used about five of the 15 cores (run ci-r3), against 32 minutes one target after the other (run ci-r1). C0's bench, coverage and mutants set its length, and they slow down first when the machine is busy (runs/release-1.3.rst, CI).
 - `make signoff`, `make c0`, `make views` and `make equiv-final` begin with `make prerequisites`, which installs a missing python-sat with pip and otherwise stops within seconds on a missing tool, platform or module. It checks that each command is on `PATH`, not its version, and it checks the interpreter that `PYTHON` names (`python3` by default), which must be the `python3` that the recipes call. On a `python3` whose packages the system manages, pip refuses to install python-sat and the check stops with its message: a first try of release 1.4's command with `PATH` cut down to the system's folders stopped so within a second (runs/release-1.4.rst). Install python-sat for that `python3` first, or put a `python3` that takes pip packages first on `PATH`.
 - The sign-off allows twelve bench runs, so C0's freeze test runs after the registers test in one run (`+test=registers +then=freeze`), not as a run of its own.
 - C0's FREEZE register is stitched into chain 0, which then holds 1,227 flops and delivers the complement of the bits shifted in, unlike chain 0 of A0 and B0. Test patterns must be generated for C0's own chains (integration notes, C0 stepping).
-- The portrait's base P0 fills 54.6% of its core with its spares (0.55 point), inside the project's 50 to 56% window but over the specification's 53%; release 1.4's portrait without spares filled 53.8%. The attempts beyond release 1.4's settings (the full limit after the tree, placement repairing to 150 ps, global placement keeping only its second repair pass, a lower price of period in placement, and power and area recovery on the routed layout, which changed no cell) gained at most 0.1 point or broke setup after the tree ([runs/portrait-t1.rst](runs/portrait-t1.rst)). What remains over 53% is the transition repair that the 75 ps limit needs (869 µm²), hold repair at 10 ps of uncertainty (313 µm² in release 1.4's portrait, 345 µm² in P0, where the extra 36 µm² were not traced to their paths) and the tree (211 µm²).
-- No spare cluster stands in the macros' pin channels, as the plan's grid sets, so about 4,100 cells in the channels (the macro input buffers and the `fetch_*` port buffers between the north pattern pairs among them) lie up to 30.6 µm from a cluster, where the open rows have 10.8 µm. A fix there needs the longer wire or a spare buffer.
+- The portrait's base P0 fills 54.6% of its core with its spares (0.55 point), inside the project's 50 to 56% window but over the specification's 53%; release 1.4's portrait without spares filled 53.8%. The attempts beyond release 1.4's settings (the full limit after the tree, placement repairing to 150 ps, global placement keeping only its second repair pass, a lower price of period in placement, and power and area recovery on the routed layout, which changed no cell) gained at most 0.1 point or broke setup after the tree ([runs/portrait-t1.rst](runs/portrait-t1.rst)). What remains over 53% is, in P0, the transition repair that the 75 ps limit needs (766.4 µm² in global placement, 129.0 µm² after the tree and 4.1 µm² on global routes), hold repair at 10 ps of uncertainty (328.2 µm², against 313 µm² in release 1.4's portrait; the difference was not traced to its paths) and the tree with the macro clock buffers (214.2 µm²), by the area account of P0 (`make area-account ACCOUNT_FLOW=build/portrait`).
+- No spare cluster stands in the macros' pin channels, as the plan's grid sets, so 4,170 cells in the channels (the macro input buffers and the `fetch_*` port buffers between the north pattern pairs among them) lie up to 30.6 µm from a cluster, where the open rows have 10.8 µm. A fix there needs the longer wire or a spare buffer.
 - P0's chains hold an odd number of flops, so chains 0 to 6 deliver the complement of the bits shifted in; test patterns must be generated for P0's own chains.
-- The sign-off's timer leaves out the delay of inputs of one cell that switch together, which the view session's timer adds. On release 1.4's portrait this put the views 2.92 ps under the sign-off's worst setup at SS, within the 3 ps tolerance: on the AO332x1 cell `_43998_` (B2 and B3 on one net) both timers take the same worst arc, and the view session adds 3.95 ps. A simulation of the cell put the real effect at +2.8 to +3.0 ps on that rise at SS and -3.9 to -5.2 ps on the fall, so the sign-off is about 2 ps optimistic for setup and a few ps for hold on such paths, and the views are the nearer (run views-t2 in [runs/p1-r1.rst](runs/p1-r1.rst)). 10,859 cells of the portrait have two inputs on one net. A layout whose worst path carries a larger such term would fail the view check; P0's views came within 0.67 ps at SS.
-- The portrait's worst setup path is now flush to prediction (+44.5 ps), 35 ps less than in release 1.3's portrait, since setup repair after the tree changes only the cells of failing paths and no longer sizes up paths that meet.
+- The sign-off's timer leaves out the delay of inputs of one cell that switch together, which the view session's timer adds. On release 1.4's portrait this put the views 2.92 ps under the sign-off's worst setup at SS, within the 3 ps tolerance: on the AO332x1 cell `_43998_` (B2 and B3 on one net) both timers take the same worst arc, and the view session adds 3.95 ps. A simulation of the cell put the real effect at +2.8 to +3.0 ps on that rise at SS and -3.9 to -5.2 ps on the fall, so the sign-off is about 2 ps optimistic for setup and a few ps for hold on such paths, and the views are the nearer (run views-t2 in [runs/p1-r1.rst](runs/p1-r1.rst)). 10,859 cells of the portrait have two inputs on one net. A layout whose worst path carries a larger such term would fail the view check. P0's views came within 2.57 ps at SS. The grade's views of run rel16-r1 came 4.28 ps under the sign-off's worst setup at SS (23.62 against 27.90 ps) and failed the view check.
+- The portrait's worst setup path is flush to prediction (+28.8 ps on P0; +44.5 ps in release 1.4's portrait, 35 ps less than in release 1.3's), since setup repair after the tree changes only the cells of failing paths and no longer sizes up paths that meet.
 - The flow's layout mode of the speed grade and the portrait leaves the scan enable's setup paths into the `reg_clk` flops untimed, since they missed the crossing bound at the functional clocks there; the sign-off's shift mode times the scan enable into every flop and clock gate at its 3 ns budget. The portrait's layout mode also times hold between the two clocks.
-- The pin placer places A0's pins by the netlist, so a change to A0's synthesis would move them; the grade copies A0's pins from A0's floorplan and the sign-off's frozen check holds them. Run g1066-r2 was made while A0's netlist was briefly changed and copied 103 moved pins (placing 56,131 cells against 61,014 with the released pins); the grade of g1066-r3 has A0's released pins, and a rebuild of it from the same inputs is identical byte for byte.
+- The pin placer places A0's pins by the netlist, so a change to A0's synthesis would move them; the grade copies A0's pins from A0's floorplan and the sign-off's frozen check holds them. Run g1066-r2 was made while A0's netlist was briefly changed and copied 103 moved pins (placing 56,131 cells against 61,014 with the released pins); the grade of run rel16-r1 has the pins of that run's A0 (0 changes in the frozen check), and the working build of the same commit gave the same routed DEF.
 - P1's change is written by hand on P0's nets; the proofs of the routed netlist against P1's RTL and P1's bench check it. The functional patch that the ECO tool computes copies the synthesized cones and came to about three times the spare gates.
-- A tap from a spare cluster 5 to 15 µm away does not fit under the 75 ps limit on many of P0's nets, which stand at 30 to 64 ps, so P1 split eight of P0's nets behind spare buffers in a second round, and the four BUFx4 of the two clusters next to the register block are now used (22 of 138 BUFx4 in all). A later stepping that touches the register block has no spare buffer within 15 µm of it.
+- A tap from a spare cluster 5 to 15 µm away does not fit under the 75 ps limit on many of P0's nets, so P1 split six of P0's nets, which stood at 41 to 64 ps, behind spare buffers in its later rounds (three in all), and three of the four BUFx4 of the two clusters next to the register block are now used (18 of 138 BUFx4 in all). A later stepping that touches the register block has one spare buffer left in those two clusters.
+- The mended RTL moved the pins against release 1.5, since the pin placer places them by the netlist: 182 of A0's 200 pins (the `fetch_*` pins by up to 21.0 µm along the north edge), which B0, C0 and the grade share, and 109 of P0's (the retirement, flush and register pins by up to 17.7 µm along the south and west edges), which P1 shares. Each pin stays on its edge and in its order, and the frozen checks hold B0, C0 and the grade to A0's pins and P1 to P0's. The core must take the new LEFs (integration notes); holding the pins at release 1.5's places would need a pin list committed with the floorplan, which was not made. The moves were read from the floorplans of release 1.5's commit 3b87d9d rebuilt for the comparison.
+- A0's worst setup fell from +84.5 ps in release 1.5 to +47.5 ps (the event counter's carry into `u_registers.lookups[31]`, then flush to prediction at +58.4 ps), and P0's from +45.0 to +28.8 ps; the cause was not traced. Every layout meets setup with at least +25.6 ps (P1).
+- P1's change names P0's nets as synthesis and placement named them, so a P0 synthesized anew needs them read again. For run rel16-r1 the decode terms, the held write strobe, the pending flag and the reset branch were found by their function over the register flops, by simulating P0's netlist with a script that is not part of the project; the proofs of the routed P1 and P1's bench check the result.
+- Under the mended training rule a branch of random outcomes can hold its loop row a while longer when it repeats a trip count by chance, so a loop that shares the row is learned later: over 100 seeds of the bench's shared-row step, from cycle 3,514 at the median to 12,258 at most. Once learned, the loop kept its row on every seed.
 - Where the changed nets pass held nets with a non-default rule (the clock trunk), the router keeps only the default spacing to them, since a special net carries no rule. The sign-off's routing check holds such nets to the LEF's spacing and passed.
 
 ## Release 1.5
 
-Release 1.5 is commit 3b87d9d. From a clean clone beside the lock, with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release THREADS=8` rebuilt the six layouts, made P1 on P0's routed database in metal alone, signed them off with the lock compared, ran the project's own checks, built and checked the views, proved the six routed netlists and wrote P1's mask list, and ended with exit 0 after 156 minutes ([runs/release-1.5.rst](runs/release-1.5.rst)). No figure moved against runs/signoff.csv.
+Release 1.5 is commit 3b87d9d. Its six layouts are superseded by those of run rel16-r1 (Status), and stay buildable from that commit. From a clean clone beside the lock, with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release THREADS=8` rebuilt the six layouts, made P1 on P0's routed database in metal alone, signed them off with the lock compared, ran the project's own checks, built and checked the views, proved the six routed netlists and wrote P1's mask list, and ended with exit 0 after 156 minutes ([runs/release-1.5.rst](runs/release-1.5.rst)). No figure moved against runs/signoff.csv.
 
 | layout | verdict | view check | routed DEF | run |
 |---|---|---|---|---|
@@ -286,4 +290,4 @@ The project needs the installed synthesis, layout, simulation and equivalence to
 
     make -j8 test THREADS=4 TEST_JOBS=5
 
-It runs, side by side, the bench, coverage and mutants through the sign-off command, the same for C0 and for P1 on their patched RTL and bench, synthesis and the flow through placement, equivalence of the placed netlist with the RTL in two steps with both self-tests, the floorplan and scan check with its bad input, and the early sign-off run on the placed DEF. The speed grade stays in CI: it is synthesized beside A0, placed once A0's floorplan has placed the pins that it copies, and given its own early sign-off run. The portrait's layouts are not in CI, because at its busiest CI already asks for more threads than the machine's 15 cores; `make signoff` lays them out and signs them off. With P1's bench added, CI took 10 min 8 s on a clean clone of commit e7061c7 with an empty environment, beside a release run (run ci-r6). `THREADS` sets the threads of each synthesis and layout step and `TEST_JOBS` the cores of each bench run, while the equivalence tool always takes the four threads that tools/README.rst gives. `make checks` runs the project's own scripts for the targets that the sign-off command does not measure, each beside a bad input that must fail it. `make signoff` checks its prerequisites, rebuilds the block from the RTL to GDS, makes the B0 ECO, lays out the speed grade, makes the C0 ECO from the patched RTL, lays out the portrait's base P0 from C0's synthesized netlist and makes P1 on it in metal alone (`make p1`), runs the whole sign-off of the six layouts, then `make checks`, `make checks-1066`, `make checks-c0`, `make checks-portrait` (with the spare check) and `make checks-p1`, builds and checks the views (`make check-views`), proves the routed netlists equal to their RTL, each in two steps (`make equiv-final`, which covers P0 and P1 too), and writes P1's mask list (`make mask-list-p1`). `SIGNOFF_FLAGS=--release` runs the sign-off at the release bars. It runs outside CI, and the record of each release gives its time.
+It runs, side by side, the bench, coverage and mutants through the sign-off command, the same for C0 and for P1 on their patched RTL and bench, synthesis and the flow through placement, equivalence of the placed netlist with the RTL in two steps with both self-tests, the floorplan and scan check with its bad input, and the early sign-off run on the placed DEF. The speed grade stays in CI: it is synthesized beside A0, placed once A0's floorplan has placed the pins that it copies, and given its own early sign-off run. The portrait's layouts are not in CI, because at its busiest CI already asks for more threads than the machine's 15 cores; `make signoff` lays them out and signs them off. With P1's bench added, CI took 10 min 8 s on a clean clone of commit e7061c7 with an empty environment, beside a release run (run ci-r6). With the longer loop run of the mended bench, it took 8 min 4 s on a clean clone of commit 2b3c7a0 with an empty environment, beside a sign-off run (run ci-r8 in [runs/rel16-r1.rst](runs/rel16-r1.rst)). `THREADS` sets the threads of each synthesis and layout step and `TEST_JOBS` the cores of each bench run, while the equivalence tool always takes the four threads that tools/README.rst gives. `make checks` runs the project's own scripts for the targets that the sign-off command does not measure, each beside a bad input that must fail it. `make signoff` checks its prerequisites, rebuilds the block from the RTL to GDS, makes the B0 ECO, lays out the speed grade, makes the C0 ECO from the patched RTL, lays out the portrait's base P0 from C0's synthesized netlist and makes P1 on it in metal alone (`make p1`), runs the whole sign-off of the six layouts, then `make checks`, `make checks-1066`, `make checks-c0`, `make checks-portrait` (with the spare check) and `make checks-p1`, builds and checks the views (`make check-views`), proves the routed netlists equal to their RTL, each in two steps (`make equiv-final`, which covers P0 and P1 too), and writes P1's mask list (`make mask-list-p1`). `SIGNOFF_FLAGS=--release` runs the sign-off at the release bars. It runs outside CI, and the record of each release gives its time.
