@@ -283,13 +283,13 @@ Loop tables, for each executed slot, with the entry that *b* read (its trip coun
 
 - When *b* hit and its generation bit equals *G*: if *t* differs from the exit direction, *R* is incremented (held at 1023). Otherwise the loop has exited, *R* becomes 0, and the entry is written valid with the tag and the fields below.
 
-  ====================================  ==========  ===================================  =====================================  ============================
-  case                                  trip count  confidence                           age                                    exit direction
-  ====================================  ==========  ===================================  =====================================  ============================
-  *R* is 0                              0           0                                    read age - 1 (held at 0)               opposite of the read one
-  *R* + 1 equals the read trip count    read        read confidence + 1 (held at 15)     15                                     read
-  any other                             *R* + 1     0                                    read age - 1 (held at 0)               read
-  ====================================  ==========  ===================================  =====================================  ============================
+  ====================================  ======================  ===================================  =====================================  ============================
+  case                                  trip count              confidence                           age                                    exit direction
+  ====================================  ======================  ===================================  =====================================  ============================
+  *R* is 0                              0                       0                                    read age - 1 (held at 0)               opposite of the read one
+  *R* + 1 equals the read trip count    read                    read confidence + 1 (held at 15)     15                                     read
+  any other                             *R* + 1 (held at 1023)  0                                    read age - 1 (held at 0)               read
+  ====================================  ======================  ===================================  =====================================  ============================
 
   An exit with *R* at 0 means that the exit direction came twice without an iteration between, so the entry has taken the body's direction for the exit (a loop met first at a body iteration). The entry is turned round, and *G* toggles, so that blocks which read the old exit direction no longer train it. An entry whose trip count does not repeat loses age at each exit, so that the mispredictions of other blocks can replace it.
 - Otherwise, when *t* differs from *b*'s presented direction of the slot and the generation bit that *b* read equals *G*: if the read age is 0, the entry is replaced (valid, tag *T*\ [31:6], trip count 0, confidence 0, age 15, exit direction *t*), *R* becomes 0 and *G* toggles. If the read age is not 0, only the entry's age is written, as the read age - 1.
