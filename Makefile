@@ -11,6 +11,15 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export FLOW_OUT := $(abspath $(FLOW_OUT))
 export FLOW_NETLIST := $(abspath $(NETLIST))
+
+# A layout may start from the synthesized netlist UNTIE_SOURCE with its cells
+# that have two inputs on one net replaced; NETLIST then names the result.
+UNTIE_SOURCE ?=
+ifneq ($(UNTIE_SOURCE),)
+$(NETLIST): $(UNTIE_SOURCE) flow/untie.py
+	@mkdir -p $(@D)
+	python3 flow/untie.py $< $@ $(basename $@).rpt
+endif
 export FLOW_SDC := $(abspath $(SDC))
 export FLOW_THREADS := $(THREADS)
 GRADE_SETTINGS ?=

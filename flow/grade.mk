@@ -1,10 +1,12 @@
 # The 1,066.67 MHz speed grade: the same RTL synthesized and laid out anew at
-# its own constraints, in A0's outline and pins.
+# its own constraints, in A0's outline and pins. Its layout starts from the
+# synthesized netlist with the cells that have two inputs on one net replaced
+# (flow/untie.py).
 GRADE_OUT ?= build/g1066
 GRADE_SYNTH_OUT ?= build/g1066-synth
 GRADE_SIGNOFF_OUT ?= build/signoff/g1066
 GRADE_MAKE = BPU_VARIANT=1066 $(MAKE) --no-print-directory FLOW_OUT=$(GRADE_OUT) SYNTH_OUT=$(GRADE_SYNTH_OUT) \
-  NETLIST=$(GRADE_SYNTH_OUT)/bonito_bpu.v PLACED_NETLIST=$(GRADE_OUT)/place.v \
+  NETLIST=$(GRADE_OUT)/untied.v UNTIE_SOURCE=$(GRADE_SYNTH_OUT)/bonito_bpu.v PLACED_NETLIST=$(GRADE_OUT)/place.v \
   GRADE_SETTINGS=flow/settings/1066 GRADE_PIN_SOURCE=$(FLOW_OUT)/floorplan.def
 
 .PHONY: grade grade-synth grade-place grade-cts grade-route grade-final signoff-1066 checks-1066 routed-picture-1066
