@@ -261,7 +261,9 @@ Speed grade 1066
 Runs g1066-r0 to g1066-r3 are the speed grade at 1,066.67 MHz on the RTL of
 commit ff83c3c, in A0's outline and pins, at the grade's constraints and
 limits. Columns as above, with the grade's 10 ps hold uncertainty. g1066-r0
-is a reading of A0's layout, and its figures are the sign-off's.
+is a reading of A0's layout, and its figures are the sign-off's. Run
+g1066-r4 lays the grade out from its synthesized netlist with the cells that
+have two inputs on one net replaced, for the view check that rel16-r1 missed.
 
 .. list-table::
    :header-rows: 1
@@ -354,6 +356,17 @@ is a reading of A0's layout, and its figures are the sign-off's.
      - 67,607
      - 8,667.1
      - 57.6%
+   * - g1066-r4
+     - the grade laid out anew at commit d5ae72b from its synthesized netlist with the cells that have two inputs on one net replaced, on A0 made at the same commit; sign-off figures
+     - full sign-off with ``--record``, PASS; view check pass (views' setup at SS 0.77 ps over the sign-off's)
+     - +21.9
+     - 0
+     - +21.7 / +4.6
+     - 0
+     - 0
+     - 67,000
+     - 8,863.7
+     - 58.6%
 
 C0 stepping
 -----------

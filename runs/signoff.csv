@@ -39,19 +39,19 @@ bonito_bpu_1066,bench_direction_latency,5
 bonito_bpu_1066,bench_lookups_per_cycle,1
 bonito_bpu_1066,bench_one_block_lookups_per_cycle,1
 bonito_bpu_1066,bench_one_block_trainings_per_cycle,1
-bonito_bpu_1066,cell_area_um2,8667.11
+bonito_bpu_1066,cell_area_um2,8863.68
 bonito_bpu_1066,core_area_um2,19654.3
 bonito_bpu_1066,die_area_um2,20919.6
 bonito_bpu_1066,excepted_endpoints,146
 bonito_bpu_1066,exceptions,7
-bonito_bpu_1066,hold_slack_ns,0.005098
+bonito_bpu_1066,hold_slack_ns,0.004565
 bonito_bpu_1066,max_delays_ns,0.9
 bonito_bpu_1066,period_ns,0.9375
-bonito_bpu_1066,power_mw,93.9324
-bonito_bpu_1066,setup_slack_ns,0.027896
+bonito_bpu_1066,power_mw,93.8895
+bonito_bpu_1066,setup_slack_ns,0.0219
 bonito_bpu_1066,synth_cells,40557
 bonito_bpu_1066,timed_endpoints,52228
-bonito_bpu_1066,wire_length_um,371355
+bonito_bpu_1066,wire_length_um,375182
 bonito_bpu_c0,bench_direction_latency,5
 bonito_bpu_c0,bench_lookups_per_cycle,1
 bonito_bpu_c0,bench_one_block_lookups_per_cycle,1
