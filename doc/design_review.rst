@@ -317,7 +317,7 @@ The findings below concern the plan for the portrait's base with spare cells (P0
    * - G1
      - The view check held the portrait at 2.92 ps of its 3 ps tolerance, because the view session's timer took a rise of the AO332x1 cell ``_43998_`` (B2 and B3 on one net) 4.16 ps slower than the sign-off's, and which arc table each took was not read.
      - Both timers keep all 19 arcs from B2 to Y of the cell and take the same worst one (28.39 ps at the instance's slew and load at SS). The view session's timer then adds a term for inputs that switch together (3.95 ps), which the sign-off's timer leaves out. A SPICE simulation of the cell from the kit's netlist put the effect of B2 and B3 switching together at +2.75 to +2.96 ps on the rise at SS (+1.5 to +1.7 ps at FF) and −3.9 to −5.2 ps on the fall. The views are therefore the nearer to the cell and err on the safe side for setup, and the view flow was not changed. The sign-off's timing is about 2 ps optimistic on such paths for setup and a few ps optimistic for hold on tied falls; 10,859 cells of the portrait have two inputs on one net.
-     - the view check of P0 and P1 (``make check-views-p1``), the record of run views-t2 in the P1 run record; the speed grade of run rel16-r1 misses the check by 1.28 ps on the same term (4.36 ps at an OA331x2), listed in ``signoff/pending``
+     - the view check of P0 and P1 (``make check-views-p1``), the record of run views-t2 in the P1 run record; the speed grade, whose views missed the check by 1.28 ps on the same term in run rel16-r1 (4.36 ps at an OA331x2), is laid out with such cells replaced (``flow/untie.py``), and its view check passes within 0.77 ps (``make check-views-1066``, run g1066-r4)
    * - G2
      - The portrait's congestion map was 210 pixels wide, with no die outline, macros, layer or scale.
      - The map is drawn from the global router's guides before detailed routing, one panel per layer from M2 to M7, with the outline, the macros by name, a colour legend, the tile size and a scale bar.

@@ -64,7 +64,7 @@ The SPEF of the sign-off run is handed off because the flow's own extraction mov
      - setup and hold of ``scan_in`` and ``scan_en`` against each clock, clock-to-output of ``scan_out``
      - 1 ps optimistic, 3 ps pessimistic
 
-The slack tolerance covers two effects of up to 2.2 ps together. The view session's timer computes some cell delays up to 1.6 ps apart from the sign-off's on A0, B0, C0 and the grade (4.2 ps on one arc of the portrait, below), and the SDC views time every corner's ports from one reference register, where the sign-off picks one per corner. The model writer does not follow the carry-to-sum arc of a full adder when it builds setup arcs, which left the setup of ``fetch_mask[2]`` 3.3 ps short at SS, and its setup tables fall short by up to 1.1 ps at input slews of 40 ps and more. The view flow therefore times each input at every slew of its setup tables and raises the table to the layout's setup. The Liberty views of release 1.0 lacked this correction.
+The slack tolerance covers two effects of up to 2.2 ps together. The view session's timer computes some cell delays up to 1.6 ps apart from the sign-off's on A0, B0, C0 and the grade (4.2 ps on one arc of the portrait, below, at a cell with two inputs on one net, where that timer adds a term for inputs that switch together; the grade is laid out with most such cells replaced, section Speed grade 1066), and the SDC views time every corner's ports from one reference register, where the sign-off picks one per corner. The model writer does not follow the carry-to-sum arc of a full adder when it builds setup arcs, which left the setup of ``fetch_mask[2]`` 3.3 ps short at SS, and its setup tables fall short by up to 1.1 ps at input slews of 40 ps and more. The view flow therefore times each input at every slew of its setup tables and raises the table to the layout's setup. The Liberty views of release 1.0 lacked this correction.
 
 The shift Liberty serves the core's shift mode. Its setup and hold arcs relate ``scan_in[7]`` to ``reg_clk`` and the other scan inputs to ``clk``, and its clock-to-output arcs relate every ``scan_out`` to ``clk``. The shift constraints leave ``scan_en`` free, so its setup and hold arcs against both clocks cover the scan enable of the flops and the test enable of the clock gates, and the core can time its scan enable net into the block. The check times the scan ports of the layout with the same constraints and compares every port at each clock that captures or launches it. The tolerances and their reasons are those of the functional Liberty. The shift Liberty also carries the functional ports as the shift constraints time them, with the 500 ps budgets of that mode, and these arcs are not compared with the layout.
 
@@ -303,7 +303,7 @@ Power on the sustained workload at TT, from the sign-off's power run of C0 (run 
 Speed grade 1066
 ----------------
 
-The speed grade is the same RTL laid out anew for ``clk`` at 1,066.67 MHz (937.5 ps), signed off as ``bonito_bpu_1066`` (run rel16-r1). It has B0's 10 ps hold uncertainty and 75 ps transition limit. The port budgets shrink with the period except for the flight across the core: fetch inputs 378 ps, ``fetch_ready`` and predictions 422 ps, retirement and flush 528 ps, ``rst_n`` 500 ps, register port 2.0 ns, scan 3.0 ns in shift at 100 MHz. The crossings between ``clk`` and ``reg_clk`` are bounded at 0.9 ns, under one ``clk`` period. As in A0, the register handshake needs ``clk`` to run at least twice as fast as ``reg_clk``.
+The speed grade is the same RTL laid out anew for ``clk`` at 1,066.67 MHz (937.5 ps), signed off as ``bonito_bpu_1066`` (run g1066-r4). It is laid out from its synthesized netlist with the cells that have two inputs on one net replaced by cells with one input a net, or with the extra pins tied to a constant (``flow/untie.py``), so the views' timer and the sign-off's take the same cells. It has B0's 10 ps hold uncertainty and 75 ps transition limit. The port budgets shrink with the period except for the flight across the core: fetch inputs 378 ps, ``fetch_ready`` and predictions 422 ps, retirement and flush 528 ps, ``rst_n`` 500 ps, register port 2.0 ns, scan 3.0 ns in shift at 100 MHz. The crossings between ``clk`` and ``reg_clk`` are bounded at 0.9 ns, under one ``clk`` period. As in A0, the register handshake needs ``clk`` to run at least twice as fast as ``reg_clk``.
 
 The grade's LEF equals A0's in outline, signal pins, M7 supply pins and obstructions, which ``make check-views`` checks, so the grade takes A0's place without a change to the core's floorplan or grid. Every other view is its own and must be taken from ``build/views/1066``: the netlist, the Liberty and SPEF at each corner, the SDC of each mode (the ``1066`` variant of the constraints) and the GDS. The macros, the clock tree and all the placement differ from A0's.
 
@@ -319,7 +319,7 @@ The grade's LEF equals A0's in outline, signal pins, M7 supply pins and obstruct
      - the same file as A0's
    * - GDS, netlist
      - ``bonito_bpu.gds``, ``bonito_bpu.v``
-     - new layout, 67,607 cells, 12 macros at A0's places
+     - new layout, 67,000 cells, 12 macros at A0's places
    * - Liberty, SPEF
      - ``bonito_bpu_SS.lib``, ``_TT``, ``_FF``; ``bonito_bpu_shift_SS.lib``, ``_shift_FF``; ``bonito_bpu_SS.spef``, ``_TT``, ``_FF``
      - new, at the grade's constraints
@@ -327,7 +327,7 @@ The grade's LEF equals A0's in outline, signal pins, M7 supply pins and obstruct
      - ``bonito_bpu_func.sdc``, ``bonito_bpu_shift.sdc``
      - new, with the grade's clocks, budgets and crossing bound
 
-Power on the sustained workload at TT, from the sign-off's power run of rel16-r1, is an estimate for the same reasons as A0's. The macro powers that the limits state are scaled by the frequency (1.37 mW for each ``fakeregfile_128x64``, 0.91 mW for each other macro, 13.7 mW in all).
+Power on the sustained workload at TT, from the sign-off's power run of g1066-r4, is an estimate for the same reasons as A0's. The macro powers that the limits state are scaled by the frequency (1.37 mW for each ``fakeregfile_128x64``, 0.91 mW for each other macro, 13.7 mW in all).
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +344,7 @@ Power on the sustained workload at TT, from the sign-off's power run of rel16-r1
      - 84.1
    * - standard cells (clock, flops, logic)
      - 8.2 (2.8, 3.4, 2.1)
-     - 9.8 (3.2, 3.9, 2.7)
+     - 9.8 (3.2, 3.8, 2.7)
    * - leakage
      - 1.6
      - 1.7
@@ -361,22 +361,22 @@ The static IR drop at the workload's power is 1.69% on VDD and 1.79% on VSS, wor
      - FF
      - source
    * - ``clk``, mean at port registers
-     - 257 ps
-     - 195 ps
-     - 160 ps
-     - sign-off clocks, rel16-r1
+     - 259 ps
+     - 197 ps
+     - 162 ps
+     - sign-off clocks, g1066-r4
    * - ``reg_clk``, mean at port registers
-     - 294 ps
-     - 213 ps
-     - 166 ps
-     - sign-off clocks, rel16-r1
+     - 296 ps
+     - 215 ps
+     - 167 ps
+     - sign-off clocks, g1066-r4
    * - ``clk``, all flop and macro pins
-     - 107.8 to 313.8 ps
+     - 106.9 to 310.2 ps
      -
      -
-     - ``make check-clock`` with the sign-off's SS extraction, rel16-r1
+     - ``make check-clock`` with the sign-off's SS extraction, g1066-r4
 
-The 19 prediction registers and ``u_queue.error_flush`` are clocked about 40 ps after the other flops, to give the flush path time, so the port registers of ``clk`` spread by up to 46 ps at SS around their mean, where A0's spread by 8.4 ps. The prediction outputs carry that in their clock-to-output times, which the Liberty gives.
+The 19 prediction registers and ``u_queue.error_flush`` are clocked about 40 ps after the other flops, to give the flush path time, so the port registers of ``clk`` spread by up to 42 ps at SS around their mean, where A0's spread by 8.4 ps. The prediction outputs carry that in their clock-to-output times, which the Liberty gives.
 
 The scan chains have the lengths of A0's: chains 0 to 6 hold 1,226 flops each and chain 7 holds 1,225, beginning with the 53 ``reg_clk`` flops and the lockup latch. The chains are stitched by location in the grade's own placement, so their order differs from A0's, and chain 7 inverts as in A0.
 

@@ -534,6 +534,8 @@ Each change below answers a failing or narrow path of the reading or of the firs
      - the 10 ps hold uncertainty is in the grade's constraints, so the margins only cover the later steps, as A0's did
      - hold +3.0 ps at FF at sign-off
 
+The grade's layout starts from its synthesized netlist with the cells that have two inputs on one net replaced (``flow/untie.py``). Both inputs of such a cell switch together, and the view session's timer adds a term for that which the sign-off's timer leaves out (design review G1), which put the two more than 3 ps apart on the grade's flush path, past the view check's tolerance, when the grade kept such cells. Of the 10,997 such cells, 9,434 become the cell of the same threshold voltage with one input a net and the same function, at the nearest drive at or above, 980 keep their cell with the extra pins of a joined group tied to the constant that keeps the function (1,010 tie cells), and 583 are kept, since neither serves (run g1066-r4). A0, B0, C0 and the portrait keep such cells, because B0, C0 and P1 are made on the named cells of A0 and P0.
+
 The grade synthesizes to 40,290 cells and places 61,014, and the tree and hold repair bring it to 64,671 and routing to 65,428 (run g1066-r3), against 55,824 for A0. The difference is repair for the shorter period (Repair cells), at 57.1% utilization of A0's core, which the grade keeps.
 
 The macros keep A0's places. The pattern loop had +44.5 ps on A0's layout at the grade and the queue compare +53.7 ps, and both come out over 70 ps in the grade's layout, so neither their macros nor their logic needed placement constraints. Threshold voltage is left to repair, which uses 6.4% SLVT cells of the 25% allowed, so the flavour mix remains a reserve.

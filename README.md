@@ -8,7 +8,7 @@ The routed A0 of run rel16-r1: signal wiring in pale grey, the twelve register-f
 
 ## Status
 
-The six layouts were made anew for the mended loop training rule and for the scan enable's timing in shift, and each is signed off. A clean checkout of commit 2716d77, beside the locked limits, ran `make signoff SIGNOFF_FLAGS=--record THREADS=8` (run rel16-r1, [runs/rel16-r1.rst](runs/rel16-r1.rst)). It ended in SIGNOFF PASS for `bonito_bpu-a0`, `bonito_bpu-b0`, the speed grade `bonito_bpu_1066`, the C0 stepping `bonito_bpu_c0`, the portrait's base P0 `bonito_bpu_portrait` and its metal stepping P1 `bonito_bpu_portrait_p1`, whose figures are recorded in [runs/signoff.csv](runs/signoff.csv) (commit 2b3c7a0), and the project's own checks passed with every bad input failing. The view check then failed on the speed grade, whose views time its worst setup at SS 4.28 ps under the sign-off (3 ps allowed), and the command stopped there. The view checks of the other five layouts, the two-step proofs of the six routed netlists and P1's mask list, run after it in the same folder with `make -k`, passed. On the same layouts, `signoff run --release` at commit 2b3c7a0 gave SIGNOFF PASS for the six with every recorded figure reproduced (run rel16-r2 in the same record). The grade's view miss stands in `signoff/pending`, so this is no release, and the layouts have not been made again in one release command. The mended RTL moved the pins, so every LEF differs from release 1.5's (open items below). Release 1.5's layouts are superseded: their loop training learned a loop with a taken body backwards and held a loop row for good for a branch that is no loop, and their sign-off timed the scan enable in no mode. Every figure in the tables below comes from run rel16-r1 unless its source says otherwise.
+The six layouts were made anew for the mended loop training rule and for the scan enable's timing in shift, and each is signed off. A clean checkout of commit 2716d77, beside the locked limits, ran `make signoff SIGNOFF_FLAGS=--record THREADS=8` (run rel16-r1, [runs/rel16-r1.rst](runs/rel16-r1.rst)). It ended in SIGNOFF PASS for `bonito_bpu-a0`, `bonito_bpu-b0`, the C0 stepping `bonito_bpu_c0`, the portrait's base P0 `bonito_bpu_portrait` and its metal stepping P1 `bonito_bpu_portrait_p1`, whose figures are recorded in [runs/signoff.csv](runs/signoff.csv) (commit 2b3c7a0), with the project's own checks passing and every bad input failing, and their view checks passed. The speed grade `bonito_bpu_1066` of that run failed its view check, since the view session's timer adds a term for two inputs of one cell that switch together and the sign-off's timer does not. The grade is now laid out from its synthesized netlist with the cells that have two inputs on one net replaced by cells with one input a net, or with the extra pins tied to a constant (`flow/untie.py`, commit d5ae72b). Made so in the working build, it gave SIGNOFF PASS with its figures recorded, and its views time its worst setup at SS 0.77 ps over the sign-off's, within the 3 ps allowed (run g1066-r4, [runs/g1066-r4.rst](runs/g1066-r4.rst)). `signoff/pending` is empty. The six layouts have not yet been made in one release command from a clean checkout. The mended RTL moved the pins, so every LEF differs from release 1.5's (open items below). Release 1.5's layouts are superseded: their loop training learned a loop with a taken body backwards and held a loop row for good for a branch that is no loop, and their sign-off timed the scan enable in no mode. Every figure in the tables below comes from run rel16-r1, and the speed grade's from run g1066-r4, unless its source says otherwise.
 
 | target (specification) | measured on A0 | source |
 |---|---|---|
@@ -76,28 +76,28 @@ The figures are those of run rel16-r1, the clean-checkout run of commit 2716d77 
 
 ### Speed grade 1066
 
-The speed grade is the frozen RTL synthesized and laid out anew for `clk` at 1,066.67 MHz, in A0's outline and with A0's pins, at B0's hold uncertainty and transition limit (`make grade`, flow/grade.mk, settings in flow/settings/1066). It is signed off with its own configuration and locked limits (`signoff run signoff/bonito_bpu_1066.toml`). The plan (Speed grade 1066) gives the reading of A0's layout at the grade and the changes that closed it: synthesis at the grade's clock, SLVT clock gates for the enables that `rst_n` reaches, the prediction registers clocked 40 ps late for the flush path, and the scan enable's setup paths left untimed in the flow's own mode.
+The speed grade is the frozen RTL synthesized and laid out anew for `clk` at 1,066.67 MHz, in A0's outline and with A0's pins, at B0's hold uncertainty and transition limit (`make grade`, flow/grade.mk, settings in flow/settings/1066). Its layout starts from the synthesized netlist with the cells that have two inputs on one net replaced (`flow/untie.py`): 9,434 by a cell with one input a net and 980 with their extra pins tied to a constant, out of 10,997. It is signed off with its own configuration and locked limits (`signoff run signoff/bonito_bpu_1066.toml`). The plan (Speed grade 1066) gives the reading of A0's layout at the grade and the changes that closed it: synthesis at the grade's clock, SLVT clock gates for the enables that `rst_n` reaches, the prediction registers clocked 40 ps late for the flush path, and the scan enable's setup paths left untimed in the flow's own mode.
 
 | target (grade's limits) | measured on the speed grade | source |
 |---|---|---|
-| core clock 1,066.67 MHz, setup at SS with 5% OCV and 32 ps uncertainty | +27.9 ps worst setup slack, func at SS (flush to `u_lookup.pred_qid[2]`) | sign-off slack |
-| hold at SS and FF, 10 ps uncertainty | +23.0 ps at SS and +5.1 ps at FF, in func and shift alike | sign-off slack |
-| register clock 200 MHz, scan shift 100 MHz | met: shift setup +4.50 ns | sign-off slack |
-| signal transition at most 75 ps, clock 60 ps | no violation, worst pin 57.85 ps (the clock buffer of a loop macro); clock pins at most 31.0 ps at TT | sign-off electrical and clocks |
-| port budgets (fetch 378, outputs 422, retire and flush 528, `rst_n` 500 ps, register 2.0 ns), crossings at most 0.9 ns | held; port registers of `clk` within 45.9 ps of their mean against 46.9 ps | sign-off sdc and clocks |
+| core clock 1,066.67 MHz, setup at SS with 5% OCV and 32 ps uncertainty | +21.9 ps worst setup slack, func at SS (`flush_qid[1]` to `u_lookup.pred_qid[2]`) | sign-off slack |
+| hold at SS and FF, 10 ps uncertainty | +21.7 ps at SS and +4.6 ps at FF, in func and shift alike | sign-off slack |
+| register clock 200 MHz, scan shift 100 MHz | met: shift setup +4.55 ns | sign-off slack |
+| signal transition at most 75 ps, clock 60 ps | no violation, worst pin 62.56 ps at SS (`_55808_/A`); clock pins at most 32.2 ps at TT | sign-off electrical and clocks |
+| port budgets (fetch 378, outputs 422, retire and flush 528, `rst_n` 500 ps, register 2.0 ns), crossings at most 0.9 ns | held; port registers of `clk` within 41.6 ps of their mean against 46.9 ps | sign-off sdc and clocks |
 | A0's outline, pins, pin order and M7 supply pins | unchanged against A0's routed layout; LEF equal to A0's | sign-off frozen, `make check-views` |
-| die at most 20,920 µm² | 20,920 µm²; utilization 57.6% of the core (reported) | sign-off goals, `make check-targets` |
-| insertion at most 350 ps at every flop and macro clock pin | 107.8 to 313.8 ps at SS with the sign-off's extraction (113.9 to 326.4 ps with placement wires) | `make check-clock` |
-| macro clock pins at least 35 ps ahead at FF | 44.7 ps least (`u_loop3`) | `make check-macro-lead` (checks-1066) |
-| SLVT at most 25% of cells | 10.1% | `make check-targets` |
-| hold buffers under 8% of cell area | 3.40% (3,733 cells) | `make check-targets` |
+| die at most 20,920 µm² | 20,920 µm²; utilization 58.6% of the core (reported) | sign-off goals, `make check-targets` |
+| insertion at most 350 ps at every flop and macro clock pin | 106.9 to 310.2 ps at SS with the sign-off's extraction (110.4 to 347.2 ps with placement wires) | `make check-clock` |
+| macro clock pins at least 35 ps ahead at FF | 46.8 ps least (`u_loop3`) | `make check-macro-lead` (checks-1066) |
+| SLVT at most 25% of cells | 7.6% | `make check-targets` |
+| hold buffers under 8% of cell area | 3.34% (3,812 cells) | `make check-targets` |
 | static IR drop at most 3% per rail, macro powers scaled by frequency | 1.69% VDD, 1.79% VSS (an estimate, as for A0) | sign-off ir |
 | one lookup per cycle, directions within six cycles, A0's testbench | 1.0 lookups per cycle, 5 cycles; 16 of 16 bench items pass (12 runs) | bench |
 | equivalent to the RTL | proved against its own synthesized netlist by the sign-off, with the same 6 RTL compare points on random cycles as A0; the routed netlist proved in full by the project's equivalence job | sign-off equiv and rtl, `make equiv-final` |
 | DRC and LVS | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean | sign-off drc and lvs |
 | power (no target) | 93.9 mW at TT on the workload: 84.1 mW macros (estimate), 9.8 mW standard cells | sign-off power |
 
-The figures are those of run rel16-r1, the clean-checkout run of commit 2716d77 recorded with `--record`, which laid the grade out anew from the mended RTL. Run g1066-r3 ([runs/g1066-r3.rst](runs/g1066-r3.rst)) records how the grade was first closed, and the reading of A0's layout at the grade is run g1066-r0. The routed grade is drawn in [doc/images/routed_1066.png](doc/images/routed_1066.png) (`make routed-picture-1066`). The grade has 67,607 cells (40,557 synthesized), more than A0's 53,091, because setup repair works against 129 ps less period. The late prediction registers use 45.9 ps of the 46.9 ps that the port registers may spread, so that lever is nearly spent.
+The figures are those of run g1066-r4, the grade laid out anew in the working build at commit d5ae72b and signed off with `--record` ([runs/g1066-r4.rst](runs/g1066-r4.rst)). Its views time the worst setup at SS at +22.67 ps against the sign-off's +21.90 ps, within the 3 ps that the view check allows; the grade of run rel16-r1, laid out from the synthesized netlist as it came, missed that check by 1.28 ps. Run g1066-r3 ([runs/g1066-r3.rst](runs/g1066-r3.rst)) records how the grade was first closed, and the reading of A0's layout at the grade is run g1066-r0. The routed grade is drawn in [doc/images/routed_1066.png](doc/images/routed_1066.png) (`make routed-picture-1066`). The grade has 67,000 cells (40,557 synthesized, and 1,010 tie cells from the replacement), more than A0's 53,091, because setup repair works against 129 ps less period. The late prediction registers use 41.6 ps of the 46.9 ps that the port registers may spread, so that lever is nearly spent.
 
 ### Portrait derivative
 
@@ -156,14 +156,14 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 
 ### Open items and known weaknesses
 
-`signoff/pending` lists every open sign-off item. It holds one row: the speed grade's view check, which allows the views 3 ps from the sign-off's worst setup, and which they miss by 1.28 ps at SS (23.62 against 27.90 ps). On `flush_qid[0]` to `u_lookup.pred_qid[2]` the view session's timer adds 4.36 ps at the OA331x2 cell `_43755_`, whose inputs A2 and A3 share one net, for inputs that switch together, and the sign-off's timer leaves that term out (see the item on that term below). The views are the pessimistic side. Known weaknesses besides it, none of which fails a check:
+`signoff/pending` lists every open sign-off item, and it is empty. Known weaknesses, none of which fails a check:
 
 - One drawn control mutant survives: the correction condition of queue entry 16 held at 1. It acts only when the entry's clock runs without a write or a flush of that entry, which happens only in reset, and every entry is written when it is allocated, before it is read, so it cannot be seen at the ports. The sign-off command did not prove this, and the equivalence tool, asked to compare the mutated RTL's netlist with the RTL from reset, ended undecided after 38 minutes. A mutant on the forwarded history bits of the history table's wrapper would survive too, because a block with the writer's tag always takes its history from the queue. Two branches are not reached: one of the loop counters (a clock pulse that toggles the generation bit without writing the count, which training never makes) and the arm of the lookup for an entry whose trip count is one (`rtl/bpu_lookup.sv`, line 313).
 - The sign-off's RTL comparison leaves six compare points to random cycles (above); only the project's own equivalence job proves them.
 - Timing, power and IR drop through the macros rest on their typical-only views and are estimates. The DRC deck sampled 46 of the 228 windows.
 - The handshake of the register port needs `rst_n` held for three cycles, both clocks running during `reg_rst_n` (one cycle is enough) and a core clock at least twice the register clock.
 - The Liberty views leave the clock-to-output arcs without the 5% derate, which the core applies. The model writer leaves the carry-to-sum arc of a full adder out of the setup arcs; the view flow raises every setup table to the layout's own setup, and the view check holds the Liberty to at most 1 ps of optimism (integration notes, Hand-off views). The views of release 1.0 lacked this correction (up to 3.3 ps short at SS on `fetch_mask[2]`).
-- The speed grade's hold at FF is +5.1 ps with the 10 ps uncertainty, on scan paths into the loop counters, and its worst setup is +27.9 ps. The flush path's late-capture lever is nearly spent (45.9 of 46.9 ps of port register spread); a faster grade needs the RTL change that the plan names (clearing the prediction on `flush_valid` alone).
+- The speed grade's hold at FF is +4.6 ps with the 10 ps uncertainty, on scan paths into the loop counters, and its worst setup is +21.9 ps. The flush path's late-capture lever is nearly spent (41.6 of 46.9 ps of port register spread); a faster grade needs the RTL change that the plan names (clearing the prediction on `flush_valid` alone).
 - The equivalence tool, asked to compare a placed or routed netlist with the RTL directly, gave answers that changed with its thread count and between runs on the same inputs (exit 2, no relation between the registers found). Every placed and routed netlist is now proved in two steps, the synthesized netlist against the RTL guided by the synthesis stages and the placed or routed netlist against the synthesized one, at four threads in CI and the release alike, and each proof gave the same answer in three runs (runs equiv-r1 to equiv-r3 in [runs/release-1.3.rst](runs/release-1.3.rst)). The direct comparison is no longer run, and why its search fails was not found.
 - CI aims at 20 minutes. With its targets side by side it took 9 min 43 s alone on the machine, on a clean clone of commit f14ad72 with an empty environment (run ci-r4), 9 min 44 s on a clean clone of commit 036354a beside the release-1.4 run at eight threads (run ci-r5), and 13 min 39 s on a clean clone of commit 3916e6e while other runs used about five of the 15 cores (run ci-r3), against 32 minutes one target after the other (run ci-r1). C0's bench, coverage and mutants set its length, and they slow down first when the machine is busy (runs/release-1.3.rst, CI).
 - `make signoff`, `make c0`, `make views` and `make equiv-final` begin with `make prerequisites`, which installs a missing python-sat with pip and otherwise stops within seconds on a missing tool, platform or module. It checks that each command is on `PATH`, not its version, and it checks the interpreter that `PYTHON` names (`python3` by default), which must be the `python3` that the recipes call. On a `python3` whose packages the system manages, pip refuses to install python-sat and the check stops with its message: a first try of release 1.4's command with `PATH` cut down to the system's folders stopped so within a second (runs/release-1.4.rst). Install python-sat for that `python3` first, or put a `python3` that takes pip packages first on `PATH`.
@@ -172,10 +172,10 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 - The portrait's base P0 fills 54.6% of its core with its spares (0.55 point), inside the project's 50 to 56% window but over the specification's 53%; release 1.4's portrait without spares filled 53.8%. The attempts beyond release 1.4's settings (the full limit after the tree, placement repairing to 150 ps, global placement keeping only its second repair pass, a lower price of period in placement, and power and area recovery on the routed layout, which changed no cell) gained at most 0.1 point or broke setup after the tree ([runs/portrait-t1.rst](runs/portrait-t1.rst)). What remains over 53% is, in P0, the transition repair that the 75 ps limit needs (766.4 µm² in global placement, 129.0 µm² after the tree and 4.1 µm² on global routes), hold repair at 10 ps of uncertainty (328.2 µm², against 313 µm² in release 1.4's portrait; the difference was not traced to its paths) and the tree with the macro clock buffers (214.2 µm²), by the area account of P0 (`make area-account ACCOUNT_FLOW=build/portrait`).
 - No spare cluster stands in the macros' pin channels, as the plan's grid sets, so 4,170 cells in the channels (the macro input buffers and the `fetch_*` port buffers between the north pattern pairs among them) lie up to 30.6 µm from a cluster, where the open rows have 10.8 µm. A fix there needs the longer wire or a spare buffer.
 - P0's chains hold an odd number of flops, so chains 0 to 6 deliver the complement of the bits shifted in; test patterns must be generated for P0's own chains.
-- The sign-off's timer leaves out the delay of inputs of one cell that switch together, which the view session's timer adds. On release 1.4's portrait this put the views 2.92 ps under the sign-off's worst setup at SS, within the 3 ps tolerance: on the AO332x1 cell `_43998_` (B2 and B3 on one net) both timers take the same worst arc, and the view session adds 3.95 ps. A simulation of the cell put the real effect at +2.8 to +3.0 ps on that rise at SS and -3.9 to -5.2 ps on the fall, so the sign-off is about 2 ps optimistic for setup and a few ps for hold on such paths, and the views are the nearer (run views-t2 in [runs/p1-r1.rst](runs/p1-r1.rst)). 10,859 cells of the portrait have two inputs on one net. A layout whose worst path carries a larger such term would fail the view check. P0's views came within 2.57 ps at SS. The grade's views of run rel16-r1 came 4.28 ps under the sign-off's worst setup at SS (23.62 against 27.90 ps) and failed the view check.
+- The sign-off's timer leaves out the delay of inputs of one cell that switch together, which the view session's timer adds. On release 1.4's portrait this put the views 2.92 ps under the sign-off's worst setup at SS, within the 3 ps tolerance: on the AO332x1 cell `_43998_` (B2 and B3 on one net) both timers take the same worst arc, and the view session adds 3.95 ps. A simulation of the cell put the real effect at +2.8 to +3.0 ps on that rise at SS and -3.9 to -5.2 ps on the fall, so the sign-off is about 2 ps optimistic for setup and a few ps for hold on such paths, and the views are the nearer (run views-t2 in [runs/p1-r1.rst](runs/p1-r1.rst)). Synthesis maps about a quarter of the cells so. The speed grade, whose views of run rel16-r1 came 4.28 ps under its sign-off's worst setup at SS and failed the view check, is laid out from a netlist with such cells replaced, and 1,277 of its routed cells still have two inputs on one net (the 583 cells with no equal cell and the tied cells' groups that no constant serves, among them `_43755_` on its worst setup path, entered at another input). A0, B0, C0, P0 and P1 keep such cells (11,045 in A0's routed netlist, 10,859 in the portrait's), since B0, C0 and P1 are made by scripts on the named cells of A0 and P0; their views passed the check in run rel16-r1, P0's within 2.57 ps at SS. A layout of theirs whose worst path carried a larger such term would fail the view check.
 - The portrait's worst setup path is flush to prediction (+28.8 ps on P0; +44.5 ps in release 1.4's portrait, 35 ps less than in release 1.3's), since setup repair after the tree changes only the cells of failing paths and no longer sizes up paths that meet.
 - The flow's layout mode of the speed grade and the portrait leaves the scan enable's setup paths into the `reg_clk` flops untimed, since they missed the crossing bound at the functional clocks there; the sign-off's shift mode times the scan enable into every flop and clock gate at its 3 ns budget. The portrait's layout mode also times hold between the two clocks.
-- The pin placer places A0's pins by the netlist, so a change to A0's synthesis would move them; the grade copies A0's pins from A0's floorplan and the sign-off's frozen check holds them. Run g1066-r2 was made while A0's netlist was briefly changed and copied 103 moved pins (placing 56,131 cells against 61,014 with the released pins); the grade of run rel16-r1 has the pins of that run's A0 (0 changes in the frozen check), and the working build of the same commit gave the same routed DEF.
+- The pin placer places A0's pins by the netlist, so a change to A0's synthesis would move them; the grade copies A0's pins from A0's floorplan and the sign-off's frozen check holds them. Run g1066-r2 was made while A0's netlist was briefly changed and copied 103 moved pins (placing 56,131 cells against 61,014 with the released pins); the grade of run g1066-r4 has the pins of the A0 made at the same commit (0 changes in the frozen check).
 - P1's change is written by hand on P0's nets; the proofs of the routed netlist against P1's RTL and P1's bench check it. The functional patch that the ECO tool computes copies the synthesized cones and came to about three times the spare gates.
 - A tap from a spare cluster 5 to 15 µm away does not fit under the 75 ps limit on many of P0's nets, so P1 split six of P0's nets, which stood at 41 to 64 ps, behind spare buffers in its later rounds (three in all), and three of the four BUFx4 of the two clusters next to the register block are now used (18 of 138 BUFx4 in all). A later stepping that touches the register block has one spare buffer left in those two clusters.
 - The mended RTL moved the pins against release 1.5, since the pin placer places them by the netlist: 182 of A0's 200 pins (the `fetch_*` pins by up to 21.0 µm along the north edge), which B0, C0 and the grade share, and 109 of P0's (the retirement, flush and register pins by up to 17.7 µm along the south and west edges), which P1 shares. Each pin stays on its edge and in its order, and the frozen checks hold B0, C0 and the grade to A0's pins and P1 to P0's. The core must take the new LEFs (integration notes); holding the pins at release 1.5's places would need a pin list committed with the floorplan, which was not made. The moves were read from the floorplans of release 1.5's commit 3b87d9d rebuilt for the comparison.
