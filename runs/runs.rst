@@ -367,6 +367,17 @@ have two inputs on one net replaced, for the view check that rel16-r1 missed.
      - 67,000
      - 8,863.7
      - 58.6%
+   * - release-1.6
+     - g1066-r4 rebuilt from a clean checkout of commit c667d2b, with the other five layouts
+     - full sign-off at the release bars, PASS; view check pass
+     - +21.9
+     - 0
+     - +21.7 / +4.6
+     - 0
+     - 0
+     - 67,000
+     - 8,863.7
+     - 58.6%
 
 C0 stepping
 -----------
@@ -553,5 +564,16 @@ figures are in its record.
      - n/a
      - 0
      - 56,817
+     - 8,042.3
+     - 54.6%
+   * - release-1.6
+     - the six layouts rebuilt from a clean checkout of commit c667d2b; A0, B0, C0 and P0 as in rel16-r1 byte for byte, P1 with the figures of rel16-r1, the grade as in g1066-r4
+     - full sign-off at the release bars, PASS
+     - +25.6 (P1)
+     - 0
+     - +20.2 / +4.9 (P1)
+     - n/a
+     - 0
+     - 56,817 (P0, P1)
      - 8,042.3
      - 54.6%

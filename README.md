@@ -8,7 +8,7 @@ The routed A0 of run rel16-r1: signal wiring in pale grey, the twelve register-f
 
 ## Status
 
-The six layouts were made anew for the mended loop training rule and for the scan enable's timing in shift, and each is signed off. A clean checkout of commit 2716d77, beside the locked limits, ran `make signoff SIGNOFF_FLAGS=--record THREADS=8` (run rel16-r1, [runs/rel16-r1.rst](runs/rel16-r1.rst)). It ended in SIGNOFF PASS for `bonito_bpu-a0`, `bonito_bpu-b0`, the C0 stepping `bonito_bpu_c0`, the portrait's base P0 `bonito_bpu_portrait` and its metal stepping P1 `bonito_bpu_portrait_p1`, whose figures are recorded in [runs/signoff.csv](runs/signoff.csv) (commit 2b3c7a0), with the project's own checks passing and every bad input failing, and their view checks passed. The speed grade `bonito_bpu_1066` of that run failed its view check, since the view session's timer adds a term for two inputs of one cell that switch together and the sign-off's timer does not. The grade is now laid out from its synthesized netlist with the cells that have two inputs on one net replaced by cells with one input a net, or with the extra pins tied to a constant (`flow/untie.py`, commit d5ae72b). Made so in the working build, it gave SIGNOFF PASS with its figures recorded, and its views time its worst setup at SS 0.77 ps over the sign-off's, within the 3 ps allowed (run g1066-r4, [runs/g1066-r4.rst](runs/g1066-r4.rst)). `signoff/pending` is empty. The six layouts have not yet been made in one release command from a clean checkout. The mended RTL moved the pins, so every LEF differs from release 1.5's (open items below). Release 1.5's layouts are superseded: their loop training learned a loop with a taken body backwards and held a loop row for good for a branch that is no loop, and their sign-off timed the scan enable in no mode. Every figure in the tables below comes from run rel16-r1, and the speed grade's from run g1066-r4, unless its source says otherwise.
+Release 1.6 (commit c667d2b) is the current release, and each of its six layouts is signed off. A clean checkout of that commit, beside the locked limits and with an empty `HOME`, ran `make signoff SIGNOFF_FLAGS=--release THREADS=8` in one command (section Release 1.6, [runs/release-1.6.rst](runs/release-1.6.rst)). It ended in SIGNOFF PASS at the release bars for `bonito_bpu-a0`, `bonito_bpu-b0`, the speed grade `bonito_bpu_1066`, the C0 stepping `bonito_bpu_c0`, the portrait's base P0 `bonito_bpu_portrait` and its metal stepping P1 `bonito_bpu_portrait_p1`, with every figure recorded in [runs/signoff.csv](runs/signoff.csv) reproduced, the project's own checks passing with every bad input failing, the view checks of the six layouts passing, the six routed netlists proved equal to their RTL and P1's mask list written. `signoff/pending` is empty. The layouts were made anew for the mended loop training rule and for the scan enable's timing in shift: A0, B0, C0, P0 and P1 are those of run rel16-r1 ([runs/rel16-r1.rst](runs/rel16-r1.rst)), byte for byte for A0, B0, C0 and P0, and the speed grade is that of run g1066-r4 ([runs/g1066-r4.rst](runs/g1066-r4.rst)), laid out from its synthesized netlist with the cells that have two inputs on one net replaced, so that its views time it as the sign-off does (`flow/untie.py`). The mended RTL moved the pins, so every LEF differs from release 1.5's (open items below). Release 1.5's layouts are superseded: their loop training learned a loop with a taken body backwards and held a loop row for good for a branch that is no loop, and their sign-off timed the scan enable in no mode. Every figure in the tables below comes from run rel16-r1, and the speed grade's from run g1066-r4, unless its source says otherwise; release 1.6 reproduced them.
 
 | target (specification) | measured on A0 | source |
 |---|---|---|
@@ -184,9 +184,24 @@ The RTL was first frozen at commit 4d4834d (queue depth 38). The second review o
 - Under the mended training rule a branch of random outcomes can hold its loop row a while longer when it repeats a trip count by chance, so a loop that shares the row is learned later: over 100 seeds of the bench's shared-row step, from cycle 3,514 at the median to 12,258 at most. Once learned, the loop kept its row on every seed.
 - Where the changed nets pass held nets with a non-default rule (the clock trunk), the router keeps only the default spacing to them, since a special net carries no rule. The sign-off's routing check holds such nets to the LEF's spacing and passed.
 
+## Release 1.6
+
+Release 1.6 is commit c667d2b. From a clean clone beside the lock, with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release THREADS=8` rebuilt the six layouts, made B0, C0 and P1 by their ECOs, signed the six off with the lock compared, ran the project's own checks, built and checked the views, proved the six routed netlists and wrote P1's mask list, and ended with exit 0 after 82 minutes ([runs/release-1.6.rst](runs/release-1.6.rst)). No figure moved against runs/signoff.csv.
+
+| layout | verdict | view check | routed DEF | run |
+|---|---|---|---|---|
+| A0 | SIGNOFF PASS bonito_bpu-a0 (29 passed) | worst setup within 0.12 ps at SS | run rel16-r1's, byte for byte | release-1.6 |
+| B0 | SIGNOFF PASS bonito_bpu-b0 (30 passed) | within 0.12 ps; LEF A0's | run rel16-r1's | release-1.6 |
+| C0 | SIGNOFF PASS bonito_bpu_c0 (30 passed) | within 0.11 ps; LEF A0's | run rel16-r1's | release-1.6 |
+| speed grade 1066 | SIGNOFF PASS bonito_bpu_1066 (30 passed) | within 0.77 ps; LEF A0's | run g1066-r4's | release-1.6 |
+| P0, the portrait's base | SIGNOFF PASS bonito_bpu_portrait (29 passed) | within 2.57 ps | run rel16-r1's | release-1.6 |
+| P1, metal stepping of P0 | SIGNOFF PASS bonito_bpu_portrait_p1 (30 passed, frozen with M6, M7, V5, V6) | within 0.63 ps; LEF P0's | made again in three rounds, with rel16-r1's figures | release-1.6 |
+
+Closed: every check of the sign-off command for the six layouts, P1's frozen table, the project's own checks with their bad inputs, the view check of each layout, and the equivalence of the six routed netlists. Open: nothing in `signoff/pending`; P0 fills 54.6% of its core against the specification's 53% (0.55 point of it spares); the pins moved against release 1.5; and the weaknesses listed above stand. Changed against release 1.5: every layout and view (the mended loop training rule and the scan enable's timing in shift), and the speed grade's layout from a netlist with its joined-input cells replaced. No ECO script or patch was set aside: B0, C0 and P1 are still made by theirs.
+
 ## Release 1.5
 
-Release 1.5 is commit 3b87d9d. Its six layouts are superseded by those of run rel16-r1 (Status), and stay buildable from that commit. From a clean clone beside the lock, with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release THREADS=8` rebuilt the six layouts, made P1 on P0's routed database in metal alone, signed them off with the lock compared, ran the project's own checks, built and checked the views, proved the six routed netlists and wrote P1's mask list, and ended with exit 0 after 156 minutes ([runs/release-1.5.rst](runs/release-1.5.rst)). No figure moved against runs/signoff.csv.
+Release 1.5 is commit 3b87d9d. Its six layouts are superseded by those of release 1.6, and stay buildable from that commit. From a clean clone beside the lock, with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release THREADS=8` rebuilt the six layouts, made P1 on P0's routed database in metal alone, signed them off with the lock compared, ran the project's own checks, built and checked the views, proved the six routed netlists and wrote P1's mask list, and ended with exit 0 after 156 minutes ([runs/release-1.5.rst](runs/release-1.5.rst)). No figure moved against runs/signoff.csv.
 
 | layout | verdict | view check | routed DEF | run |
 |---|---|---|---|---|
@@ -290,4 +305,4 @@ The project needs the installed synthesis, layout, simulation and equivalence to
 
     make -j8 test THREADS=4 TEST_JOBS=5
 
-It runs, side by side, the bench, coverage and mutants through the sign-off command, the same for C0 and for P1 on their patched RTL and bench, synthesis and the flow through placement, equivalence of the placed netlist with the RTL in two steps with both self-tests, the floorplan and scan check with its bad input, and the early sign-off run on the placed DEF. The speed grade stays in CI: it is synthesized beside A0, placed once A0's floorplan has placed the pins that it copies, and given its own early sign-off run. The portrait's layouts are not in CI, because at its busiest CI already asks for more threads than the machine's 15 cores; `make signoff` lays them out and signs them off. With P1's bench added, CI took 10 min 8 s on a clean clone of commit e7061c7 with an empty environment, beside a release run (run ci-r6). With the longer loop run of the mended bench, it took 8 min 4 s on a clean clone of commit 2b3c7a0 with an empty environment, beside a sign-off run (run ci-r8 in [runs/rel16-r1.rst](runs/rel16-r1.rst)). `THREADS` sets the threads of each synthesis and layout step and `TEST_JOBS` the cores of each bench run, while the equivalence tool always takes the four threads that tools/README.rst gives. `make checks` runs the project's own scripts for the targets that the sign-off command does not measure, each beside a bad input that must fail it. `make signoff` checks its prerequisites, rebuilds the block from the RTL to GDS, makes the B0 ECO, lays out the speed grade, makes the C0 ECO from the patched RTL, lays out the portrait's base P0 from C0's synthesized netlist and makes P1 on it in metal alone (`make p1`), runs the whole sign-off of the six layouts, then `make checks`, `make checks-1066`, `make checks-c0`, `make checks-portrait` (with the spare check) and `make checks-p1`, builds and checks the views (`make check-views`), proves the routed netlists equal to their RTL, each in two steps (`make equiv-final`, which covers P0 and P1 too), and writes P1's mask list (`make mask-list-p1`). `SIGNOFF_FLAGS=--release` runs the sign-off at the release bars. It runs outside CI, and the record of each release gives its time.
+It runs, side by side, the bench, coverage and mutants through the sign-off command, the same for C0 and for P1 on their patched RTL and bench, synthesis and the flow through placement, equivalence of the placed netlist with the RTL in two steps with both self-tests, the floorplan and scan check with its bad input, and the early sign-off run on the placed DEF. The speed grade stays in CI: it is synthesized beside A0, placed once A0's floorplan has placed the pins that it copies, and given its own early sign-off run. The portrait's layouts are not in CI, because at its busiest CI already asks for more threads than the machine's 15 cores; `make signoff` lays them out and signs them off. With P1's bench added, CI took 10 min 8 s on a clean clone of commit e7061c7 with an empty environment, beside a release run (run ci-r6). With the longer loop run of the mended bench, it took 8 min 4 s on a clean clone of commit 2b3c7a0 with an empty environment, beside a sign-off run (run ci-r8 in [runs/rel16-r1.rst](runs/rel16-r1.rst)), and 6 min 21 s on a clean clone of commit c667d2b beside the release-1.6 run (run ci-r9 in [runs/release-1.6.rst](runs/release-1.6.rst)). `THREADS` sets the threads of each synthesis and layout step and `TEST_JOBS` the cores of each bench run, while the equivalence tool always takes the four threads that tools/README.rst gives. `make checks` runs the project's own scripts for the targets that the sign-off command does not measure, each beside a bad input that must fail it. `make signoff` checks its prerequisites, rebuilds the block from the RTL to GDS, makes the B0 ECO, lays out the speed grade, makes the C0 ECO from the patched RTL, lays out the portrait's base P0 from C0's synthesized netlist and makes P1 on it in metal alone (`make p1`), runs the whole sign-off of the six layouts, then `make checks`, `make checks-1066`, `make checks-c0`, `make checks-portrait` (with the spare check) and `make checks-p1`, builds and checks the views (`make check-views`), proves the routed netlists equal to their RTL, each in two steps (`make equiv-final`, which covers P0 and P1 too), and writes P1's mask list (`make mask-list-p1`). `SIGNOFF_FLAGS=--release` runs the sign-off at the release bars. It runs outside CI, and the record of each release gives its time.
